@@ -1,0 +1,520 @@
+==========================
+Dolina-RFL specification
+==========================
+
+Dolina-RFL is the nested-column row flattener of the analytics offload chip. It takes Arrow columnar
+buffers (lists nested up to three levels deep, with structs of up to four fixed-width fields at the
+leaf level) from the column fetch engine and turns them into row records for the host DMA. It is one
+flat ASAP7 block, ``dolina_rfl``, clocked at 900 MHz. It contains four lanes, 20 SRAM macros and the
+analog team's thermal and droop sensor. There are no hardened partitions, so the block is the only
+sign-off level. The chip carries eight of these blocks, one per query pipe.
+
+Where this specification and the Dolina-RFL requirements disagree, the requirements win. What is
+seen at the ports and registers is specified in the interface document.
+
+Design
+======
+
+Data enters on the west edge, crosses four lanes and leaves on the east edge. The fetch engine
+streams 256-bit beats, each tagged with its lane, its buffer kind (group header, validity, offsets or
+leaf values) and its list level or struct field. The ingest unit decodes every beat and writes it into
+the windows of its lane, returning a credit for each window beat that the lane has finished with.
+
+Each lane works one row group at a time. It keeps three offset windows (one per list level), a leaf
+window split into one region per struct field, and a staging buffer for the rows it builds. The
+walker reads the offset windows as in-order streams and descends depth first, one step a cycle. A
+step is either a list head (its element count, or the null marker) or one field of a leaf. The packer
+appends each step's bytes to the row in staging, and when the row is complete it writes the row's
+length and flags into the first word and hands the row to the arbiter. The arbiter takes complete
+rows from the lanes in round-robin order and sends them on the output stream, each beat tagged with
+its row index and lane.
+
+The schema table, the status word and the per-lane counters sit in the register bank. The host
+reaches them over the chip's 16-bit register ring, which runs on its own clock and passes the block
+through the ring node and a request and acknowledge bridge.
+
+The sensor runs on the 100 MHz reference clock. Its codes are read through the ring, and its droop
+alarm stops all window writes within a few core cycles.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 10 44 12
+
+   * - Unit
+     - Module
+     - Clock
+     - Function
+     - Cells (est.)
+   * - Ingest
+     - ``rfl_ingest``
+     - core
+     - Input register and two-entry skid buffer, beat decode, header register per lane, validity
+       register per lane and level, two-beat gearbox per lane, window writes, credit return, droop
+       stall
+     - 9,000
+   * - Walker
+     - ``rfl_walker`` x4
+     - core
+     - Offset streams, list descriptors, depth-first step selection, leaf reads, parity and order
+       checks
+     - 3,500 each
+   * - Packer
+     - ``rfl_packer`` x4
+     - core
+     - Aligns up to 8 bytes a cycle into 256-bit staging words, holds the row's first word, writes
+       the blob length and flags
+     - 4,500 each
+   * - Lane control
+     - ``rfl_lane`` x4
+     - core
+     - Window port sharing, staging port sharing, completed-row queue
+     - 1,500 each
+   * - Arbiter
+     - ``rfl_arbiter``
+     - core
+     - Row-granular round robin over lanes, output buffer
+     - 2,500
+   * - Register bank
+     - ``rfl_regs``
+     - core
+     - Schema table of 16 entries, STATUS, per-lane counters
+     - 2,000
+   * - Ring node
+     - ``rfl_ring_node``
+     - ring
+     - Forwards ring frames, serves accesses to this block, inserts responses, answers sensor reads
+     - 800
+   * - Register bridge
+     - ``rfl_reg_bridge``
+     - ring, core
+     - Four-phase request and acknowledge into the register bank, core reset state toward the ring
+     - 400
+   * - Sensor interface
+     - ``rfl_sensor_if``
+     - ref, ring
+     - Captures the sensor codes and passes them to the ring domain
+     - 300
+
+The total is about 52,000 cells with four lanes. Every SRAM, clock gate and synchroniser sits behind a
+wrapper (``rfl_sram_256x34``, ``rfl_rf_128x64``, ``rfl_sram_64x256``, ``rfl_clock_gate``,
+``rfl_sync`` and ``rfl_reset_sync``), so the units contain no kit cells.
+
+Pipeline
+========
+
+A beat is registered at the port and dispatched in order, one a cycle, to its lane's header register,
+validity register or gearbox. When dispatch is held up, beats wait in the skid buffer. A gearbox
+writes an offset beat into its window as eight entries and a leaf beat as four words, one a cycle.
+
+The walker turns each list level's offset window into a stream of list descriptors. Every pair of
+neighbouring entries gives one descriptor holding the element count, the null bit of the list and an
+error bit. Descriptors wait in a four-entry queue per level, so opening a list costs a single cycle
+once its level has been read ahead. The reads run ahead of the walk and stop only when the queue is
+full or the window holds no more written entries.
+
+The cursor loop is the remaining child count of each open list. Each step loads a count or decrements
+one, and the next step is chosen from flags that say whether each count is zero or one. The
+decrement, the compare and the select close in one cycle because the flags are registered with the
+count and no wide compare is in the loop.
+
+A descent into a child list with both offset reads takes five cycles without contention, which is
+the limit in the Dolina-RFL requirements, Known risks. The start entry is read in cycle 1 and the end
+entry in cycle 2, each SRAM output is registered a cycle after it appears, the pair becomes a
+descriptor in cycle 4, and the child's head step issues in cycle 5. Every list but the first of a
+group starts at the previous list's end entry, which is already held, so its descent takes four
+cycles. No SRAM output feeds an SRAM address in the same cycle. Because the streams read ahead, the
+descent of the next row overlaps the leaves of the current one, and in steady state a lane takes one
+step every cycle.
+
+Leaf steps read the leaf window one cycle ahead of the packer. Steps below a null list are muted.
+They consume window data and return credits but send nothing to the packer.
+
+The packer places each item at the row's running byte count in two stages. The first shifts the item
+into a 16-byte window by the low three bits of the count, and the second merges the window into the
+open 256-bit word, spilling into the next word when it crosses. The row's first word stays in a
+register until the row ends, so that the blob length can be written into it. It is then written to
+staging last, and that write commits the row to the lane's row queue. Finished words wait in a
+four-entry write buffer, because the arbiter's reads have priority on the staging port.
+
+The arbiter reads one staging word a cycle from the chosen lane. The words land in an output buffer
+of a head register and two entries behind it. The head register drives the port and loads on
+``m_axis_tready`` directly, because a registered ready would lose or repeat beats. The read side sees
+only a registered copy of each transfer, so it keeps at most three beats in flight or buffered.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 8 44
+
+   * - Use (per lane)
+     - Macro
+     - Count
+     - Ports
+   * - Offset windows, levels 0 to 2
+     - ``fakeram7_256x34``
+     - 12
+     - Single port. The walker reads and the ingest writes, and the read wins.
+   * - Leaf window
+     - ``fakeregfile_128x64``
+     - 4
+     - One write port for the ingest and one read port for the walker, both on ``core_clk``
+   * - Staging buffer
+     - ``fakeram7_64x256``
+     - 4
+     - Single port. The packer writes and the arbiter reads, and the read wins.
+
+Read data is valid one cycle after the access. The macro views come from the kit, but the project
+writes the simulation models of all three, since the kit's models are missing or have other ports.
+The kit's SRAM Liberty is typical only, so timing through the macros carries a 10% derate on the
+clock-to-output of about 220 ps, and every figure that rests on these models is marked as an estimate.
+
+An offset window entry is 34 bits: the 32-bit offset, the validity bit of the list that starts at that
+entry, and a parity bit over both. The entry of absolute index *i* sits at slot *i* mod 256. The leaf
+window holds one leaf per 64-bit word, and a group's leaves of field *f* go to region *f*.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - Clock port
+     - Frequency
+     - Registers
+   * - ``core_clk``
+     - 900 MHz
+     - Everything but the ring side of the bridge, the ring node and the sensor capture
+   * - ``ring_clk``
+     - 125 MHz
+     - Ring node, ring side of the bridge, ring side of the sensor interface
+   * - ``ref_clk``
+     - 100 MHz
+     - Sensor macro, code capture and hold registers
+
+The three clocks are asynchronous to each other. Setup is checked at SS, 0.63 V and 100 C with 5% OCV,
+and hold at SS and FF, with the uncertainties given in the Dolina-RFL requirements, Targets. In scan
+shift every clock runs at 100 MHz.
+
+Resets
+======
+
+Each domain has its own active-low reset pin (``core_rst_n``, ``ring_rst_n``, ``ref_rst_n``), and each
+goes through its own ``rfl_reset_sync``. Both the assertion and the release pass three flops, so the
+domain's clock must run while the pin is low. An asynchronous assertion into flops that reset
+synchronously could otherwise meet a clock edge at any point. The synchroniser's registered output is
+the domain's ``rst``, and every flop that needs a reset takes it synchronously, since the kit's scan
+flops have no reset pin. In test mode ``test_mode`` selects the raw pin instead.
+
+The three handshake outputs (``s_axis_tready``, ``m_axis_tvalid`` and ``ring_out_valid``) are ANDed
+with the inverse of their domain's ``rst``. From the first edge at which ``rst`` is high, no transfer
+completes on these ports.
+
+Each reset must be held low for at least 80 ns. The length comes from the slowest clock that a
+domain's crossings use. A reset must pass its own synchroniser, reach the far side of every crossing
+through a two-flop synchroniser, and let a four-phase handshake return to idle. The worst chain of
+each domain is shown below, and 80 ns (eight cycles of ``ref_clk``) covers all three.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 58 26
+
+   * - Reset
+     - Worst chain that the reset must clear
+     - Time needed
+   * - ``core_rst_n``
+     - Own synchroniser (3 core cycles), core reset state into the ring domain (3 ring cycles), ring
+       drops the request and the core side sees it fall (3 core cycles)
+     - 31 ns
+   * - ``ring_rst_n``
+     - Own synchroniser (3 ring cycles), request falls into the core (3 core cycles), acknowledge
+       falls back into the ring (3 ring cycles)
+     - 52 ns
+   * - ``ref_rst_n``
+     - Own synchroniser (3 ref cycles), last toggle change into the ring domain (3 ring cycles)
+     - 54 ns
+
+A reset of one domain alone clears that domain, and the other side of every crossing treats the
+domain as absent.
+
+* A core reset clears the ingest, the lanes, the arbiter and the register bank, including the schema
+  table and the counters. ``s_axis_tready`` and ``m_axis_tvalid`` are low, so a row being sent is cut
+  without ``m_axis_tlast``. The core's reset state reaches the ring node through ``rfl_sync``. While it
+  is asserted, the node answers core-register accesses in place with an error response. A request
+  that the core has not yet served is dropped and answered with the same error in the next empty
+  frame, while a response that was already complete is still delivered. Sensor reads are still
+  answered. After the release
+  the core side of the bridge acts only on a request that it has seen low first, so a stale request
+  never lands. The droop stall register resets to stalled, so intake opens only after the quiet
+  period described under Droop stall.
+* A ring reset clears the ring node, the ring side of the bridge and the ring side of the sensor
+  interface. ``ring_out_valid`` is low and frames passing through the node are lost. A pending access
+  is dropped. If the core side had already performed a write, the write stands but no response is
+  sent. After the release the node ignores traffic until the next frame start, and SENSOR reads zero
+  until the first code transfer.
+* A reference reset clears the capture phase counter and the toggle, and drives the sensor's
+  ``enable`` low. The ring side keeps the last SENSOR value until codes arrive again. The alarm path
+  has no reference-domain flops, so the alarm still stalls intake.
+
+Crossings
+=========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 66
+
+   * - Crossing
+     - From, to
+     - Method
+   * - Droop alarm
+     - sensor, core
+     - ``rfl_sync`` into the core domain. The output gates every window write enable in the same
+       cycle and sets the stall register.
+   * - Core reset state
+     - core, ring
+     - ``rfl_sync`` of the core ``rst`` into the ring domain
+   * - Bridge request
+     - ring, core
+     - ``req`` through ``rfl_sync``. Address, write bit and write data are held in ring-domain
+       registers while ``req`` is high, and these registers have no reset.
+   * - Bridge acknowledge
+     - core, ring
+     - ``ack`` through ``rfl_sync``. Read data is held in a core-domain register while ``ack`` is high.
+   * - Sensor codes
+     - ref, ring
+     - Codes are captured on every ``ref_clk`` edge. Every fourth edge they are copied into a hold
+       register and a toggle flips. The toggle passes ``rfl_sync`` into the ring domain, and the ring
+       side copies the hold register when it sees a change.
+
+The hold register is stable for 40 ns, and the ring side copies it at most 32 ns after the toggle
+changes (three ring cycles for the synchroniser and one for the copy), so the copy never sees a
+changing value. Every crossing has a ``set_max_delay`` of one core period with the hold check removed,
+and its own ``[[crossing]]`` entry in the sign-off configuration.
+
+Droop stall
+===========
+
+The sensor's droop alarm is asynchronous and must stall lane intake within 6 core cycles (the
+Dolina-RFL requirements, opening section). Lane intake means writes into the lanes' windows.
+The alarm passes a two-flop synchroniser, and its output blocks every offset and leaf window write
+enable in the same cycle. If the alarm rises just after edge 0 and the first sample at edge 1 is
+metastable and resolves low, the first flop takes it at edge 2 and the synchroniser output is high
+after edge 3. The last window write is therefore at the third core edge after the alarm rises.
+
+Beats already in the skid buffer or a gearbox are held, not dropped. ``s_axis_tready`` falls one cycle
+after the synchronised alarm. The stall register resets to stalled and is released only after the
+synchronised alarm has been low for 16 consecutive core cycles, so a core reset during an alarm does
+not open intake. STATUS shows the stall. The ingest carries an assertion that no window write
+occurs while the stall holds.
+
+Test and clock gating
+=====================
+
+Full scan uses 8 chains with ``scan_in[7:0]``, ``scan_out[7:0]`` and ``scan_en``. The RTL ties
+``scan_out`` low, and the project's scan script swaps the flops for scan flops and stitches the chains
+after synthesis, since the kit's flops have no scan twin that the tools map. A chain that changes
+clock domain gets a lockup latch at the change, chains are balanced within 5%, and no synchroniser
+first stage is a chain end. ``test_mode`` bypasses the three reset synchronisers, so the reset pins
+control the flops directly during test.
+
+Every register bank with an enable sits behind an ``rfl_clock_gate`` (the kit's integrated clock gate,
+with its test enable from ``scan_en``), and the macros use their chip enable. The modes are ``func``
+(``scan_en`` and ``test_mode`` at 0) and ``scan_shift`` (both at 1).
+
+Floorplan
+=========
+
+The cells are estimated at about 8,500 um2, and the 20 SRAM macros add 11,849 um2. At the
+required 50% starting utilization the core needs 40,700 um2, which at a height to width ratio of
+1:1.4 is about 239 um wide and 171 um high. The sensor's 400 um2 is left out of the sum, since it is
+under 1% of the core. The outline may grow where the channels below need it.
+
+Every kit macro has its signal pins on M4 along its west edge. A rotation would turn the pins against
+the M4 direction, so macros stay at R0 (pins west) or MY (pins east). Lanes 0 and 1 place their macros in a band along the north edge, and lanes 2 and 3
+mirror them along the south edge. In each band the windows sit at the west end, close to the ingest,
+in back-to-back pairs. A lane's level 0 and level 1 windows form one pair, and its level 2 window and
+leaf window form another. Each channel between two pairs takes the pins of the two macros that face
+it. The two staging buffers sit at the east end with their pin edges facing each other across the
+packer channel.
+
+Signals leave a channel vertically on M3 and M5, which give 28 and 21 tracks per um. Cells and straps
+take about half of them, so a channel needs about 0.04 um of width for each pin that faces it. A
+window channel is at least 8 um wide, to leave room for the hold buffers that the macro inputs need.
+M7 is not counted and stays as margin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Channel (per band, west to east)
+     - Pins
+     - Width
+   * - West edge, lane 0 level 0 window
+     - 79
+     - 8 um
+   * - Lane 0 level 1 and level 2 windows
+     - 158
+     - 8 um
+   * - Lane 0 leaf window, lane 1 level 0 window
+     - 289
+     - 11.6 um
+   * - Lane 1 level 1 and level 2 windows
+     - 158
+     - 8 um
+   * - Lane 1 leaf window
+     - 210
+     - 8.4 um
+   * - Packer channel, both staging buffers
+     - 1,042
+     - 41.7 um
+
+A band then measures 137 um of macros, 86 um of channels and an 8 um margin at the east edge, which
+fits the 239 um width. The window channels get soft placement blockages. The packer channel stays open,
+because it also holds both packers (about 1,470 um2 of cells), which spill into the middle band
+below it. The staging buffers set the band height at 47 um, so the middle band is about 77 um high.
+
+The middle band holds, from west to east, the ingest, the walkers and lane control, the sensor, and
+the arbiter with its route to the east edge. The register bank and
+the ring node sit north of centre, and the sensor capture registers sit next to the sensor. The
+sensor has a 3 um halo and must lie within 30 um of the lane logic's centroid. We place it at the
+centroid of the lane macros' pin edges weighted by their pin counts, since the walkers and packers
+gather at those edges. Its M1 to M5 blockage lies across both west-to-east 256-bit buses, so the
+leaf buses from walker to packer and the window write buses are routed around it on M5 to M7, with a
+register stage if the path needs one.
+
+The input stream pins are on the west edge and the output stream pins on the east edge, both within
+the span of the middle band. The ring, ``ring_clk``, ``ref_clk`` and their resets are on the north
+edge, and ``core_clk``, ``core_rst_n`` and the scan pins on the south edge. The north and south pins
+sit over the packer channel, which is the only open corridor through the macro bands.
+
+Power grid
+==========
+
+VDD and VSS run on M1 and M2 rails, M5 and M6 straps, and M8 and M9 straps on the 50 um bump pitch,
+with VDD and VSS 25 um apart. About 16 bump sites fall over the block. M7 carries only single-track straps, on the two tracks
+in every three that the top level leaves to us, because every third M7 track belongs to the chip's
+buses. Macros get M5 straps over their M4 power pins.
+
+``VDDS`` for the sensor is its own net. It comes from one bump placed over the sensor onto an M9
+strap, which is the block's ``VDDS`` pin, and runs down M8 straps laid over the sensor's M6 supply
+bars. The cell grid is cut out over the sensor's halo, so ``VDDS`` never touches ``VDD``. The sensor's
+``VSS`` bars get M8 straps of their own, which run out of the cut-out to the nearest M9 VSS strap of
+the cell grid.
+
+Static IR drop is held to 2% of the 0.7 V nominal supply, 14 mV, on each of VDD, VSS and VDDS. The
+macros draw 30.4 mW at the figures given in the Dolina-RFL requirements, Targets (12 x 1.2 mW and
+8 x 2.0 mW), and the logic's share comes from the workload run's activity. ``VDDS`` carries 3 mA
+(2.1 mW), so its path may have up to 4.7 ohm, far above what the short M9 and M8 path over the
+sensor gives. The
+bumps land directly on the block's M9, so no other level of grid shares the budget and the block
+takes all of it.
+
+Sizes
+=====
+
+**Window credits.** An offset window holds 256 entries and a beat carries eight, so it takes 32
+beats, and the fetch engine holds 32 credits per offset window. The leaf window holds 128 words and a
+beat carries four, so it also takes 32 beats, shared between the regions.
+
+**Region sizes.** The leaf window is split into R equal regions, and R is a power of two so that the
+region is chosen by the top address bits. One field gets one region of 128 words, two fields get two
+of 64, and three or four fields get four of 32 (with one region unused for three fields). A leaf
+region therefore gets 32/R credits.
+
+**Row limit.** A row leaves only when it is complete, since its blob length comes first. The staging
+buffer holds 64 words of 32 bytes, so the longest row that fits whole is 2 KB. A longer row is
+consumed and replaced by an 8-byte record with the oversize flag.
+
+**Staging depth.** The 64 words are set by the row limit. A workload row uses 5 words, so staging
+holds a dozen of them, and a lane can build new rows while earlier rows wait for the arbiter. The
+row queue has four entries per lane.
+
+**Skid buffer.** Ready is registered, so a beat can still arrive in the cycle after the ingest
+decides to lower it. While dispatch is held up, the two entries take the beat from the input register
+and that late beat. Each gearbox holds two beats,
+so two beats in a row for one lane are absorbed while the first is written.
+
+Margins
+=======
+
+Every input but ``m_axis_tready`` is registered in the first stage, and every output comes from a
+register, through the reset gate for the three handshake outputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 16 36
+
+   * - Interface
+     - Clock
+     - External delay
+     - Time left inside (one period less delay and setup uncertainty)
+   * - Input stream and credits
+     - ``core_clk``
+     - 450 ps
+     - 628 ps
+   * - Output stream
+     - ``core_clk``
+     - 560 ps
+     - 518 ps
+   * - Register ring
+     - ``ring_clk``
+     - 3.6 ns
+     - 4.4 ns
+
+The port paths use only a wire, a buffer and one gate on either side of the register, so these
+budgets leave ample slack. The one exception is ``m_axis_tready``, which must not be registered. It
+drives the output buffer's load logic, the clock gate enables of the head register and the two
+entries, and about ten control flops. The head register's 323 flops sit behind their clock gate, so
+the ready path fans out to a few loads instead of a buffer tree. After the clock gate's setup about
+480 ps remain for two or three gate levels.
+
+Throughput
+==========
+
+The sustained workload of the Dolina-RFL requirements, Targets, has one list level of 16 leaves of
+8 bytes. Its row record is 8 header bytes, a 4-byte count and 128 leaf bytes, 140 bytes in all, which
+is 5 output beats. The walker emits one step for the list head and one for each leaf, so a row takes
+17 append cycles with the descent overlapped.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Case
+     - Cycles per row
+     - Four lanes
+     - Three lanes
+   * - Descent overlapped (the design)
+     - 17
+     - 1.18, capped to 1.0
+     - 0.88
+   * - Descent not overlapped
+     - 22
+     - 0.91
+     - 0.68
+
+With four lanes the output port is the limit, at one beat a cycle. The requirement is 0.7 output
+beats a cycle with four lanes and 0.5 with three.
+
+The input side must keep up. A workload row needs 4 leaf beats and an eighth of an offset beat
+(validity adds 1/256 of a beat, which we ignore), so 4.125 input beats for 5 output beats. For 0.7
+output beats a cycle the input must therefore carry 0.58 beats a cycle. A leaf beat takes four cycles to write through
+the 64-bit port, and with lanes interleaved beat by beat the skid buffer and gearboxes carry one beat
+a cycle. A longer run of beats to one lane falls to a quarter of a beat a cycle for the duration of
+the run.
+
+The workload run prints ``FIGURE out_beats_per_kcycle N`` (output beats per thousand cycles), which
+is held to at least 700 with four lanes.
+
+Lane count
+==========
+
+The lane count is the top-level parameter ``LANES`` (4, or 3 if the block runs large). It is set from
+the first synthesis to the value whose placed cell count is nearest the 49,000 cells of the
+Dolina-RFL requirements, and the figure and the choice are recorded in the run records. We plan 4. If
+``LANES`` becomes 3, the workload limit becomes 500 in the same change.
