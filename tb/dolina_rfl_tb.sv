@@ -1,0 +1,1991 @@
+`timescale 1ns/1ps
+
+// Self-checking top-level testbench of dolina_rfl, one run per +test=NAME
+module dolina_rfl_tb;
+  import rfl_model_pkg::*;
+  import rfl_tb_pkg::*;
+
+  localparam int Lanes = 4;
+  localparam int ThroughputLimit = 700;
+  localparam real RingPeriod = 8.0;
+  localparam real RefPeriod = 10.0;
+  localparam real ResetMinimum = 80.0;
+
+  // Core reset window seen at the ports: handshakes may complete at the first HandshakeGrace edges
+  localparam int HandshakeGrace = 4;
+  localparam int StallRelease = 16;
+  localparam int DroopLimit = 6;
+
+  // Output word at a sampling edge belongs to the input word driven this many ring edges earlier
+  localparam int RingSampleOffset = 3;
+
+  string test_name;
+  bit trace;
+  longint unsigned seed;
+  real core_period;
+  int failures;
+
+  logic core_clk;
+  logic ring_clk;
+  logic ref_clk;
+  logic core_rst_n;
+  logic ring_rst_n;
+  logic ref_rst_n;
+
+  logic scan_en;
+  logic test_mode;
+  logic [7:0] scan_in;
+  wire [7:0] scan_out;
+
+  logic [255:0] s_axis_tdata;
+  logic [3:0] s_axis_tuser;
+  logic [1:0] s_axis_tdest;
+  logic s_axis_tvalid;
+  wire s_axis_tready;
+  wire s_axis_credit_valid;
+  wire [1:0] s_axis_credit_lane;
+  wire [2:0] s_axis_credit_window;
+
+  wire [255:0] m_axis_tdata;
+  wire [31:0] m_axis_tkeep;
+  wire m_axis_tlast;
+  wire [31:0] m_axis_tuser;
+  wire [1:0] m_axis_tid;
+  wire m_axis_tvalid;
+  logic m_axis_tready;
+
+  logic [15:0] ring_in_data;
+  logic ring_in_valid;
+  logic ring_in_start;
+  wire [15:0] ring_out_data;
+  wire ring_out_valid;
+  wire ring_out_start;
+
+  dolina_rfl dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .ref_clk(ref_clk),
+    .ref_rst_n(ref_rst_n),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .s_axis_tdata(s_axis_tdata),
+    .s_axis_tuser(s_axis_tuser),
+    .s_axis_tdest(s_axis_tdest),
+    .s_axis_tvalid(s_axis_tvalid),
+    .s_axis_tready(s_axis_tready),
+    .s_axis_credit_valid(s_axis_credit_valid),
+    .s_axis_credit_lane(s_axis_credit_lane),
+    .s_axis_credit_window(s_axis_credit_window),
+    .m_axis_tdata(m_axis_tdata),
+    .m_axis_tkeep(m_axis_tkeep),
+    .m_axis_tlast(m_axis_tlast),
+    .m_axis_tuser(m_axis_tuser),
+    .m_axis_tid(m_axis_tid),
+    .m_axis_tvalid(m_axis_tvalid),
+    .m_axis_tready(m_axis_tready),
+    .ring_in_data(ring_in_data),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_start(ring_in_start),
+    .ring_out_data(ring_out_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_start(ring_out_start)
+  );
+
+  // Failures
+
+  function automatic void finish_run();
+    if (failures == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d failures in test %s", failures, test_name);
+    $finish(0);
+  endfunction
+
+  function automatic void fail(string text);
+    failures++;
+    if (failures <= 25)
+      $display("BENCH FAIL at %0.3f ns: %s", $realtime, text);
+    if (failures == 25)
+      finish_run();
+  endfunction
+
+  function automatic void note(string text);
+    $display("[%0.3f ns] %s", $realtime, text);
+  endfunction
+
+  // Configuration
+
+  function automatic longint unsigned name_hash(string text);
+    longint unsigned h;
+    h = 64'hCBF2_9CE4_8422_2325;
+    for (int i = 0; i < text.len(); i++)
+      h = (h ^ 64'(text[i])) * 64'h0000_0100_0000_01B3;
+    return h;
+  endfunction
+
+  function automatic void configure();
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 1.111;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = name_hash(test_name) & 64'hFFFF;
+    trace = $test$plusargs("trace");
+  endfunction
+
+  // Clocks, with phases from the seed
+
+  initial begin : core_clock_gen
+    real high;
+    real low;
+    configure();
+    high = $floor(core_period * 500.0 + 0.5) / 1000.0;
+    low = core_period - high;
+    core_clk = 0;
+    #(0.1 + real'(scramble(seed, 1) % 1000) / 1000.0);
+    forever begin
+      core_clk = 1;
+      #(high);
+      core_clk = 0;
+      #(low);
+    end
+  end
+
+  initial begin : ring_clock_gen
+    configure();
+    ring_clk = 0;
+    #(0.2 + real'(scramble(seed, 2) % 7000) / 1000.0);
+    forever begin
+      ring_clk = 1;
+      #(RingPeriod / 2.0);
+      ring_clk = 0;
+      #(RingPeriod / 2.0);
+    end
+  end
+
+  initial begin : ref_clock_gen
+    configure();
+    ref_clk = 0;
+    #(0.3 + real'(scramble(seed, 3) % 9000) / 1000.0);
+    forever begin
+      ref_clk = 1;
+      #(RefPeriod / 2.0);
+      ref_clk = 0;
+      #(RefPeriod / 2.0);
+    end
+  end
+
+  // Bench state
+
+  rfl_random rng;
+  rfl_lane_agent agent[Lanes];
+  bit [31:0] schema_value[16];
+
+  lane_pick_t lane_pick;
+  stream_pick_t stream_pick;
+  int ready_percent;
+  rfl_beat inject[$];
+
+  rfl_beat presented;
+  bit beat_waiting;
+  int lane_turn;
+  int burst_lane;
+  int burst_left;
+
+  longint core_cycle;
+  longint beats_in;
+  longint beats_out;
+  longint last_progress;
+  int out_lane_active;
+  longint figure_start_beat;
+  longint figure_end_beat;
+  longint figure_start_cycle;
+  longint figure_end_cycle;
+
+  // Core reset and droop trackers, in core edges
+  int core_reset_edges;
+  int core_release_edges;
+  realtime core_fall_time;
+  realtime core_rise_time;
+  int core_resets;
+  int rows_cut;
+  int first_cycle_accesses;
+  bit ready_seen_since_reset;
+  int alarm_edges;
+  int alarm_low_edges;
+  bit stall_armed;
+  bit stall_held;
+  bit resume_due;
+  int droop_events;
+
+  initial begin
+    failures = 0;
+    configure();
+    rng = new(seed);
+    for (int l = 0; l < Lanes; l++)
+      agent[l] = new(l);
+    for (int i = 0; i < 16; i++) begin
+      schema_value[i] = 0;
+      schema_ready[i] = 1;
+    end
+    lane_pick = PickRoundRobin;
+    stream_pick = StreamRoundRobin;
+    ready_percent = 100;
+    presented = null;
+    beat_waiting = 0;
+    lane_turn = 0;
+    burst_lane = 0;
+    burst_left = 0;
+    core_cycle = 0;
+    beats_in = 0;
+    beats_out = 0;
+    last_progress = 0;
+    out_lane_active = -1;
+    figure_start_beat = -1;
+    figure_end_beat = -1;
+    figure_start_cycle = 0;
+    figure_end_cycle = 0;
+    core_reset_edges = 0;
+    core_release_edges = 0;
+    core_fall_time = 0;
+    core_rise_time = 0;
+    core_resets = 0;
+    rows_cut = 0;
+    first_cycle_accesses = 0;
+    ready_seen_since_reset = 1;
+    alarm_edges = 0;
+    alarm_low_edges = 1000;
+    stall_armed = 0;
+    stall_held = 0;
+    resume_due = 0;
+    droop_events = 0;
+  end
+
+  // Fetch engine: beat choice
+
+  function automatic bit lane_ready(int l);
+    return agent[l].ready();
+  endfunction
+
+  function automatic rfl_beat lane_beat(int l);
+    return agent[l].next_beat(stream_pick, rng);
+  endfunction
+
+  function automatic rfl_beat choose_beat();
+    int first;
+    if (inject.size() != 0)
+      return inject.pop_front();
+    case (lane_pick)
+      PickBurst: begin
+        if (burst_left > 0 && lane_ready(burst_lane)) begin
+          burst_left--;
+          return lane_beat(burst_lane);
+        end
+        for (int i = 1; i <= Lanes; i++)
+          if (lane_ready((burst_lane + i) % Lanes)) begin
+            burst_lane = (burst_lane + i) % Lanes;
+            burst_left = 3;
+            return lane_beat(burst_lane);
+          end
+      end
+      PickRandom: begin
+        first = int'(rng.range(0, Lanes - 1));
+        for (int i = 0; i < Lanes; i++)
+          if (lane_ready((first + i) % Lanes))
+            return lane_beat((first + i) % Lanes);
+      end
+      default: begin
+        for (int i = 0; i < Lanes; i++)
+          if (lane_ready((lane_turn + i) % Lanes)) begin
+            first = (lane_turn + i) % Lanes;
+            lane_turn = (first + 1) % Lanes;
+            return lane_beat(first);
+          end
+      end
+    endcase
+    return null;
+  endfunction
+
+  // DMA: record checks
+
+  function automatic void output_beat();
+    rfl_record expected;
+    int lane;
+    int beat;
+    bit last;
+    string where;
+    lane = int'(m_axis_tid);
+    beats_out++;
+    if (beats_out == figure_start_beat)
+      figure_start_cycle = core_cycle;
+    if (beats_out == figure_end_beat)
+      figure_end_cycle = core_cycle;
+    if (lane >= Lanes) begin
+      fail($sformatf("output beat with tid %0d, only %0d lanes", lane, Lanes));
+      return;
+    end
+    if (out_lane_active >= 0 && out_lane_active != lane)
+      fail($sformatf("output beat of lane %0d inside a row of lane %0d (rows must not interleave)", lane,
+                     out_lane_active));
+    expected = agent[lane].expected();
+    if (expected == null) begin
+      fail($sformatf("unexpected output beat: lane %0d row %0d, no record due on that lane", lane, m_axis_tuser));
+      return;
+    end
+    beat = agent[lane].rx_beat;
+    last = (beat == expected.beats() - 1);
+    where = $sformatf("%s, group %0d, beat %0d of %0d", expected.describe(), agent[lane].rx_group, beat,
+                      expected.beats());
+    if (m_axis_tuser != 32'(expected.row))
+      fail($sformatf("row index %0d where %s was due", m_axis_tuser, where));
+    if (m_axis_tkeep != expected.keep(beat))
+      fail($sformatf("tkeep 0x%08h, expected 0x%08h: %s", m_axis_tkeep, expected.keep(beat), where));
+    if (m_axis_tlast != last)
+      fail($sformatf("tlast %0d, expected %0d: %s", m_axis_tlast, last, where));
+    for (int i = 0; i < 32; i++)
+      if (expected.keep(beat)[i] && m_axis_tdata[8 * i +: 8] != expected.data_byte(32 * beat + i)) begin
+        fail($sformatf("byte %0d is 0x%02h, expected 0x%02h: %s", 32 * beat + i, m_axis_tdata[8 * i +: 8],
+                       expected.data_byte(32 * beat + i), where));
+        break;
+      end
+    if (last) begin
+      agent[lane].record_done();
+      out_lane_active = -1;
+    end else begin
+      agent[lane].rx_beat++;
+      out_lane_active = lane;
+    end
+  endfunction
+
+  function automatic void credit_returned();
+    string problem;
+    int lane;
+    lane = int'(s_axis_credit_lane);
+    if (lane >= Lanes) begin
+      fail($sformatf("credit for lane %0d, only %0d lanes", lane, Lanes));
+      return;
+    end
+    problem = agent[lane].take_credit(int'(s_axis_credit_window));
+    if (problem != "")
+      fail(problem);
+  endfunction
+
+  function automatic void restart_agents();
+    for (int l = 0; l < Lanes; l++)
+      agent[l].restart();
+    presented = null;
+    beat_waiting = 0;
+    inject.delete();
+    out_lane_active = -1;
+    burst_left = 0;
+  endfunction
+
+  function automatic bit work_left();
+    if (inject.size() != 0 || beat_waiting)
+      return 1;
+    for (int l = 0; l < Lanes; l++)
+      if (!agent[l].idle())
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic void report_lanes();
+    for (int l = 0; l < Lanes; l++)
+      note(agent[l].describe());
+  endfunction
+
+  // Core side: one block samples every handshake and drives the next beat
+  always @(posedge core_clk) begin : core_side
+    bit accepted;
+    core_cycle++;
+
+    if (!core_rst_n) begin
+      core_reset_edges++;
+      core_release_edges = 0;
+    end else begin
+      core_reset_edges = 0;
+      core_release_edges++;
+    end
+
+    if (rfl_tb_pkg::sensor_alarm) begin
+      alarm_edges++;
+      if (alarm_edges == 1 && stall_armed)
+        stall_held = 1;
+      alarm_low_edges = 0;
+      if (alarm_edges >= 3)
+        stall_armed = 1;
+    end else begin
+      alarm_low_edges++;
+      alarm_edges = 0;
+      if (alarm_low_edges >= StallRelease) begin
+        stall_armed = 0;
+        stall_held = 0;
+      end
+    end
+
+    if (!core_rst_n && core_reset_edges > HandshakeGrace && (s_axis_tready || m_axis_tvalid))
+      fail($sformatf("s_axis_tready %0d m_axis_tvalid %0d, %0d core edges into the core reset", s_axis_tready,
+                     m_axis_tvalid, core_reset_edges));
+
+    accepted = s_axis_tvalid && s_axis_tready;
+    if (core_rst_n && s_axis_tready && !ready_seen_since_reset) begin
+      ready_seen_since_reset = 1;
+      if (accepted)
+        first_cycle_accesses++;
+    end
+    if (accepted && trace)
+      note($sformatf("in  lane %0d user %0d data %064h", s_axis_tdest, s_axis_tuser, s_axis_tdata));
+    if (s_axis_credit_valid && trace)
+      note($sformatf("credit lane %0d window %0d", s_axis_credit_lane, s_axis_credit_window));
+    if (m_axis_tvalid && m_axis_tready && trace)
+      note($sformatf("out lane %0d row %0d keep %08h last %0d data %064h", m_axis_tid, m_axis_tuser, m_axis_tkeep,
+                     m_axis_tlast, m_axis_tdata));
+    if (accepted) begin
+      beats_in++;
+      last_progress = core_cycle;
+      resume_due = 0;
+      presented = null;
+      beat_waiting = 0;
+      if (!core_rst_n && core_reset_edges > HandshakeGrace)
+        fail($sformatf("input beat accepted %0d core edges into the core reset", core_reset_edges));
+      if (core_rst_n && core_release_edges < StallRelease && core_resets > 0)
+        fail($sformatf("input beat accepted %0d core edges after the core reset ended, before the stall released",
+                       core_release_edges));
+      if (rfl_tb_pkg::sensor_alarm && alarm_edges >= DroopLimit)
+        fail($sformatf("input beat accepted %0d core edges after the droop alarm rose", alarm_edges));
+      else if (rfl_tb_pkg::sensor_alarm && stall_held)
+        fail($sformatf("input beat accepted after a droop alarm gap of less than %0d cycles", StallRelease));
+      if (!rfl_tb_pkg::sensor_alarm && stall_armed && alarm_low_edges < StallRelease)
+        fail($sformatf("input beat accepted %0d core edges after the droop alarm fell, before the stall released",
+                       alarm_low_edges));
+    end
+
+    if (s_axis_credit_valid) begin
+      last_progress = core_cycle;
+      if (!core_rst_n && core_reset_edges > HandshakeGrace)
+        fail("credit returned during the core reset");
+      else
+        credit_returned();
+    end
+
+    if (m_axis_tvalid && m_axis_tready) begin
+      last_progress = core_cycle;
+      if (!core_rst_n && core_reset_edges > HandshakeGrace)
+        fail($sformatf("output beat taken %0d core edges into the core reset", core_reset_edges));
+      else
+        output_beat();
+    end
+
+    // Restart once the reset has surely reached every port
+    if (!core_rst_n && core_reset_edges == HandshakeGrace + 1) begin
+      if (out_lane_active >= 0)
+        rows_cut++;
+      ready_seen_since_reset = 0;
+      restart_agents();
+    end
+
+    // Intake must come back after a droop stall ends
+    if (!rfl_tb_pkg::sensor_alarm && alarm_low_edges == 1 && droop_events > 0)
+      resume_due = 1;
+    if (resume_due && alarm_low_edges == 120 && core_rst_n && core_release_edges > 120 && beat_waiting) begin
+      fail("input intake did not resume within 120 core cycles of the droop alarm falling");
+      resume_due = 0;
+    end
+
+    if (!beat_waiting) begin
+      presented = choose_beat();
+      beat_waiting = (presented != null);
+      if (beat_waiting && trace)
+        note($sformatf("present lane %0d user %0d data %064h", presented.lane, presented.user(), presented.data));
+    end
+    if (beat_waiting) begin
+      s_axis_tvalid <= 1'b1;
+      s_axis_tdata <= presented.data;
+      s_axis_tuser <= presented.user();
+      s_axis_tdest <= 2'(presented.lane);
+    end else begin
+      s_axis_tvalid <= 1'b0;
+      s_axis_tdata <= '0;
+      s_axis_tuser <= '0;
+      s_axis_tdest <= '0;
+    end
+
+    if (ready_percent >= 100)
+      m_axis_tready <= 1'b1;
+    else
+      m_axis_tready <= rng.chance(ready_percent);
+
+    // Progress watchdog
+    if (core_rst_n && !rfl_tb_pkg::sensor_alarm && work_left() && core_cycle - last_progress > 30000) begin
+      fail("no handshake or credit for 30000 core cycles with work outstanding");
+      report_lanes();
+      finish_run();
+    end
+  end
+
+  // Register ring: master, in-place checks and the response tracker
+
+  rfl_ring_frame ring_queue[$];
+  rfl_ring_frame ring_current;
+  int ring_word;
+  rfl_ring_frame sent_frames[longint];
+  longint sent_order[$];
+  longint ring_cycle;
+  int ring_noise_percent;
+  bit ring_run_through;
+  bit ring_decoy;
+  int ring_reset_edges;
+  int ring_release_edges;
+
+  rfl_ring_request pending;
+  rfl_ring_request stale;
+  realtime stale_until;
+
+  int out_count;
+  bit [15:0] out_head;
+  bit [31:0] out_data;
+  longint out_key;
+  longint ring_tolerate_until;
+  bit [15:0] driven_data[16];
+  bit driven_valid[16];
+
+  initial begin
+    ring_current = null;
+    ring_word = 3;
+    ring_cycle = 0;
+    ring_noise_percent = 0;
+    ring_run_through = 0;
+    ring_decoy = 0;
+    ring_reset_edges = 0;
+    ring_release_edges = 0;
+    pending = null;
+    stale = null;
+    stale_until = 0;
+    out_count = 0;
+    out_key = 0;
+    ring_tolerate_until = 0;
+  end
+
+  function automatic rfl_ring_frame noise_frame();
+    int kind;
+    bit [15:0] head;
+    rfl_ring_frame frame;
+    kind = int'(rng.range(1, 3));
+    head = frame_head(kind, int'(rng.range(kind == FrameRequest ? 1 : 0, 15)), rng.chance(50),
+                      int'(rng.range(0, 511)));
+    frame = new(head, 32'(rng.next()));
+    return frame;
+  endfunction
+
+  function automatic rfl_ring_frame next_frame();
+    rfl_ring_frame frame;
+    if (ring_queue.size() != 0)
+      return ring_queue.pop_front();
+    if (ring_noise_percent > 0 && rng.chance(ring_noise_percent))
+      return noise_frame();
+    frame = new(frame_head(FrameEmpty, int'(rng.range(0, 15)), rng.chance(50), int'(rng.range(0, 511))),
+                32'(rng.next()));
+
+    // Data words that read as an owned schema write if a node takes a frame from its middle
+    if (ring_decoy)
+      frame.data = {16'hBEEF, frame_head(FrameRequest, 0, 1, RegSchema + 14)};
+    return frame;
+  endfunction
+
+  // Time that the core's reset state takes to reach the ring node, either way
+  localparam real CoreStateDelay = 40.0;
+
+  // An access taken just before a core reset may still be answered, either way, until this long after it
+  localparam real StaleWindow = 100.0;
+
+  function automatic bit core_reset_certain(realtime t);
+    if (core_resets == 0 || t < core_fall_time + CoreStateDelay)
+      return 0;
+    return !core_rst_n || t <= core_rise_time;
+  endfunction
+
+  function automatic bit core_reset_possible(realtime t);
+    if (core_resets == 0)
+      return 0;
+    if (!core_rst_n)
+      return t >= core_fall_time;
+    return t >= core_fall_time && t <= core_rise_time + CoreStateDelay;
+  endfunction
+
+  function automatic void complete(rfl_ring_request request, reply_kind_t reply, bit [15:0] head, bit [31:0] data);
+    request.reply = reply;
+    request.reply_head = head;
+    request.reply_data = data;
+    request.done = 1;
+  endfunction
+
+  function automatic void ring_frame_out(rfl_ring_frame sent);
+    int out_kind;
+    int in_kind;
+    int hop;
+    bit [15:0] want;
+    string text;
+    rfl_ring_request request;
+    out_kind = int'(out_head[15:14]);
+    in_kind = sent.kind();
+    hop = int'(sent.head[13:10]);
+    text = $sformatf("frame in [%s] out [%s]", frame_text(sent.head, sent.data), frame_text(out_head, out_data));
+    if (sent.cut_at < 3) begin
+      if (out_kind != FrameEmpty)
+        fail($sformatf("broken ring frame was not passed as empty: %s", text));
+      if (sent.request != null)
+        complete(sent.request, ReplyLost, out_head, out_data);
+      return;
+    end
+    case (in_kind)
+      FrameEmpty: begin
+        if (out_kind == FrameEmpty)
+          return;
+        if (out_kind == FrameRequest) begin
+          fail($sformatf("empty ring frame left as a request: %s", text));
+          return;
+        end
+        if (out_head[13:10] != 0)
+          fail($sformatf("inserted response has hop %0d, expected 0: %s", out_head[13:10], text));
+        if (pending != null) begin
+          complete(pending, out_kind == FrameError ? ReplyError : ReplyResponse, out_head, out_data);
+          pending = null;
+        end else if (stale != null && $realtime <= stale_until) begin
+          complete(stale, out_kind == FrameError ? ReplyError : ReplyResponse, out_head, out_data);
+          stale = null;
+        end else begin
+          fail($sformatf("response inserted with no access outstanding (%0.1f ns after the last core reset fell): %s",
+                         $realtime - core_fall_time, text));
+        end
+      end
+      FrameRequest: begin
+        if (hop > 0) begin
+          want = frame_head(FrameRequest, hop - 1, sent.head[9], int'(sent.head[8:0]));
+          if (out_head != want || out_data != sent.data)
+            fail($sformatf("request for another node forwarded wrongly (hop-1 expected): %s", text));
+          if (sent.request != null)
+            complete(sent.request, ReplyLost, out_head, out_data);
+          return;
+        end
+        request = sent.request;
+        if (request == null) begin
+          fail($sformatf("bench sent an owned request without a tracker: %s", text));
+          return;
+        end
+        if (!request.core_target()) begin
+          if (out_kind != FrameResponse || out_head[13:10] != 0)
+            fail($sformatf("node register access not answered in place as a response with hop 0: %s", text));
+          else if (!request.write() && request.address() != RegSensor && out_data != 0)
+            fail($sformatf("unmapped node register read 0x%08h, expected 0: %s", out_data, text));
+          complete(request, out_kind == FrameError ? ReplyError : ReplyResponse, out_head, out_data);
+          return;
+        end
+        case (out_kind)
+          FrameEmpty: begin
+            if (pending != null)
+              fail($sformatf("second core access taken while one is outstanding: %s", text));
+            if (core_reset_certain(sent.time_sent))
+              fail($sformatf("core access taken while the core was in reset: %s", text));
+            if (core_reset_possible($realtime)) begin
+              stale = request;
+              stale_until = $realtime + StaleWindow;
+            end else begin
+              pending = request;
+            end
+          end
+          FrameError: begin
+              if (out_data == 32'(ErrorReset)) begin
+              if (!core_reset_possible(sent.time_sent))
+                fail($sformatf("reset error answer with the core out of reset: %s", text));
+            end else if (out_data == 32'(ErrorBusy)) begin
+              if (pending == null && !(stale != null && $realtime <= stale_until))
+                fail($sformatf("busy answer with no access outstanding: %s", text));
+              if (core_reset_certain(sent.time_sent))
+                fail($sformatf("busy answer where the core was in reset (reset error expected): %s", text));
+            end else begin
+              fail($sformatf("error answer with unknown code: %s", text));
+            end
+            if (out_head[13:10] != 0)
+              fail($sformatf("in-place error answer has hop %0d, expected 0: %s", out_head[13:10], text));
+            complete(request, ReplyError, out_head, out_data);
+          end
+          default: begin
+            fail($sformatf("core register access came out as type %0d: %s", out_kind, text));
+            complete(request, ReplyResponse, out_head, out_data);
+          end
+        endcase
+        if (core_reset_certain(sent.time_sent) && !(out_kind == FrameError && out_data == 32'(ErrorReset)))
+          fail($sformatf("core access during core reset not answered with the reset error: %s", text));
+      end
+      default: begin
+        want = frame_head(in_kind, (hop == 15) ? 15 : hop + 1, sent.head[9], int'(sent.head[8:0]));
+        if (out_head != want || out_data != sent.data)
+          fail($sformatf("passing response not forwarded with hop+1: %s", text));
+      end
+    endcase
+  endfunction
+
+  function automatic void ring_lost_requests();
+    if (pending != null)
+      complete(pending, ReplyLost, '0, '0);
+    pending = null;
+    if (stale != null)
+      complete(stale, ReplyLost, '0, '0);
+    stale = null;
+    foreach (sent_frames[key])
+      if (sent_frames[key].request != null && !sent_frames[key].request.done)
+        complete(sent_frames[key].request, ReplyLost, '0, '0);
+    sent_frames.delete();
+    sent_order.delete();
+    out_count = 0;
+  endfunction
+
+  always @(posedge ring_clk) begin : ring_side
+    rfl_ring_frame frame;
+    bit in_reset;
+    ring_cycle++;
+    in_reset = !ring_rst_n;
+    if (in_reset) begin
+      ring_reset_edges++;
+      ring_release_edges = 0;
+    end else begin
+      ring_reset_edges = 0;
+      ring_release_edges++;
+    end
+
+    if (ring_release_edges == 1)
+      ring_tolerate_until = ring_cycle + 10;
+
+    // Output monitor
+    if (in_reset) begin
+      if (ring_out_valid && ring_reset_edges > HandshakeGrace)
+        fail($sformatf("ring_out_valid high %0d ring edges into the ring reset", ring_reset_edges));
+      if (ring_reset_edges == HandshakeGrace + 1)
+        ring_lost_requests();
+    end else if (ring_out_valid) begin
+      if (ring_out_start) begin
+        if (out_count != 0 && ring_cycle > ring_tolerate_until)
+          fail($sformatf("output ring frame cut after %0d words by a new start", out_count));
+        out_count = 1;
+        out_head = ring_out_data;
+        out_key = ring_cycle - RingSampleOffset;
+      end else if (out_count == 1) begin
+        out_data[15:0] = ring_out_data;
+        out_count = 2;
+      end else if (out_count == 2) begin
+        out_data[31:16] = ring_out_data;
+        out_count = 0;
+        if (sent_frames.exists(out_key)) begin
+          frame = sent_frames[out_key];
+          sent_frames.delete(out_key);
+          ring_frame_out(frame);
+        end else if (ring_cycle > ring_tolerate_until) begin
+          fail($sformatf("output ring frame [%s] has no input frame two ring cycles before it",
+                         frame_text(out_head, out_data)));
+        end
+      end else if (ring_cycle > ring_tolerate_until) begin
+        fail("ring_out_valid word outside a frame");
+      end else if (!driven_valid[4'(ring_cycle - RingSampleOffset)] ||
+                   driven_data[4'(ring_cycle - RingSampleOffset)] != ring_out_data) begin
+        // A word the node passes before its first start must pass unchanged
+        fail($sformatf("word 0x%04h outside a frame after a ring reset, input two cycles before was %s0x%04h",
+                       ring_out_data, driven_valid[4'(ring_cycle - RingSampleOffset)] ? "" : "idle ",
+                       driven_data[4'(ring_cycle - RingSampleOffset)]));
+      end
+    end else if (out_count != 0) begin
+      if (ring_cycle > ring_tolerate_until)
+        fail($sformatf("ring_out_valid fell after %0d words of an output frame", out_count));
+      out_count = 0;
+    end
+
+    // Frames that never came out
+    while (sent_order.size() != 0 && sent_order[0] < ring_cycle - RingSampleOffset - 4) begin
+      if (sent_frames.exists(sent_order[0])) begin
+        frame = sent_frames[sent_order[0]];
+        sent_frames.delete(sent_order[0]);
+        if (frame.request != null && !frame.request.done)
+          complete(frame.request, ReplyLost, '0, '0);
+        if (!frame.restart && ring_rst_n && ring_release_edges > 8 && sent_order[0] > ring_tolerate_until)
+          fail($sformatf("ring frame [%s] did not come out of the node", frame_text(frame.head, frame.data)));
+      end
+      void'(sent_order.pop_front());
+    end
+
+    // Stale core access from before a core reset
+    if (stale != null && $realtime > stale_until) begin
+      complete(stale, ReplyLost, '0, '0);
+      stale = null;
+    end
+
+    // Master, idle while the ring is in reset unless it runs through, as the rest of the ring would
+    if (in_reset && !ring_run_through) begin
+      if (ring_current != null && ring_word < ring_current.cut_at) begin
+        ring_tolerate_until = ring_cycle + 8;
+        if (ring_current.request != null && !ring_current.request.done)
+          complete(ring_current.request, ReplyLost, '0, '0);
+      end
+      ring_current = null;
+      ring_word = 3;
+      ring_in_valid <= 1'b0;
+      ring_in_start <= 1'b0;
+      ring_in_data <= '0;
+      driven_valid[4'(ring_cycle)] = 0;
+    end else if (ring_current == null || ring_word >= ring_current.cut_at) begin
+      if (ring_current != null && ring_current.cut_at < 3 && !ring_current.restart && ring_word == ring_current.cut_at) begin
+        ring_in_valid <= 1'b0;
+        ring_in_start <= 1'b0;
+        ring_in_data <= 16'(rng.next());
+        driven_valid[4'(ring_cycle)] = 0;
+        ring_word++;
+        ring_tolerate_until = ring_cycle + 8;
+      end else begin
+        ring_current = next_frame();
+        ring_current.time_sent = $realtime;
+        if (ring_current.request != null) begin
+          ring_current.request.sent = 1;
+          ring_current.request.sent_cycle = ring_cycle;
+          ring_current.request.sent_time = $realtime;
+        end
+        ring_word = 0;
+        sent_frames[ring_cycle] = ring_current;
+        sent_order.push_back(ring_cycle);
+        if (ring_current.cut_at < 3)
+          ring_tolerate_until = ring_cycle + 8;
+      end
+    end
+    if ((!in_reset || ring_run_through) && ring_word < 3 && ring_word < ring_current.cut_at) begin
+      ring_in_valid <= 1'b1;
+      ring_in_start <= (ring_word == 0);
+      ring_in_data <= ring_current.word(ring_word);
+      driven_valid[4'(ring_cycle)] = 1;
+      driven_data[4'(ring_cycle)] = ring_current.word(ring_word);
+      ring_word++;
+    end
+  end
+
+  // Resets
+
+  task automatic core_reset_pulse(real length);
+    realtime fall;
+    @(posedge core_clk);
+    #(0.08 + (core_period - 0.16) * real'(rng.range(0, 999)) / 1000.0);
+    core_rst_n = 0;
+    core_fall_time = $realtime;
+    fall = $realtime;
+    core_resets++;
+    for (int i = 0; i < 16; i++)
+      schema_ready[i] = (schema_value[i] == 0);
+    if (pending != null) begin
+      stale = pending;
+      pending = null;
+    end
+    stale_until = fall + StaleWindow;
+    #(length);
+    core_rst_n = 1;
+    core_rise_time = $realtime;
+  endtask
+
+  task automatic ring_reset_pulse(real length);
+    @(posedge ring_clk);
+    #(0.1 + (RingPeriod - 0.2) * real'(rng.range(0, 999)) / 1000.0);
+    ring_reset_now(length);
+  endtask
+
+  task automatic ring_reset_now(real length);
+    ring_rst_n = 0;
+    #(length);
+    ring_rst_n = 1;
+    ring_tolerate_until = ring_cycle + 8;
+  endtask
+
+  task automatic ref_reset_pulse(real length);
+    ref_rst_n = 0;
+    #(length);
+    ref_rst_n = 1;
+  endtask
+
+  task automatic all_reset_pulse(real length, real spread);
+    real ring_delay;
+    real ref_delay;
+    ring_delay = spread * real'(rng.range(0, 999)) / 1000.0;
+    ref_delay = spread * real'(rng.range(0, 999)) / 1000.0;
+    fork
+      core_reset_pulse(length);
+      begin
+        #(ring_delay);
+        ring_reset_now(length);
+      end
+      begin
+        #(ref_delay);
+        ref_reset_pulse(length);
+      end
+    join
+  endtask
+
+  // Ring accesses
+
+  task automatic ring_send(rfl_ring_request request);
+    rfl_ring_frame frame;
+    frame = new(request.head, request.data, request);
+    ring_queue.push_back(frame);
+  endtask
+
+  task automatic ring_wait(rfl_ring_request request, int limit_cycles = 400);
+    int waited;
+    waited = 0;
+    while (!request.done && waited < limit_cycles) begin
+      @(posedge ring_clk);
+      waited++;
+    end
+    if (!request.done)
+      complete(request, ReplyLost, '0, '0);
+  endtask
+
+  task automatic ring_access(bit write, int address, bit [31:0] data, output rfl_ring_request request,
+                             input int hop = 0);
+    request = new(write, address, data, hop);
+    ring_send(request);
+    ring_wait(request);
+  endtask
+
+  // Register access that must succeed; reset and busy answers are retried
+  task automatic reg_access(bit write, int address, bit [31:0] data, output bit [31:0] value);
+    rfl_ring_request request;
+    value = 0;
+    for (int attempt = 0; attempt < 40; attempt++) begin
+      ring_access(write, address, data, request);
+      if (request.reply == ReplyResponse) begin
+        value = request.reply_data;
+        return;
+      end
+      repeat (10) @(posedge ring_clk);
+    end
+    fail($sformatf("register %s at 0x%03h never answered: last reply %s", write ? "write" : "read", address,
+                   request.reply.name()));
+  endtask
+
+  task automatic reg_read(int address, output bit [31:0] value);
+    reg_access(0, address, 0, value);
+  endtask
+
+  task automatic reg_write(int address, bit [31:0] data);
+    bit [31:0] ignored;
+    reg_access(1, address, data, ignored);
+  endtask
+
+  task automatic reg_expect(int address, bit [31:0] expected, string what);
+    bit [31:0] value;
+    reg_read(address, value);
+    if (value != expected)
+      fail($sformatf("%s: register 0x%03h reads 0x%08h, expected 0x%08h", what, address, value, expected));
+  endtask
+
+  task automatic write_schema(int index, rfl_schema schema);
+    schema_value[index] = schema.entry();
+    reg_write(RegSchema + index, schema.entry());
+    schema_ready[index] = 1;
+  endtask
+
+  // Entries a core reset cleared are written again
+  task automatic restore_schema();
+    for (int i = 0; i < 16; i++)
+      if (!schema_ready[i]) begin
+        reg_write(RegSchema + i, schema_value[i]);
+        schema_ready[i] = 1;
+      end
+  endtask
+
+  task automatic check_sensor(string what);
+    bit [31:0] value;
+    reg_read(RegSensor, value);
+    if (value[9:0] != rfl_tb_pkg::sensor_temp || value[23:16] != rfl_tb_pkg::sensor_droop || !value[31])
+      fail($sformatf("%s: SENSOR reads 0x%08h, expected temp 0x%03h droop 0x%02h arrived 1", what, value,
+                     rfl_tb_pkg::sensor_temp, rfl_tb_pkg::sensor_droop));
+  endtask
+
+  task automatic set_sensor(int temp, int droop);
+    rfl_tb_pkg::sensor_temp = 10'(temp);
+    rfl_tb_pkg::sensor_droop = 8'(droop);
+  endtask
+
+  // Waits and traffic
+
+  task automatic wait_sent(rfl_ring_request request);
+    while (!request.sent)
+      @(posedge ring_clk);
+  endtask
+
+  task automatic wait_started(int lane, int count);
+    while (agent[lane].started < count)
+      @(posedge core_clk);
+  endtask
+
+  task automatic wait_input_beat();
+    do
+      @(posedge core_clk);
+    while (!(s_axis_tvalid && s_axis_tready));
+  endtask
+
+  task automatic wait_row_middle();
+    do
+      @(posedge core_clk);
+    while (!(m_axis_tvalid && m_axis_tready && !m_axis_tlast));
+  endtask
+
+  task automatic core_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic wait_idle(string what, int limit_cycles = 400000);
+    int waited;
+    waited = 0;
+    while ((work_left() || out_lane_active >= 0) && waited < limit_cycles) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (work_left()) begin
+      fail($sformatf("%s: traffic did not finish in %0d core cycles", what, limit_cycles));
+      report_lanes();
+    end
+    core_cycles(64);
+  endtask
+
+  function automatic int total_due();
+    int total;
+    total = 0;
+    for (int l = 0; l < Lanes; l++)
+      total += agent[l].records_due();
+    return total;
+  endfunction
+
+  function automatic rfl_column random_column(rfl_schema schema, int rows, rfl_shape shape, bit aligned = 0);
+    rfl_column column;
+    longint unsigned bases[4];
+    for (int i = 0; i < 4; i++)
+      bases[i] = aligned ? 0 : longint'(rng.range(0, 3000));
+    column = new(schema, bases[0], bases[1], bases[2], bases[3]);
+    column.fill_random(rng, rows, shape);
+    return column;
+  endfunction
+
+  // Row groups of random size over the whole column, dealt to lanes
+  task automatic deal_groups(rfl_column column, int schema_index, int min_rows, int max_rows, int empty_percent,
+                             int lane = -1, int first_lane = 0);
+    longint unsigned row;
+    longint unsigned end_row;
+    int rows;
+    rfl_group g;
+    row = column.level[0].base;
+    end_row = row + longint'(column.level[0].lists());
+    while (row < end_row) begin
+      rows = rng.chance(empty_percent) ? 0 : int'(rng.range(min_rows, max_rows));
+      if (row + longint'(rows) > end_row)
+        rows = int'(end_row - row);
+      g = new(column, schema_index, row, rows);
+      agent[(lane >= 0) ? lane : int'(rng.range(first_lane, Lanes - 1))].add_group(g);
+      row += longint'(rows);
+    end
+  endtask
+
+  function automatic rfl_shape flat_shape(int leaves);
+    rfl_shape shape;
+    shape = new();
+    shape.set(0, leaves, leaves);
+    return shape;
+  endfunction
+
+  // Tests
+
+  task automatic test_workload();
+    rfl_schema schema;
+    rfl_column column;
+    rfl_group g;
+    longint total;
+    int figure;
+    schema = new(1, 1, 8);
+    write_schema(0, schema);
+    column = new(schema, 0, 0, 0, 0);
+    column.fill_random(rng, 2048, flat_shape(16));
+    for (int i = 0; i < 32; i++) begin
+      g = new(column, 0, 64 * i, 64);
+      agent[i % Lanes].add_group(g);
+    end
+    total = 0;
+    for (int l = 0; l < Lanes; l++)
+      for (int i = 0; i < agent[l].groups.size(); i++)
+        total += agent[l].groups[i].output_beats();
+    figure_start_beat = beats_out + total / 8;
+    figure_end_beat = beats_out + total * 7 / 8;
+    wait_idle("workload");
+    figure = int'((figure_end_beat - figure_start_beat) * 1000 / (figure_end_cycle - figure_start_cycle));
+    note($sformatf("workload: %0d output beats, %0d in the window over %0d core cycles", total,
+                   figure_end_beat - figure_start_beat, figure_end_cycle - figure_start_cycle));
+    $display("FIGURE out_beats_per_kcycle %0d", figure);
+    if (figure < ThroughputLimit)
+      fail($sformatf("sustained workload gives %0d output beats per 1000 cycles, below %0d", figure,
+                     ThroughputLimit));
+  endtask
+
+  // Random nested columns over the schema table
+  rfl_schema table_schema[16];
+
+  task automatic random_schemas(int first, int count);
+    rfl_schema schema;
+    int widths[4];
+    for (int i = first; i < first + count; i++) begin
+      for (int f = 0; f < 4; f++)
+        widths[f] = 1 << rng.range(0, 3);
+      schema = new(int'(rng.range(1, 3)), int'(rng.range(1, 4)), widths[0], widths[1], widths[2], widths[3]);
+      if (i == 3) begin
+        schema.levels = 1;
+        schema.zero_levels_code = 1;
+      end
+      table_schema[i] = schema;
+      write_schema(i, schema);
+    end
+  endtask
+
+  function automatic rfl_shape nested_shape(int levels, int null_percent);
+    rfl_shape shape;
+    shape = new();
+    for (int l = 0; l < 3; l++)
+      shape.set(l, 0, (levels == 3) ? 3 : (levels == 2) ? 4 : 9, null_percent, 40);
+    return shape;
+  endfunction
+
+  task automatic test_nested();
+    rfl_column column;
+    int index;
+    ready_percent = 85;
+    stream_pick = StreamRandom;
+    lane_pick = PickRandom;
+
+    // Two rounds, the second with new schemas in the other half of the table
+    for (int round = 0; round < 2; round++) begin
+      random_schemas(8 * round, 8);
+      for (int c = 0; c < 24; c++) begin
+        index = 8 * round + c % 8;
+        column = random_column(table_schema[index], int'(rng.range(20, 70)),
+                               nested_shape(table_schema[index].levels, (c % 3 == 0) ? 0 : 20));
+        deal_groups(column, index, 1, 16, 15);
+      end
+      wait_idle("nested");
+    end
+  endtask
+
+  task automatic test_window();
+    rfl_schema schema;
+    rfl_column column;
+    rfl_group g;
+    rfl_shape shape;
+
+    // 200 leaves, then 300 leaves (oversize), then 509 and 510 four-byte leaves across the 2048-byte edge
+    schema = new(1, 1, 8);
+    write_schema(0, schema);
+    column = new(schema, 100, 0, 0, 37);
+    column.push_list(0, 3);
+    column.push_list(0, 200);
+    column.push_list(0, 5);
+    column.push_list(0, 300);
+    column.push_list(0, 16);
+    column.push_list(0, 0);
+    column.push_list(0, 130);
+    column.fill_leaves(rng);
+    g = new(column, 0, 100, 7);
+    agent[0].add_group(g);
+
+    schema = new(1, 1, 4);
+    write_schema(1, schema);
+    column = new(schema, 5, 0, 0, 1001);
+    column.push_list(0, 509);
+    column.push_list(0, 510);
+    column.push_list(0, 2);
+    column.fill_leaves(rng);
+    g = new(column, 1, 5, 3);
+    agent[1].add_group(g);
+
+    // 300 child lists in one row
+    schema = new(2, 1, 1);
+    write_schema(2, schema);
+    column = new(schema, 0, 77, 0, 13);
+    column.push_list(0, 1);
+    column.push_list(0, 300);
+    column.push_list(0, 2);
+    for (int i = 0; i < 303; i++)
+      column.push_list(1, int'(rng.range(0, 3)), !rng.chance(10));
+    column.fill_leaves(rng);
+    g = new(column, 2, 0, 3);
+    agent[2].add_group(g);
+
+    // 33 and 40 four-field structs
+    schema = new(1, 4, 8, 4, 2, 1);
+    write_schema(3, schema);
+    column = new(schema, 9, 0, 0, 3);
+    column.push_list(0, 33);
+    column.push_list(0, 40);
+    column.push_list(0, 31);
+    column.fill_leaves(rng);
+    g = new(column, 3, 9, 3);
+    agent[3].add_group(g);
+
+    // The same shapes again behind each other on one lane
+    schema = new(3, 2, 2, 8);
+    write_schema(4, schema);
+    shape = new();
+    shape.set(0, 1, 2);
+    shape.set(1, 100, 160);
+    shape.set(2, 0, 3);
+    column = random_column(schema, 3, shape);
+    g = new(column, 4, column.level[0].base, 3);
+    agent[1].add_group(g);
+    lane_pick = PickRandom;
+    wait_idle("window");
+  endtask
+
+  task automatic test_validity();
+    rfl_schema schema;
+    rfl_column column;
+    rfl_shape shape;
+    rfl_group g;
+    longint unsigned row;
+    stream_pick = StreamValidityFirst;
+    ready_percent = 90;
+
+    // Two levels: many small groups inside one validity block, then groups across blocks
+    schema = new(2, 2, 4, 1);
+    write_schema(0, schema);
+    shape = new();
+    shape.set(0, 0, 5, 30, 30);
+    shape.set(1, 0, 3, 30, 30);
+    column = random_column(schema, 600, shape);
+    row = column.level[0].base;
+    for (int i = 0; i < 12; i++) begin
+      g = new(column, 0, row, 7);
+      agent[i % 2].add_group(g);
+      row += 7;
+    end
+    g = new(column, 0, row, 300);
+    agent[2].add_group(g);
+    row += 300;
+    g = new(column, 0, row, 600 - 84 - 300);
+    agent[3].add_group(g);
+
+    // Three levels with nulls everywhere
+    schema = new(3, 1, 2);
+    write_schema(1, schema);
+    shape = new();
+    shape.set(0, 0, 4, 25, 50);
+    shape.set(1, 0, 4, 25, 50);
+    shape.set(2, 0, 4, 25, 50);
+    column = random_column(schema, 160, shape);
+    deal_groups(column, 1, 5, 40, 5);
+
+    // Level-2 ranges over several validity blocks
+    schema = new(3, 2, 1, 4);
+    write_schema(2, schema);
+    shape = new();
+    shape.set(0, 1, 3, 10, 50);
+    shape.set(1, 20, 60, 10, 50);
+    shape.set(2, 0, 5, 20, 50);
+    column = random_column(schema, 40, shape);
+    deal_groups(column, 2, 4, 12, 0);
+    wait_idle("validity");
+  endtask
+
+  task automatic test_burst();
+    rfl_schema schema;
+    rfl_column column;
+    lane_pick = PickBurst;
+    schema = new(1, 1, 8);
+    write_schema(0, schema);
+    column = random_column(schema, 600, flat_shape(16), 1);
+    deal_groups(column, 0, 10, 30, 0);
+    schema = new(2, 3, 8, 1, 2);
+    write_schema(1, schema);
+    column = random_column(schema, 300, nested_shape(2, 15));
+    deal_groups(column, 1, 5, 20, 5);
+    wait_idle("burst");
+  endtask
+
+  task automatic test_ready();
+    rfl_schema schema;
+    rfl_column column;
+    schema = new(1, 1, 8);
+    write_schema(0, schema);
+    column = random_column(schema, 600, flat_shape(16), 1);
+    deal_groups(column, 0, 10, 40, 0);
+    schema = new(2, 2, 1, 8);
+    write_schema(1, schema);
+    column = random_column(schema, 300, nested_shape(2, 20));
+    deal_groups(column, 1, 4, 20, 5);
+    for (int phase = 0; total_due() > 0 && phase < 400; phase++) begin
+      case (phase % 5)
+        0: ready_percent = 50;
+        1: ready_percent = 10;
+        2: ready_percent = 95;
+        3: ready_percent = 0;
+        default: ready_percent = 70;
+      endcase
+      core_cycles(int'(rng.range(20, 300)));
+    end
+    ready_percent = 60;
+    wait_idle("ready");
+  endtask
+
+  // Raise the alarm a given phase after an accepted beat
+  task automatic droop_pulse(int cycle_offset, real phase, int high_cycles);
+    wait_input_beat();
+    core_cycles(cycle_offset);
+    #(0.05 + phase);
+    rfl_tb_pkg::sensor_alarm = 1;
+    droop_events++;
+    core_cycles(high_cycles);
+    #(0.05 + phase / 2.0);
+    rfl_tb_pkg::sensor_alarm = 0;
+  endtask
+
+  task automatic test_droop();
+    rfl_schema schema;
+    rfl_column column;
+    bit [31:0] status;
+    schema = new(1, 1, 8);
+    write_schema(0, schema);
+    column = random_column(schema, 1400, flat_shape(16), 1);
+    deal_groups(column, 0, 40, 80, 0);
+    core_cycles(300);
+
+    // Each phase of a beat and of a leaf write
+    for (int k = 0; k < 24; k++) begin
+      droop_pulse(k % 4, (core_period - 0.1) * real'(k % 12) / 12.0, int'(rng.range(30, 160)));
+      core_cycles(int'(rng.range(40, 200)));
+    end
+
+    // A gap shorter than the release count keeps the stall
+    droop_pulse(1, 0.3, 60);
+    core_cycles(8);
+    rfl_tb_pkg::sensor_alarm = 1;
+    core_cycles(40);
+    reg_read(RegStatus, status);
+    if (!status[31])
+      fail($sformatf("STATUS 0x%08h during a droop stall, bit 31 clear", status));
+    rfl_tb_pkg::sensor_alarm = 0;
+    core_cycles(200);
+
+    // Through a core reset with the alarm held high
+    rfl_tb_pkg::sensor_alarm = 1;
+    droop_events++;
+    core_cycles(20);
+    core_reset_pulse(ResetMinimum);
+    core_cycles(60);
+    rfl_tb_pkg::sensor_alarm = 0;
+    restore_schema();
+    core_cycles(100);
+
+    // A core reset alone also starts stalled
+    core_reset_pulse(ResetMinimum);
+    restore_schema();
+    wait_idle("droop");
+    reg_read(RegStatus, status);
+    if (status != 0)
+      fail($sformatf("STATUS 0x%08h at idle after the droop test, expected 0", status));
+  endtask
+
+  // Traffic mix for the reset runs. Schema 0 keeps its reset value, so lane 0 can take a header in the first
+  // ready cycle after a core reset, before the other entries are written again.
+  task automatic reset_traffic(int rows);
+    rfl_schema schema;
+    rfl_column column;
+    rfl_shape shape;
+    schema = new(1, 1, 1);
+    schema.zero_levels_code = 1;
+    write_schema(0, schema);
+    shape = new();
+    shape.set(0, 30, 120, 10);
+    column = random_column(schema, rows, shape);
+    deal_groups(column, 0, 5, 25, 5, 0);
+    schema = new(1, 1, 8);
+    write_schema(1, schema);
+    column = random_column(schema, rows, flat_shape(16), 1);
+    deal_groups(column, 1, 10, 30, 0, -1, 1);
+    schema = new(2, 2, 4, 2);
+    write_schema(2, schema);
+    column = random_column(schema, rows / 2, nested_shape(2, 15));
+    deal_groups(column, 2, 5, 20, 5, -1, 1);
+  endtask
+
+  task automatic check_counters(string what);
+    for (int l = 0; l < Lanes; l++) begin
+      reg_expect(RegRows + 4 * l, 32'(agent[l].rows_received), $sformatf("%s: ROWS of lane %0d", what, l));
+      reg_expect(RegGroups + 4 * l, 32'(agent[l].groups_completed), $sformatf("%s: GROUPS of lane %0d", what, l));
+    end
+  endtask
+
+  task automatic test_reset_core();
+    rfl_ring_request request;
+    rfl_ring_request during;
+    bit [31:0] value;
+    reset_traffic(400);
+    ready_percent = 70;
+    core_cycles(400);
+
+    // Every cycle of an output row, every phase of the core clock
+    for (int k = 0; k < 12; k++) begin
+      wait_row_middle();
+      core_cycles(k % 4);
+      core_reset_pulse(ResetMinimum + ((k % 4 == 3) ? real'(rng.range(0, 200)) : 0.0));
+      restore_schema();
+      core_cycles(int'(rng.range(100, 600)));
+    end
+
+    // Every cycle of an input beat
+    for (int k = 0; k < 4; k++) begin
+      wait_input_beat();
+      core_cycles(k);
+      core_reset_pulse(ResetMinimum);
+      restore_schema();
+      core_cycles(300);
+    end
+
+    // Each phase of the register bridge handshake; a cleared write must not land after the reset
+    for (int k = 0; k < 14; k++) begin
+      request = new(1, RegSchema + 9, 32'hA5A0_0000 | 32'(k), 0);
+      ring_send(request);
+      wait_sent(request);
+      #(RingPeriod * 0.6 + 4.1 * real'(k));
+      fork
+        core_reset_pulse(ResetMinimum + 60.0);
+        begin
+          #(CoreStateDelay + 12.0);
+          ring_access(0, RegStatus, 0, during);
+        end
+      join
+      ring_wait(request);
+      if (during.reply != ReplyError || during.reply_data != 32'(ErrorReset))
+        fail($sformatf("access during the core reset answered %s data 0x%08h, expected the reset error",
+                       during.reply.name(), during.reply_data));
+      restore_schema();
+      reg_expect(RegSchema + 9, 0, $sformatf("schema entry written %0.1f ns before a core reset", 4.1 * real'(k)));
+      core_cycles(100);
+    end
+
+    wait_idle("reset_core");
+    check_counters("after the last core reset");
+    reg_read(RegStatus, value);
+    if (value != 0)
+      fail($sformatf("STATUS 0x%08h at idle, expected 0", value));
+  endtask
+
+  task automatic test_reset_domains();
+    rfl_ring_request request;
+    rfl_ring_request first;
+    bit [31:0] value;
+    int temp;
+    reset_traffic(300);
+    ready_percent = 85;
+    set_sensor(10'h155, 8'h3C);
+    core_cycles(300);
+
+    // Ring reset in every phase of a bridge access and of a frame
+    for (int k = 0; k < 16; k++) begin
+      request = new(k % 2, RegSchema + 10, 32'h0000_0A00 | 32'(k), 0);
+      ring_send(request);
+      wait_sent(request);
+      #(1.3 + 2.7 * real'(k));
+      ring_reset_now(ResetMinimum + ((k % 5 == 4) ? 40.0 : 0.0));
+      first = new(0, RegSchema + 11, 0, 0);
+      ring_send(first);
+      ring_wait(first);
+      reg_write(RegSchema + 11, 32'(k) * 32'h0000_0111);
+      reg_expect(RegSchema + 11, 32'(k) * 32'h0000_0111, "after a ring reset");
+      reg_read(RegSchema + 10, value);
+      if (value != 0 && value[11:8] != 4'hA)
+        fail($sformatf("schema entry 10 reads 0x%08h after a ring reset during its write", value));
+      core_cycles(int'(rng.range(50, 300)));
+    end
+    core_cycles(300);
+    check_sensor("after ring resets");
+
+    // Frames keep coming through the ring reset, so the release falls inside a frame
+    reg_write(RegSchema + 14, 32'h0000_0ABC);
+    ring_run_through = 1;
+    ring_decoy = 1;
+    for (int k = 0; k < 6; k++) begin
+      ring_reset_pulse(ResetMinimum + 3.0 * real'(k));
+      repeat (20) @(posedge ring_clk);
+      reg_expect(RegSchema + 11, 32'h0000_0FFF, "after a ring reset inside a frame");
+    end
+    ring_decoy = 0;
+    ring_run_through = 0;
+    reg_expect(RegSchema + 14, 32'h0000_0ABC, "schema entry 14 after decoy frames across ring resets");
+
+    // Ref reset alone, in each phase of the sensor hold period
+    for (int k = 0; k < 8; k++) begin
+      temp = int'(rng.range(0, 1023));
+      #(1.7 + 5.3 * real'(k));
+      fork
+        ref_reset_pulse(ResetMinimum + 120.0);
+        begin
+          #(20.0);
+          set_sensor(temp, int'(rng.range(0, 255)));
+          #(20.0);
+          reg_read(RegSensor, value);
+          if (!value[31])
+            fail($sformatf("SENSOR 0x%08h during a ref reset lost its arrived bit", value));
+        end
+      join
+      #(200.0);
+      check_sensor("after a ref reset");
+    end
+
+    // Ring reset while the sensor side is held in reset: nothing has arrived since
+    fork
+      ref_reset_pulse(600.0);
+      begin
+        #(150.0);
+        ring_reset_pulse(ResetMinimum);
+        #(200.0);
+        reg_read(RegSensor, value);
+        if (value[31])
+          fail($sformatf("SENSOR 0x%08h after a ring reset with the sensor side in reset, arrived bit set",
+                         value));
+      end
+    join
+    #(200.0);
+    check_sensor("after ring and ref resets");
+    wait_idle("reset_domains");
+  endtask
+
+  task automatic test_reset_all();
+    bit [31:0] value;
+    rfl_ring_request request;
+    reset_traffic(300);
+    ready_percent = 80;
+    ring_noise_percent = 30;
+    set_sensor(10'h2A7, 8'h81);
+    for (int k = 0; k < 5; k++) begin
+      core_cycles(int'(rng.range(200, 2000)));
+      if (k % 2 == 0)
+        wait_row_middle();
+      if (k % 2 == 1) begin
+        request = new(0, RegStatus + k, 0, 0);
+        ring_send(request);
+      end
+      set_sensor(int'(rng.range(0, 1023)), int'(rng.range(0, 255)));
+      all_reset_pulse(ResetMinimum, (k == 0) ? 0.0 : 6.0);
+      restore_schema();
+      #(250.0);
+      check_sensor("after all resets");
+    end
+    ring_noise_percent = 0;
+    wait_idle("reset_all");
+    check_counters("after the last reset of all domains");
+    reg_read(RegStatus, value);
+    if (value != 0)
+      fail($sformatf("STATUS 0x%08h at idle, expected 0", value));
+  endtask
+
+  task automatic test_ring();
+    rfl_ring_request request;
+    rfl_ring_request second;
+    rfl_ring_frame frame;
+    rfl_schema schema;
+    rfl_column column;
+    rfl_group g;
+    bit [31:0] values[16];
+    bit [31:0] value;
+    int rows_before;
+    int rows_after;
+
+    // Schema table with traffic for other nodes around every access
+    ring_noise_percent = 60;
+    for (int i = 0; i < 16; i++) begin
+      values[i] = 32'(rng.next());
+      reg_write(RegSchema + i, values[i]);
+    end
+    begin
+      string wrong;
+      wrong = "";
+      for (int i = 0; i < 16; i++) begin
+        reg_read(RegSchema + i, value);
+        if (value != values[i])
+          wrong = {wrong, $sformatf(" %0d:0x%08h/0x%08h", i, value, values[i])};
+      end
+      if (wrong != "")
+        fail($sformatf("SCHEMA read back differs from the 32-bit value written (entry:read/written):%s", wrong));
+    end
+
+    // Unmapped addresses in the core and in the node
+    reg_write('h011, 32'hFFFF_FFFF);
+    reg_expect('h011, 0, "unmapped core register");
+    reg_expect('h030, 0, "unmapped core register");
+    reg_expect('h0FF, 0, "unmapped core register");
+    ring_access(1, 'h1FF, 32'h1234_5678, request);
+    if (request.reply != ReplyResponse)
+      fail($sformatf("write to 0x1FF answered %s", request.reply.name()));
+    ring_access(0, 'h1FF, 0, request);
+    if (request.reply != ReplyResponse || request.reply_data != 0)
+      fail($sformatf("read of 0x1FF answered %s 0x%08h, expected a response of 0", request.reply.name(),
+                     request.reply_data));
+    ring_access(0, 'h101, 0, request);
+
+    // Hop counts
+    ring_access(0, RegSchema + 2, 0, request, 15);
+    if (request.reply != ReplyLost)
+      fail("request with hop 15 was answered by the node");
+    ring_access(0, RegSchema + 2, 0, request, 1);
+    for (int h = 0; h < 16; h++) begin
+      frame = new(frame_head(FrameResponse, h, h % 2, h * 31), 32'(rng.next()));
+      ring_queue.push_back(frame);
+      frame = new(frame_head(FrameError, h, h % 2, h * 17), 32'(rng.next()));
+      ring_queue.push_back(frame);
+    end
+
+    // Sensor codes
+    set_sensor(10'h3A5, 8'h5E);
+    #(200.0);
+    check_sensor("sensor read");
+    set_sensor(10'h05A, 8'hC3);
+    #(200.0);
+    check_sensor("sensor read after a change");
+
+    // Busy answer: a second access right behind the first
+    ring_noise_percent = 0;
+    request = new(0, RegSchema + 5, 0, 0);
+    second = new(0, RegSchema + 6, 0, 0);
+    ring_send(request);
+    ring_send(second);
+    ring_wait(request);
+    ring_wait(second);
+    if (request.reply != ReplyResponse || request.reply_data != values[5])
+      fail($sformatf("first of two accesses answered %s 0x%08h", request.reply.name(), request.reply_data));
+    if (second.reply != ReplyError || second.reply_data != 32'(ErrorBusy))
+      fail($sformatf("second access behind an outstanding one answered %s 0x%08h, expected busy",
+                     second.reply.name(), second.reply_data));
+
+    // Broken frames: valid falls, and a start recurs with a good frame behind it
+    frame = new(frame_head(FrameRequest, 0, 1, RegSchema + 12), 32'hDEAD_0001);
+    frame.cut_at = 1;
+    ring_queue.push_back(frame);
+    frame = new(frame_head(FrameRequest, 0, 1, RegSchema + 12), 32'hDEAD_0002);
+    frame.cut_at = 2;
+    ring_queue.push_back(frame);
+    frame = new(frame_head(FrameRequest, 0, 1, RegSchema + 12), 32'hDEAD_0003);
+    frame.cut_at = 2;
+    frame.restart = 1;
+    ring_queue.push_back(frame);
+    request = new(0, RegSchema + 13, 0, 0);
+    ring_send(request);
+    ring_wait(request);
+    if (request.reply != ReplyResponse || request.reply_data != values[13])
+      fail($sformatf("read right behind a broken frame answered %s 0x%08h, expected 0x%08h", request.reply.name(),
+                     request.reply_data, values[13]));
+    reg_expect(RegSchema + 12, values[12], "schema entry after broken write frames");
+
+    // Counters after traffic, then cleared
+    ring_noise_percent = 40;
+    schema = new(1, 1, 8);
+    write_schema(0, schema);
+    schema = new(2, 2, 2, 4);
+    write_schema(1, schema);
+    column = random_column(schema, 200, nested_shape(2, 10));
+    deal_groups(column, 1, 10, 30, 0);
+    wait_idle("ring counters");
+    check_counters("after traffic");
+    reg_expect(RegStatus, 0, "STATUS at idle");
+    for (int l = 0; l < Lanes; l++) begin
+      reg_write(RegRows + 4 * l, 32'(rng.next()));
+      reg_write(RegGroups + 4 * l, 0);
+      reg_write(RegErrors + 4 * l, 1);
+    end
+    for (int l = 0; l < Lanes; l++) begin
+      reg_expect(RegRows + 4 * l, 0, "ROWS after a write");
+      reg_expect(RegGroups + 4 * l, 0, "GROUPS after a write");
+      reg_expect(RegErrors + 4 * l, 0, "ERRORS after a write");
+      agent[l].rows_received = 0;
+      agent[l].groups_completed = 0;
+    end
+
+    // Clear while rows leave: the count is bounded by the rows before and after the write
+    column = random_column(schema, 160, nested_shape(2, 10));
+    deal_groups(column, 1, 10, 30, 0, 2);
+    core_cycles(400);
+    rows_before = agent[2].rows_received;
+    reg_write(RegRows + 8, 0);
+    rows_after = agent[2].rows_received;
+    wait_idle("ring counter clear");
+    reg_read(RegRows + 8, value);
+    if (value > 32'(agent[2].rows_received - rows_before) || value < 32'(agent[2].rows_received - rows_after))
+      fail($sformatf("ROWS of lane 2 reads %0d after a clear in traffic, expected %0d to %0d", value,
+                     agent[2].rows_received - rows_after, agent[2].rows_received - rows_before));
+
+    // Group active and header pending
+    column = random_column(schema, 40, nested_shape(2, 10));
+    g = new(column, 1, column.level[0].base, 20);
+    agent[0].add_group(g);
+    g = new(column, 1, column.level[0].base + 20, 20);
+    agent[0].add_group(g);
+    for (int s = 0; s < 7; s++)
+      agent[0].stream_hold[s] = 1;
+    wait_started(0, agent[0].groups.size() - 1);
+    core_cycles(50);
+    inject.push_back(agent[0].take_header());
+    core_cycles(50);
+    reg_read(RegStatus, value);
+    if (value[0] != 1 || value[1] != 1)
+      fail($sformatf("STATUS 0x%08h with lane 0 active and a header pending, bits 0 and 1 expected", value));
+    for (int s = 0; s < 7; s++)
+      agent[0].stream_hold[s] = 0;
+    wait_idle("ring status");
+
+    // Error answer during a core reset
+    fork
+      core_reset_pulse(300.0);
+      begin
+        #(100.0);
+        ring_access(0, RegStatus, 0, request);
+        if (request.reply != ReplyError || request.reply_data != 32'(ErrorReset))
+          fail($sformatf("access during a core reset answered %s 0x%08h, expected the reset error",
+                         request.reply.name(), request.reply_data));
+        check_sensor("sensor read during a core reset");
+      end
+    join
+    restore_schema();
+    reg_expect(RegRows, 0, "ROWS after a core reset");
+    ring_noise_percent = 0;
+  endtask
+
+  // Three groups on one lane, the middle one with an offset that the walker must read corrupted
+  task automatic errors_parity(int lane, rfl_schema schema, int index, int level, longint unsigned base);
+    rfl_column column;
+    rfl_group g[3];
+    rfl_shape shape;
+    longint unsigned row;
+    longint unsigned bad;
+    int unsigned value;
+    shape = new();
+    shape.set(0, 1, 6);
+    shape.set(1, 1, 4);
+    column = new(schema, 40, base, base * 2, base * 3);
+    column.fill_random(rng, 60, shape);
+    row = 40;
+    for (int i = 0; i < 3; i++) begin
+      g[i] = new(column, index, row, 20);
+      row += 20;
+    end
+
+    // End entry of a list in the middle of the second group
+    if (level == 0)
+      bad = g[1].first_row + 9;
+    else
+      bad = column.level[0].entry(g[1].first_row + 6) + 1;
+    value = column.level[level].entry(bad);
+    column.mark_bad(level, bad);
+    g[1].expect_records();
+    if (g[1].offset_word_uses(value) != 1)
+      fail($sformatf("bench: corrupted offset value %0d used %0d times", value, g[1].offset_word_uses(value)));
+    rfl_tb_pkg::corrupt_offset = longint'(value);
+    for (int i = 0; i < 3; i++)
+      agent[lane].add_group(g[i]);
+    wait_idle("parity error");
+    rfl_tb_pkg::corrupt_offset = -1;
+  endtask
+
+  task automatic test_errors();
+    rfl_schema flat;
+    rfl_schema nested;
+    rfl_column column;
+    rfl_group g;
+    rfl_group extra;
+    rfl_beat b;
+    int protocol[Lanes];
+    bit [31:0] value;
+    for (int l = 0; l < Lanes; l++)
+      protocol[l] = 0;
+    flat = new(1, 1, 8);
+    write_schema(0, flat);
+    nested = new(2, 2, 4, 2);
+    write_schema(1, nested);
+
+    // Parity errors, one lane at a time so the corrupted value is written once
+    errors_parity(0, flat, 0, 0, 1000000);
+    errors_parity(2, nested, 1, 1, 3000000);
+    errors_parity(2, nested, 1, 0, 5000000);
+
+    // End before start
+    column = new(flat, 200, 0, 0, 64);
+    column.fill_random(rng, 30, flat_shape(8));
+    column.level[0].set_entry(205, column.level[0].entry(204) - 3);
+    g = new(column, 0, 200, 10);
+    agent[1].add_group(g);
+    g = new(column, 0, 210, 20);
+    agent[1].add_group(g);
+    wait_idle("end before start");
+    for (int l = 0; l < Lanes; l++) begin
+      reg_read(RegErrors + 4 * l, value);
+      if (value[15:0] != 16'(agent[l].offset_errors))
+        fail($sformatf("ERRORS of lane %0d reads 0x%08h, expected %0d offset errors", l, value,
+                       agent[l].offset_errors));
+      if (agent[l].offset_errors > 0)
+        reg_expect(RegAbortRow + 4 * l, 32'(agent[l].abort_row), $sformatf("ABORT_ROW of lane %0d", l));
+    end
+
+    // Data beats for a lane without a group
+    b = new(KindLeaves, 0, {8{32'hBAD0_0001}});
+    b.lane = 3;
+    inject.push_back(b);
+    b = new(KindOffsets, 0, {8{32'hBAD0_0002}});
+    b.lane = 3;
+    inject.push_back(b);
+    protocol[3] += 2;
+
+    // Over credit: leaves fill their region while the offsets are held back
+    column = new(flat, 0, 0, 0, 0);
+    column.push_list(0, 200);
+    column.push_list(0, 16);
+    column.fill_leaves(rng);
+    g = new(column, 0, 0, 2);
+    agent[0].add_group(g);
+    agent[0].stream_hold[0] = 1;
+    wait_started(0, agent[0].groups.size());
+    while (agent[0].credit[3] != 0)
+      @(posedge core_clk);
+    core_cycles(300);
+    if (agent[0].credit[3] != 0)
+      fail("leaf credit returned while the walker had no offsets");
+    b = new(KindLeaves, 0, {8{32'hBAD0_0003}});
+    b.lane = 0;
+    inject.push_back(b);
+    protocol[0]++;
+    core_cycles(20);
+    agent[0].stream_hold[0] = 0;
+    wait_idle("over credit");
+
+    // Level and field beyond the schema during an active group
+    column = new(flat, 0, 0, 0, 0);
+    column.fill_random(rng, 30, flat_shape(16));
+    g = new(column, 0, 0, 30);
+    agent[1].add_group(g);
+    for (int s = 0; s < 7; s++)
+      agent[1].stream_hold[s] = 1;
+    wait_started(1, agent[1].groups.size());
+    b = new(KindOffsets, 1, {8{32'hBAD0_0004}});
+    b.lane = 1;
+    inject.push_back(b);
+    b = new(KindLeaves, 2, {8{32'hBAD0_0005}});
+    b.lane = 1;
+    inject.push_back(b);
+    b = new(KindValidity, 2, {8{32'hBAD0_0006}});
+    b.lane = 1;
+    inject.push_back(b);
+    protocol[1] += 3;
+    core_cycles(30);
+    for (int s = 0; s < 7; s++)
+      agent[1].stream_hold[s] = 0;
+    wait_idle("bad level and field");
+
+    // Header while the header register is full
+    column = new(flat, 0, 0, 0, 0);
+    column.fill_random(rng, 60, flat_shape(16));
+    g = new(column, 0, 0, 30);
+    agent[2].add_group(g);
+    g = new(column, 0, 30, 30);
+    agent[2].add_group(g);
+    agent[2].stream_hold[3] = 1;
+    wait_started(2, agent[2].groups.size() - 1);
+    core_cycles(100);
+    inject.push_back(agent[2].take_header());
+    core_cycles(50);
+    extra = new(column, 0, 0, 5);
+    extra.set_lane(2);
+    inject.push_back(extra.header_beat());
+    protocol[2]++;
+    core_cycles(30);
+    agent[2].stream_hold[3] = 0;
+    wait_idle("header register full");
+
+    // A lane whose groups are all done
+    b = new(KindLeaves, 0, {8{32'hBAD0_0007}});
+    b.lane = 0;
+    inject.push_back(b);
+    protocol[0]++;
+    core_cycles(200);
+
+    for (int l = 0; l < Lanes; l++) begin
+      reg_read(RegErrors + 4 * l, value);
+      if (value[31:16] != 16'(protocol[l]) || value[15:0] != 16'(agent[l].offset_errors))
+        fail($sformatf("ERRORS of lane %0d reads 0x%08h, expected %0d protocol and %0d offset errors", l, value,
+                       protocol[l], agent[l].offset_errors));
+    end
+  endtask
+
+  // Main sequence
+
+  initial begin : main
+    configure();
+    scan_en = 0;
+    test_mode = 0;
+    scan_in = 0;
+    s_axis_tvalid = 0;
+    s_axis_tdata = 0;
+    s_axis_tuser = 0;
+    s_axis_tdest = 0;
+    m_axis_tready = 1;
+    ring_in_valid = 0;
+    ring_in_start = 0;
+    ring_in_data = 0;
+    core_rst_n = 0;
+    ring_rst_n = 0;
+    ref_rst_n = 0;
+    rfl_tb_pkg::sensor_alarm = 0;
+    rfl_tb_pkg::corrupt_offset = -1;
+    note($sformatf("test %s seed %0d core period %0.3f ns", test_name, seed, core_period));
+
+    #(ResetMinimum + 13.0);
+    ref_rst_n = 1;
+    #(3.1);
+    ring_rst_n = 1;
+    #(2.3);
+    core_rst_n = 1;
+    core_rise_time = $realtime;
+    core_cycles(StallRelease + 8);
+
+    case (test_name)
+      "workload": test_workload();
+      "nested": test_nested();
+      "window": test_window();
+      "validity": test_validity();
+      "burst": test_burst();
+      "ready": test_ready();
+      "droop": test_droop();
+      "reset_core": test_reset_core();
+      "reset_domains": test_reset_domains();
+      "reset_all": test_reset_all();
+      "ring": test_ring();
+      "errors": test_errors();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    core_cycles(100);
+    if (work_left())
+      fail("traffic left at the end of the test");
+    note($sformatf("%0d input beats, %0d output beats, %0d core cycles, %0.1f ns simulated", beats_in, beats_out,
+                   core_cycle, $realtime));
+    if (core_resets > 0)
+      note($sformatf("%0d core resets, %0d rows cut, %0d headers taken in the first ready cycle", core_resets,
+                     rows_cut, first_cycle_accesses));
+    finish_run();
+  end
+
+  // Watchdog
+  initial begin : watchdog
+    #(3.0e5);
+    fail("watchdog: the test did not finish in 300 us of simulated time");
+    report_lanes();
+    finish_run();
+  end
+
+endmodule
