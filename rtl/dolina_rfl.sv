@@ -1,6 +1,6 @@
 // Dolina-RFL nested-column row flattener: ingest, lanes, output arbiter, register bank and ring, sensor
 module dolina_rfl #(
-    parameter int LANES = 4
+    parameter int LANES = 3
 ) (
     // Clocks, resets and test
     input  logic         core_clk,

@@ -348,12 +348,13 @@ module rfl_walker (
     logic [31:0] stage_count;
     tag_t        stage_tag;
     logic        stage_clk;
-    item_t [ITEM_DEPTH-1:0] item_queue;
-    logic [1:0]  item_write;
-    logic [1:0]  item_read;
+    item_t [ITEM_DEPTH-2:0] item_queue;
+    logic        item_write;
+    logic        item_read;
     logic [1:0]  item_count;
     logic        item_room;
     logic        item_pop;
+    logic        head_valid;
     item_t       item_head;
 
     // Step selection
@@ -756,7 +757,7 @@ module rfl_walker (
     assign step_over  = (row_over & ~row_due) | (step_end > 13'd2048);
 
     // Item stage, held while the leaf window is read
-    assign item_room = ({1'b0, item_count} + {2'd0, stage_valid}) < 3'(ITEM_DEPTH);
+    assign item_room = ({2'd0, head_valid} + {1'b0, item_count} + {2'd0, stage_valid}) < 3'(ITEM_DEPTH);
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -796,47 +797,73 @@ module rfl_walker (
         byte_position <= step_end[11:0];
     end
 
-    // Item FIFO
-    // A row head carries its row index in the upper word, for the row queue.
-    for (genvar e = 0; e < ITEM_DEPTH; e++) begin : g_item
+    // Item FIFO with a registered head
+    // The packer reads the head straight from flops, so its ready logic does not start behind a
+    // read mux. A row head carries its row index in the upper word, for the row queue.
+    item_t stage_item;
+    logic  head_load;
+    logic  head_clk;
+    logic  queue_push;
+    logic  queue_pop;
+
+    assign stage_item.data = stage_leaf ? leaf_rd_data : {row_index, stage_count};
+    assign stage_item.tag  = stage_tag;
+
+    assign item_pop   = head_valid & app_ready;
+    assign head_load  = ~head_valid | item_pop;
+    assign queue_pop  = head_load & (item_count != 2'd0);
+    assign queue_push = stage_valid & ~(head_load & (item_count == 2'd0));
+
+    for (genvar e = 0; e < ITEM_DEPTH - 1; e++) begin : g_item
         logic  item_clk;
         item_t value;
 
         rfl_clock_gate u_item_gate (
             .clk         (clk),
-            .enable      (stage_valid & (item_write == 2'(e))),
+            .enable      (queue_push & (item_write == 1'(e))),
             .test_enable (scan_en),
             .gated_clk   (item_clk)
         );
 
         always_ff @(posedge item_clk) begin
-            value.data <= stage_leaf ? leaf_rd_data : {row_index, stage_count};
-            value.tag  <= stage_tag;
+            value <= stage_item;
         end
 
         assign item_queue[e] = value;
     end
 
-    assign item_pop = app_valid & app_ready;
+    rfl_clock_gate u_head_gate (
+        .clk         (clk),
+        .enable      (head_load & (stage_valid | (item_count != 2'd0))),
+        .test_enable (scan_en),
+        .gated_clk   (head_clk)
+    );
 
-    always_ff @(posedge clk) begin
-        if (rst) begin
-            item_write <= 2'd0;
-            item_read  <= 2'd0;
-            item_count <= 2'd0;
+    always_ff @(posedge head_clk) begin
+        if (item_count != 2'd0) begin
+            item_head <= item_queue[item_read];
         end else begin
-            if (stage_valid) begin
-                item_write <= (item_write == 2'(ITEM_DEPTH - 1)) ? 2'd0 : item_write + 2'd1;
-            end
-            if (item_pop) begin
-                item_read <= (item_read == 2'(ITEM_DEPTH - 1)) ? 2'd0 : item_read + 2'd1;
-            end
-            item_count <= item_count + {1'b0, stage_valid} - {1'b0, item_pop};
+            item_head <= stage_item;
         end
     end
 
-    assign item_head     = item_queue[item_read];
-    assign app_valid     = (item_count != 2'd0);
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            head_valid <= 1'b0;
+            item_write <= 1'b0;
+            item_read  <= 1'b0;
+            item_count <= 2'd0;
+        end else begin
+            if (head_load) begin
+                head_valid <= stage_valid | (item_count != 2'd0);
+            end
+            item_write <= item_write ^ queue_push;
+            item_read  <= item_read ^ queue_pop;
+            item_count <= item_count + {1'b0, queue_push} - {1'b0, queue_pop};
+        end
+    end
+
+    assign app_valid     = head_valid;
     assign app_data      = item_head.data;
     assign app_size      = item_head.tag.size;
     assign app_empty     = item_head.tag.empty;

@@ -5,8 +5,9 @@ module dolina_rfl_tb;
   import rfl_model_pkg::*;
   import rfl_tb_pkg::*;
 
-  localparam int Lanes = 4;
-  localparam int ThroughputLimit = 700;
+  // Lane count of the design's default build, and its throughput floor (0.5 beats a cycle with three lanes)
+  localparam int Lanes = 3;
+  localparam int ThroughputLimit = 500;
   localparam real RingPeriod = 8.0;
   localparam real RefPeriod = 10.0;
   localparam real ResetMinimum = 80.0;
@@ -1972,6 +1973,17 @@ module dolina_rfl_tb;
     core_cycles(100);
     if (work_left())
       fail("traffic left at the end of the test");
+
+    // Counters and status at idle; the errors run checks its own
+    if (test_name != "errors") begin
+      bit [31:0] value;
+      check_counters("at the end of the run");
+      for (int l = 0; l < Lanes; l++)
+        reg_expect(RegErrors + 4 * l, 32'(agent[l].offset_errors), $sformatf("ERRORS of lane %0d at the end", l));
+      reg_read(RegStatus, value);
+      if (value != 0)
+        fail($sformatf("STATUS 0x%08h at the end of the run, expected 0", value));
+    end
     note($sformatf("%0d input beats, %0d output beats, %0d core cycles, %0.1f ns simulated", beats_in, beats_out,
                    core_cycle, $realtime));
     if (core_resets > 0)

@@ -6,10 +6,11 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
 build=build/bench/obj
+mkdir -p build/bench
 tests="workload nested window validity burst ready droop reset_core reset_domains reset_all ring errors"
 [ $# -gt 0 ] && tests="$*"
 
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
   --top-module dolina_rfl_tb -Mdir "$build" -o dolina_rfl_tb \
   model/rfl_model.sv tb/rfl_tb_pkg.sv sim/*.sv rtl/*.sv tb/dolina_rfl_tb.sv \
   > build/bench/build.log 2>&1 || { tail -40 build/bench/build.log; exit 1; }
@@ -17,14 +18,16 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns
 status=0
 for test in $tests; do
   log=build/bench/$test.log
-  start=$(date +%s.%N)
+  start=$(date +%s%N)
   "$build/dolina_rfl_tb" +test="$test" +period_ns=1.111 > "$log" 2>&1 || true
-  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  milliseconds=$(( ($(date +%s%N) - start) / 1000000 ))
+
+  # Verilator prints its own run report after the bench's last line, each line starting with "- "
   last=$(grep -v "^- " "$log" | tail -n 1)
   if [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
-    printf '%-14s PASS  %6.2f s\n' "$test" "$seconds"
+    printf '%-14s PASS  %6d ms\n' "$test" "$milliseconds"
   else
-    printf '%-14s FAIL  %6.2f s  %s\n' "$test" "$seconds" "$(grep -m1 'BENCH FAIL' "$log")"
+    printf '%-14s FAIL  %6d ms  %s\n' "$test" "$milliseconds" "$(grep -m1 'BENCH FAIL' "$log")"
     status=1
   fi
   grep '^FIGURE' "$log" || true
