@@ -232,7 +232,7 @@ module rfl_ingest #(
     logic [255:0]           validity_q [LANES][3];
     logic [4:0]             offset_ptr_q [LANES][3];
     logic [4:0]             leaf_ptr_q [LANES][4];
-    logic [5:0]             pending_q [LANES][WINDOWS];
+    logic [LANES-1:0][WINDOWS-1:0][5:0] pending_q;
     logic [1:0]             reset_count_q [LANES];
     logic [LANES-1:0][7:0]  grant_q;
 
@@ -589,7 +589,7 @@ module rfl_ingest #(
             .gated_clk   (pending_clk)
         );
 
-        logic [5:0] credits_q [WINDOWS];
+        logic [WINDOWS-1:0][5:0] credits_q;
 
         always_ff @(posedge pending_clk) begin
             for (int w = 0; w < WINDOWS; w++) begin
@@ -644,27 +644,34 @@ module rfl_ingest #(
     endfunction
 
     logic [LANES-1:0][7:0] credit_request;
-    logic [LANES-1:0]      lane_drained;
     logic [LANES-1:0][7:0] source_pick;
     logic [7:0]            lane_request;
     logic [7:0]            lane_pick;
     logic [1:0]            last_lane_q;
     logic [2:0]            last_source_q [LANES];
 
+    for (genvar l = 0; l < LANES; l++) begin : gen_request
+        logic       drained;
+        logic [7:0] request;
+
+        always_comb begin
+            drained = 1'b1;
+            for (int w = 0; w < WINDOWS; w++) begin
+                drained = drained & (pending_q[l][w] == 6'd0);
+            end
+            for (int w = 0; w < WINDOWS; w++) begin
+                request[w] = (pending_q[l][w] != 6'd0) & ~((pending_q[l][w] == 6'd1) & grant_q[l][w]);
+            end
+            request[7] = (reset_count_q[l] != 2'd0) & drained & ~((reset_count_q[l] == 2'd1) & grant_q[l][7]);
+        end
+
+        assign credit_request[l] = request;
+        assign source_pick[l]    = first_after(request, last_source_q[l]);
+    end
+
     always_comb begin
         lane_request = '0;
         for (int l = 0; l < LANES; l++) begin
-            lane_drained[l] = 1'b1;
-            for (int w = 0; w < WINDOWS; w++) begin
-                lane_drained[l] = lane_drained[l] & (pending_q[l][w] == 6'd0);
-            end
-            for (int w = 0; w < WINDOWS; w++) begin
-                credit_request[l][w] = (pending_q[l][w] != 6'd0)
-                                     & ~((pending_q[l][w] == 6'd1) & grant_q[l][w]);
-            end
-            credit_request[l][7] = (reset_count_q[l] != 2'd0) & lane_drained[l]
-                                 & ~((reset_count_q[l] == 2'd1) & grant_q[l][7]);
-            source_pick[l]  = first_after(credit_request[l], last_source_q[l]);
             lane_request[l] = |credit_request[l];
         end
         lane_pick = first_after(lane_request, {1'b0, last_lane_q});
@@ -718,11 +725,8 @@ module rfl_ingest #(
     end
 
     // Intake must be closed while the stall holds
-    property no_write_in_stall;
-        @(posedge core_clk) disable iff (rst)
-        (alarm_sync | stall_q) |-> ~(|off_wr_valid) & ~(|leaf_wr_valid);
-    endproperty
-
-    assert_no_write_in_stall : assert property (no_write_in_stall);
+    // Written without an implication so that the four-state Icarus check can read it
+    assert_no_write_in_stall : assert property (@(posedge core_clk) disable iff (rst)
+        !((alarm_sync | stall_q) & ((|off_wr_valid) | (|leaf_wr_valid))));
 
 endmodule
