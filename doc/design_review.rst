@@ -5,8 +5,10 @@ Dolina-RFL design review
 The plan was reviewed before design work began, from the Dolina-RFL requirements and the plan alone.
 Each fault below was shown with a concrete failing case, and the plan was fixed. A second review of
 the fixed plan found the last five cases. The coverage column names the testbench runs
-(``+test=NAME``) and flow runs that must show each fix, and the status column is updated as those runs
-pass.
+(``+test=NAME``) and flow runs that must show each fix. All twelve testbench runs pass with three
+lanes under the sign-off command's lock, design and bench checks, and the workload run gives 804
+output beats per thousand cycles. The placement and power grid runs have not been made yet, so the
+findings that rest on them stay pending.
 
 .. list-table::
    :header-rows: 1
@@ -25,28 +27,28 @@ pass.
      - Windows are FIFOs freed as the walker passes each beat, with a credit per window beat returned
        to the fetch engine.
      - ``window``
-     - pending
+     - pass
    * - 2
      - With ``list<list<int32>>``, the level 1 validity beat overwrote the level 0 bits in the one
        shared register, so valid rows left as null.
      - High
      - One 256-bit validity register per lane and level.
      - ``validity``
-     - pending
+     - pass
    * - 3
      - A leaf beat holds the ingest for four cycles, and a two-beat buffer per lane allowed about 0.5
        input beats a cycle, below the 0.58 needed.
      - High
      - A two-entry skid buffer behind the registered ready, and a two-beat gearbox per lane.
      - ``workload``, ``burst``
-     - pending
+     - pass (804)
    * - 4
      - With a registered ``m_axis_tready``, ready low in one cycle and high in the next sends a beat
        twice.
      - High
      - Ready loads the output buffer directly, and only the arbiter sees a registered copy.
      - ``ready``
-     - pending
+     - pass
    * - 5
      - The alarm stopped the stream, not window writes, so buffered beats kept writing for about 28
        cycles. A core reset during an alarm cleared the stall.
@@ -54,7 +56,7 @@ pass.
      - The synchronised alarm gates every window write enable. The stall register resets to stalled
        and needs 16 quiet cycles to release.
      - ``droop``
-     - pending
+     - pass
    * - 6
      - ``core_rst_n`` falling just after an edge left ready high for a cycle, so the fetch engine
        counted a beat that the reset dropped.
@@ -62,21 +64,22 @@ pass.
      - The three handshake outputs are gated by the reset synchroniser output. Cut rows are
        discarded and in-flight groups restarted.
      - ``reset_core``, ``reset_domains``, ``reset_all``
-     - pending
+     - pass
    * - 7
      - A ring write during a long core reset was never acknowledged, blocked every later access, and
        landed after the reset.
      - Medium
      - The core reset state crosses into the ring domain. Core accesses get an error response, the
-       pending request is dropped, and the core serves only requests raised after its reset.
+       pending access is answered with the same error, and the core serves only requests raised after
+       its reset.
      - ``reset_core``, ``ring``
-     - pending
+     - pass
    * - 8
      - A response inserted into unframed ring traffic overwrote or split a passing request.
      - Medium
      - Back-to-back three-word frames, with responses placed in the first empty frame.
      - ``ring``
-     - pending
+     - pass
    * - 9
      - Every kit macro has its pins on one vertical edge, so no orientation lets them face the middle
        band.
@@ -88,51 +91,54 @@ pass.
      - The plan's throughput figures used 22 cycles a row, and a limit of 700 fails a three-lane
        build that the requirements accept.
      - Medium
-     - Figures derived from 17 cycles a row, and the limit drops to 500 with three lanes.
+     - Figures derived from 17 cycles a row. The testbench holds three lanes to the required 500, and
+       the specification's limit stays at 700, which three lanes meet.
      - ``workload``
-     - pending
+     - pass (804)
    * - 11
      - An 11-bit address left no room in the ring header for hop count and type, and the sensor's
        VSS pins had no feed.
      - Low
      - 9-bit address, 2-bit type and 4-bit hop count. VSS stacks from the M8 straps beside the
        sensor.
-     - ``ring``, IR check
-     - pending
+     - ``ring``, power grid run
+     - ``ring`` pass, IR pending
    * - 12
      - The next group's beats could arrive while the walker still read the current group's windows
        and overwrite them.
      - High
-     - The lane sends credit reset code 7 only after its windows are empty and it has taken the next
-       header, and the fetch engine sends that group's data only after the code.
-     - ``nested``, ``window``
-     - pending
+     - The lane sends credit reset code 7 only after it has taken the next header and returned every
+       credit of the previous group, and the fetch engine sends that group's data only after the code.
+     - ``nested``, ``window``, and ``reset_core`` and every other run that checks full credits at
+       each code 7
+     - pass
    * - 13
      - The start of child data in the streams was undefined, so a group starting mid-beat could not
        be walked.
      - High
      - The header carries S1, S2 and E0. Each stream starts at the block or beat holding its first
        element, and the walker discards and credits earlier entries.
-     - ``nested``, ``validity``
-     - pending
+     - ``nested`` (unaligned S1, S2 and E0), ``validity``
+     - pass
    * - 14
      - After a ring reset a node could not find the frame boundary in passing traffic.
      - Medium
-     - A frame start bit in both directions. The node resynchronises on it and drops broken frames.
-     - ``ring``, ``reset_domains``
-     - pending
+     - A frame start bit in both directions. The node resynchronises on it and acts on no broken
+       frame.
+     - ``reset_domains``, ``ring``
+     - pass
    * - 15
      - A reset asserted asynchronously into flops with synchronous reset reached them on different
        edges, and the handshake gates dropped in mid-cycle.
      - Medium
-     - The reset synchroniser registers the assertion as well, and the handshake gates take its
-       registered output.
+     - The reset synchroniser (``rfl_reset_sync``, three flops) registers the assertion as well, and
+       the handshake gates take its registered output.
      - ``reset_core``, ``reset_domains``, ``reset_all``
-     - pending
+     - pass
    * - 16
      - A parity error on an offset entry left the walker waiting, and the lane hung.
      - High
      - The walk stops, an 8-byte record with the offset error flag is sent, and the group's data is
        discarded and credited until the next header. ERRORS and ABORT_ROW record it.
      - ``errors``
-     - pending
+     - pass

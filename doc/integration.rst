@@ -51,6 +51,10 @@ engine must align its pins with it.
      - 20
      - M5
 
+These counts hold for the default build of three lanes and for a four-lane build alike, since no port
+depends on the lane count. The three-lane build has no lane 3. The fetch engine must not send it a
+beat with ``s_axis_tdest`` = 3, and ``s_axis_credit_lane`` and ``m_axis_tid`` never show 3.
+
 The ring enters and leaves on the north edge, so the previous and next ring nodes both connect there.
 The output stream's budget assumes the DMA's registers are across the die, and the input stream's
 assumes the fetch engine abuts.
@@ -81,7 +85,9 @@ Clocks and resets
 ``core_clk``, ``ring_clk`` and ``ref_clk`` are asynchronous to each other, and the block makes its own
 crossings. The reference clock must be routed to the block for the sensor. Each reset pin must be held
 low for the minimum length given in the specification, and its clock must run while it is low,
-because the assertion is synchronised as well. ``scan_en`` and ``test_mode`` must be 0 in functional
+because the assertion is synchronised as well. For the same reason the ports of a domain can still
+complete transfers on the first four edges of its clock after the pin falls, as the interface
+document describes under Resets at the ports. ``scan_en`` and ``test_mode`` must be 0 in functional
 mode.
 
 After a core reset
@@ -99,7 +105,8 @@ including the schema table. The neighbours must do the following before traffic 
 * The host and DMA accept that a restarted group sends all its rows again, so rows that left before
   the reset arrive twice. The row index on ``m_axis_tuser`` identifies them.
 
-Register accesses made during a core reset get an error response, and sensor reads still work.
+Register accesses made during a core reset get an error response, and so does an access that the
+block had taken from the ring before the reset and not yet answered. Sensor reads still work.
 
 After a ring reset
 ==================

@@ -217,11 +217,11 @@ inputs and output delay to outputs.
      - 100 MHz shift
      - south
 
-That makes 270 pins on the west edge, 325 on the east, 40 on the north and 20 on the south. The input
-stream has no ``TKEEP`` or ``TLAST``. Every beat is a full 256-bit unit of its window (a header, one
-validity block, eight offsets or four leaf words), and the header carries the group's extent, so
-neither signal would carry information. The Dolina-RFL architecture plan counted 303 pins for this
-interface with them.
+That makes 270 pins on the west edge, 325 on the east, 40 on the north and 20 on the south, whatever
+the lane count. The input stream has no ``TKEEP`` or ``TLAST``. Every beat is a full 256-bit unit of
+its window (a header, one validity block, eight offsets or four leaf words), and the header carries
+the group's extent, so neither signal would carry information. The Dolina-RFL architecture plan
+counted 303 pins for this interface with them.
 
 Every input except ``m_axis_tready`` goes into a register first, and every output comes from a
 register. ``s_axis_tready``, ``m_axis_tvalid`` and ``ring_out_valid`` pass an AND gate with their
@@ -233,8 +233,10 @@ Input stream
 Beats
 -----
 
-``s_axis_tdest`` selects the lane (0 to 3), and ``s_axis_tuser`` gives the beat's kind in bits 3:2 and
-its level or field in bits 1:0.
+``s_axis_tdest`` selects the lane, and ``s_axis_tuser`` gives the beat's kind in bits 3:2 and its
+level or field in bits 1:0. The default build has lanes 0 to 2, so the fetch engine does not use
+``s_axis_tdest`` = 3 with it (see Protocol errors for what happens to such a beat). A four-lane build
+uses all four values.
 
 .. list-table::
    :header-rows: 1
@@ -324,9 +326,10 @@ validity beats use none.
 Windows that the schema does not use get no credits. The block returns credits on
 ``s_axis_credit_valid``, ``s_axis_credit_lane`` and ``s_axis_credit_window``, at most one a cycle for
 the whole block. A credit is returned once the walker has passed every entry of a beat, and the order
-of credits across lanes and windows is free. Beats still in the windows when a group ends return no
-credit, because the next code 7 restores the full counts. The fetch engine must never send an offset or leaf beat
-without a credit of its window.
+of credits across lanes and windows is free. Beats still in the windows when a group ends are
+credited as well, before the lane's next code 7, so every credit of a group has come back by the time
+the code arrives. The fetch engine must never send an offset or leaf beat without a credit of its
+window.
 
 Group sequence
 --------------
@@ -334,8 +337,9 @@ Group sequence
 A lane works one row group at a time, and the credit reset (code 7) separates its groups.
 
 1. The fetch engine sends the group's header. It waits in the lane's one-deep header register.
-2. When the lane has finished its previous group, or at once after a core reset, it takes the header,
-   discards what is left in its windows and returns code 7 for the lane.
+2. The lane takes the header once it has finished its previous group and every beat of that group
+   has been written into its windows in full, or at once after a core reset. It discards what is
+   left in its windows, returns a credit for each beat of it, and then returns code 7 for the lane.
 3. On code 7 the fetch engine drops every credit that it holds for the lane, loads the counts for the
    new group's schema and starts sending the group's data.
 4. After the group's last data beat the fetch engine may send the lane's next header.
@@ -543,6 +547,9 @@ follows the word position from ``ring_in_start``, and after a ring reset it igno
 next start. A frame in which valid falls, or start recurs, before its third word is broken. The node
 acts only on complete frames. A request in a broken frame is never served, a response placed in one
 is sent again in a later empty frame, and the master must discard any broken frame that reaches it.
+The words of a broken frame are still passed on. Word 0, and word 1 when the break comes after it,
+carry the changes that the node makes to a complete frame (hop count, an answer in place or an
+inserted response), because they leave before the break can be seen.
 
 Hop counts
 ----------
@@ -574,10 +581,12 @@ An owned request is handled as follows.
    * - Address below 0x100, otherwise
      - The frame leaves as an empty frame and the access goes to the register bank. The response
        (type 2, the request's write bit and address, the read data or the written data) goes into the
-       first complete empty frame that passes the node afterwards.
+       first complete empty frame that passes the node afterwards. If the core enters reset before
+       the access completes, that frame carries an error response with data 2 instead.
 
 An access is outstanding from the end of its frame until its response has left in an empty frame and
-the bridge handshake has returned to idle. Only one is outstanding at a time. An answer made in place keeps the request's write bit and address.
+the bridge handshake has returned to idle. Only one is outstanding at a time. An answer made in place
+keeps the request's write bit and address.
 
 Registers
 =========
@@ -598,7 +607,7 @@ Addresses are ring word addresses. Counters clear on any write, whatever the dat
    * - 0x000 to 0x00F
      - SCHEMA *n*
      - RW
-     - Schema entry *n* in bits 11:0. Bits 31:12 read 0.
+     - Schema entry *n* in bits 11:0. Bits 31:12 are stored and read back, and the lanes ignore them.
    * - 0x010
      - STATUS
      - RO
@@ -610,7 +619,7 @@ Addresses are ring word addresses. Counters clear on any write, whatever the dat
    * - 0x021 + 4 *l*
      - GROUPS *l*
      - RW clear
-     - Groups lane *l* has finished, abandoned ones included
+     - Groups lane *l* has finished, abandoned ones and groups of 0 rows included
    * - 0x022 + 4 *l*
      - ERRORS *l*
      - RW clear
@@ -625,8 +634,8 @@ Addresses are ring word addresses. Counters clear on any write, whatever the dat
      - Sensor codes, answered by the ring node
 
 Every other address reads 0 and ignores writes, and so do the lane registers of a lane that the
-build does not have. All core registers are 0 after a core reset, and SENSOR is 0 after a ring reset.
-Counters wrap.
+build does not have (lane 3 in the default build). Its STATUS bits read 0 too. All core registers
+are 0 after a core reset, and SENSOR is 0 after a ring reset. Counters wrap.
 
 .. list-table:: Schema entry
    :header-rows: 1
@@ -654,7 +663,7 @@ A lane reads its schema entry when it takes a group's header and keeps it for th
    * - 4 *l* + 1
      - Lane *l* has a header waiting in its header register
    * - 4 *l* + 2
-     - Lane *l* has a beat held in its gearbox by the droop stall
+     - The droop stall holds and lane *l* has a beat in its gearbox, which it cannot write
    * - 31
      - Droop stall holds
 
@@ -698,8 +707,9 @@ returned for them.
 * A validity or offset beat for a level at or above D, or a leaf beat for a field at or above F
 * A header while the lane's header register is full
 
-While a lane discards an abandoned group, its beats are dropped and credited without counting. With
-three lanes, a beat for lane 3 is dropped without counting.
+While a lane discards an abandoned group, its beats are dropped and credited without counting. In a
+three-lane build a beat with ``s_axis_tdest`` = 3 is taken from the port and dropped, with no count
+and no credit.
 
 Oversize
 --------
@@ -728,8 +738,8 @@ Shared resources
      - The arbiter reads. The word waits in the packer's write buffer.
    * - Ring node
      - Core-register access while the core is in reset
-     - Error response with data 2 in place. A request that the core has not yet served is dropped
-       and answered with the same error in the first empty frame.
+     - Error response with data 2 in place. An access taken from the ring before the reset and not
+       yet completed is answered with the same error in the first empty frame.
    * - Ring node
      - Second core-register request while one is outstanding
      - Error response with data 1 (busy)
@@ -754,22 +764,25 @@ Resets at the ports
 
 The minimum length of each reset is given in the specification, Resets.
 
-**Core reset.** From the first ``core_clk`` edge at which the core reset synchroniser output is high,
+**Core reset.** A transfer can still complete on the first four ``core_clk`` edges after
+``core_rst_n`` falls, on the fourth only if the first edge missed the fall. From the fifth edge
 ``s_axis_tready`` and ``m_axis_tvalid`` are low and no transfer completes. Transfers on earlier edges
-complete normally and are then lost with the rest of the core state. The credit port stops a cycle
-later. A record cut by the reset never gets ``m_axis_tlast``, and the DMA must discard it. The fetch
-engine must void every credit and restart, from its header, every row group whose records have not all
-reached the DMA. Each header is again followed by code 7. A restarted group sends all its rows, so rows
-that left before the reset arrive again. The schema table is cleared, so the host must write it
-again before the fetch engine restarts.
+complete normally and are then lost with the rest of the core state. The credit port is registered
+behind the reset, so a credit can still appear at the fifth edge but none from the sixth. A record
+cut by the reset never gets ``m_axis_tlast``, and the DMA must discard it. The fetch engine must void
+every credit and restart, from its header, every row group whose records have not all reached the
+DMA. Each header is again followed by code 7. A restarted group sends all its rows, so rows that left
+before the reset arrive again. The schema table is cleared, so the host must write it again before
+the fetch engine restarts.
 
 Core-register accesses get the reset error until the release has crossed into the ring domain, up to
 three ``ring_clk`` cycles after the core synchroniser releases. The first access after that is served
 normally. ``s_axis_tready`` rises as described under Ready.
 
-**Ring reset.** From the first ``ring_clk`` edge at which the ring reset synchroniser output is high,
-``ring_out_valid`` is low, and words that reach the node are lost. An access outstanding at the node
-gets no response. After the release the node waits for the next frame start, and the first access
-after it is served normally.
+**Ring reset.** Counted in ``ring_clk`` edges after ``ring_rst_n`` falls, words can still leave the
+node on the first four edges, on the fourth only if the first edge missed the fall. From the fifth
+edge ``ring_out_valid`` is low, and words that reach the node are lost. An access outstanding at the
+node gets no response. After the release the node waits for the next frame start, and the first
+access after it is served normally.
 
 **Reference reset.** No port changes. SENSOR keeps its last value until new codes arrive.

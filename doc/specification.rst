@@ -5,7 +5,7 @@ Dolina-RFL specification
 Dolina-RFL is the nested-column row flattener of the analytics offload chip. It takes Arrow columnar
 buffers (lists nested up to three levels deep, with structs of up to four fixed-width fields at the
 leaf level) from the column fetch engine and turns them into row records for the host DMA. It is one
-flat ASAP7 block, ``dolina_rfl``, clocked at 900 MHz. It contains four lanes, 20 SRAM macros and the
+flat ASAP7 block, ``dolina_rfl``, clocked at 900 MHz. It contains three lanes, 15 SRAM macros and the
 analog team's thermal and droop sensor. There are no hardened partitions, so the block is the only
 sign-off level. The chip carries eight of these blocks, one per query pipe.
 
@@ -15,7 +15,7 @@ seen at the ports and registers is specified in the interface document.
 Design
 ======
 
-Data enters on the west edge, crosses four lanes and leaves on the east edge. The fetch engine
+Data enters on the west edge, crosses the lanes and leaves on the east edge. The fetch engine
 streams 256-bit beats, each tagged with its lane, its buffer kind (group header, validity, offsets or
 leaf values) and its list level or struct field. The ingest unit decodes every beat and writes it into
 the windows of its lane, returning a credit for each window beat that the lane has finished with.
@@ -34,73 +34,67 @@ reaches them over the chip's 16-bit register ring, which runs on its own clock a
 through the ring node and a request and acknowledge bridge.
 
 The sensor runs on the 100 MHz reference clock. Its codes are read through the ring, and its droop
-alarm stops all window writes within a few core cycles.
+alarm stops all window writes within three core cycles.
 
 Units
 =====
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 20 10 44 12
+   :widths: 16 22 12 50
 
    * - Unit
      - Module
      - Clock
      - Function
-     - Cells (est.)
    * - Ingest
      - ``rfl_ingest``
      - core
      - Input register and two-entry skid buffer, beat decode, header register per lane, validity
        register per lane and level, two-beat gearbox per lane, window writes, credit return, droop
-       stall
-     - 9,000
+       alarm synchroniser and stall
    * - Walker
-     - ``rfl_walker`` x4
+     - ``rfl_walker``, one per lane
      - core
-     - Offset streams, list descriptors, depth-first step selection, leaf reads, parity and order
-       checks
-     - 3,500 each
+     - Offset streams, list descriptors, depth-first step selection, byte position of every item,
+       leaf reads, parity and order checks
    * - Packer
-     - ``rfl_packer`` x4
+     - ``rfl_packer``, one per lane
      - core
-     - Aligns up to 8 bytes a cycle into 256-bit staging words, holds the row's first word, writes
+     - Places up to 8 bytes a cycle into 256-bit staging words, holds the row's first word, writes
        the blob length and flags
-     - 4,500 each
    * - Lane control
-     - ``rfl_lane`` x4
+     - ``rfl_lane``, one per lane
      - core
      - Window port sharing, staging port sharing, completed-row queue
-     - 1,500 each
    * - Arbiter
      - ``rfl_arbiter``
      - core
-     - Row-granular round robin over lanes, output buffer
-     - 2,500
+     - Row-granular round robin over lanes, output register and buffer
    * - Register bank
      - ``rfl_regs``
      - core
      - Schema table of 16 entries, STATUS, per-lane counters
-     - 2,000
    * - Ring node
      - ``rfl_ring_node``
      - ring
      - Forwards ring frames, serves accesses to this block, inserts responses, answers sensor reads
-     - 800
    * - Register bridge
      - ``rfl_reg_bridge``
      - ring, core
      - Four-phase request and acknowledge into the register bank, core reset state toward the ring
-     - 400
    * - Sensor interface
      - ``rfl_sensor_if``
      - ref, ring
      - Captures the sensor codes and passes them to the ring domain
-     - 300
 
-The total is about 52,000 cells with four lanes. Every SRAM, clock gate and synchroniser sits behind a
-wrapper (``rfl_sram_256x34``, ``rfl_rf_128x64``, ``rfl_sram_64x256``, ``rfl_clock_gate``,
-``rfl_sync`` and ``rfl_reset_sync``), so the units contain no kit cells.
+The first synthesis gave 63,457 cells, 14,995 of them flip-flops, with three lanes, and 82,287 with
+four (the run record First synthesis and the lane count). Much of the excess over the plan's
+estimate of 52,000 cells with four lanes is storage that the input protocol needs, mainly the
+ingest's validity registers, gearboxes and header registers.
+Every SRAM, clock gate and synchroniser sits behind a wrapper (``rfl_sram_256x34``, ``rfl_rf_128x64``,
+``rfl_sram_64x256``, ``rfl_clock_gate``, ``rfl_sync`` and ``rfl_reset_sync``), so the units contain no
+kit cells.
 
 Pipeline
 ========
@@ -111,9 +105,10 @@ writes an offset beat into its window as eight entries and a leaf beat as four w
 
 The walker turns each list level's offset window into a stream of list descriptors. Every pair of
 neighbouring entries gives one descriptor holding the element count, the null bit of the list and an
-error bit. Descriptors wait in a four-entry queue per level, so opening a list costs a single cycle
-once its level has been read ahead. The reads run ahead of the walk and stop only when the queue is
-full or the window holds no more written entries.
+error bit. Each level keeps up to two descriptors queued or on their way, counting the reads still in
+the pipeline, so opening a list costs a single cycle once its level has been read ahead. The reads run
+ahead of the walk and stop when two descriptors are queued or in flight, or when the window holds no
+more written entries.
 
 The cursor loop is the remaining child count of each open list. Each step loads a count or decrements
 one, and the next step is chosen from flags that say whether each count is zero or one. The
@@ -129,44 +124,60 @@ cycles. No SRAM output feeds an SRAM address in the same cycle. Because the stre
 descent of the next row overlaps the leaves of the current one, and in steady state a lane takes one
 step every cycle.
 
-Leaf steps read the leaf window one cycle ahead of the packer. Steps below a null list are muted.
-They consume window data and return credits but send nothing to the packer.
+The walker also works out where each item lands in the row, as a byte offset within its staging word
+and flags that say whether the item fills or crosses that word. A leaf step reads the leaf window in
+its own cycle, the item picks up the data in the stage after it, and the items then wait for the
+packer in a queue with a registered head. At most three items are held between the step and the
+packer. Steps below a null list are muted. They consume window data and return credits but send
+nothing to the packer, except the step that ends the row.
 
-The packer places each item at the row's running byte count in two stages. The first shifts the item
-into a 16-byte window by the low three bits of the count, and the second merges the window into the
-open 256-bit word, spilling into the next word when it crosses. The row's first word stays in a
-register until the row ends, so that the blob length can be written into it. It is then written to
-staging last, and that write commits the row to the lane's row queue. Finished words wait in a
-four-entry write buffer, because the arbiter's reads have priority on the staging port.
+The packer works in two stages. The first books staging words for the item and checks that staging
+and the row queue have room. The second shifts the item to its byte offset in the open 256-bit word
+and merges it under a byte mask, spilling the bytes past the end into the next word. A row that fits
+in one word is written with its header at once. In a longer row the first word stays in a register
+until the row ends, so that the blob length can be written into it, and it is then written to
+staging last. The write of the first word commits the row to the lane's two-entry row queue, and only
+committed rows are offered to the arbiter. Finished words wait in a two-entry write buffer, because
+the arbiter's reads have priority on the staging port.
 
-The arbiter reads one staging word a cycle from the chosen lane. The words land in an output buffer
-of a head register and two entries behind it. The head register drives the port and loads on
-``m_axis_tready`` directly, because a registered ready would lose or repeat beats. The read side sees
-only a registered copy of each transfer, so it keeps at most three beats in flight or buffered.
+The arbiter reads one staging word a cycle from the chosen lane. A read is seen leaving three cycles
+after it is issued (the SRAM read, the output register, and the registered copy of the transfer), so
+the output stage holds three beats to keep the port busy every cycle: the output register that drives
+the port and a two-entry buffer behind it. Both advance on ``m_axis_tready`` directly, through
+clock-gate enables and a few state flops, because a registered ready would lose or repeat beats. The
+read side sees only the registered copy of each transfer, and it issues a read only while fewer than
+three beats are in flight or buffered.
 
 Memories
 ========
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 22 8 44
+   :widths: 24 22 10 10 34
 
    * - Use (per lane)
      - Macro
-     - Count
+     - Three lanes
+     - Four lanes
      - Ports
    * - Offset windows, levels 0 to 2
      - ``fakeram7_256x34``
+     - 9
      - 12
      - Single port. The walker reads and the ingest writes, and the read wins.
    * - Leaf window
      - ``fakeregfile_128x64``
+     - 3
      - 4
      - One write port for the ingest and one read port for the walker, both on ``core_clk``
    * - Staging buffer
      - ``fakeram7_64x256``
+     - 3
      - 4
      - Single port. The packer writes and the arbiter reads, and the read wins.
+
+The default build of three lanes has 15 macros. The four-lane build that ``LANES`` still allows has
+the 20 of the plan.
 
 Read data is valid one cycle after the access. The macro views come from the kit, but the project
 writes the simulation models of all three, since the kit's models are missing or have other ports.
@@ -207,18 +218,22 @@ Resets
 Each domain has its own active-low reset pin (``core_rst_n``, ``ring_rst_n``, ``ref_rst_n``), and each
 goes through its own ``rfl_reset_sync``. Both the assertion and the release pass three flops, so the
 domain's clock must run while the pin is low. An asynchronous assertion into flops that reset
-synchronously could otherwise meet a clock edge at any point. The synchroniser's registered output is
-the domain's ``rst``, and every flop that needs a reset takes it synchronously, since the kit's scan
-flops have no reset pin. In test mode ``test_mode`` selects the raw pin instead.
+synchronously could otherwise meet a clock edge at any point. The third flop's output is the domain's
+``rst``, and every flop that needs a reset takes it synchronously, since the kit's scan flops have
+no reset pin. In test mode ``test_mode`` selects the raw pin instead.
 
 The three handshake outputs (``s_axis_tready``, ``m_axis_tvalid`` and ``ring_out_valid``) are ANDed
-with the inverse of their domain's ``rst``. From the first edge at which ``rst`` is high, no transfer
-completes on these ports.
+with the inverse of their domain's ``rst``. The first flop takes the low
+pin at the first edge after it falls, or at the second edge if the first one misses it, so ``rst``
+rises after the third or fourth edge. A transfer can therefore still complete on the first four edges
+after the pin falls, and none completes from the fifth edge on. The flops of the domain take the
+reset at that fifth edge at the latest.
 
 Each reset must be held low for at least 80 ns. The length comes from the slowest clock that a
 domain's crossings use. A reset must pass its own synchroniser, reach the far side of every crossing
-through a two-flop synchroniser, and let a four-phase handshake return to idle. The worst chain of
-each domain is shown below, and 80 ns (eight cycles of ``ref_clk``) covers all three.
+through a two-flop synchroniser, and let a four-phase handshake return to idle. Every synchroniser is
+counted with one edge more than its flops for a missed first sample. The worst chain of each domain
+is shown below, and 80 ns (eight cycles of ``ref_clk``) covers all three.
 
 .. list-table::
    :header-rows: 1
@@ -228,35 +243,39 @@ each domain is shown below, and 80 ns (eight cycles of ``ref_clk``) covers all t
      - Worst chain that the reset must clear
      - Time needed
    * - ``core_rst_n``
-     - Own synchroniser (3 core cycles), core reset state into the ring domain (3 ring cycles), ring
-       drops the request and the core side sees it fall (3 core cycles)
-     - 31 ns
+     - Own synchroniser (4 core cycles), core reset state into the ring domain (3 ring cycles), ring
+       drops the request (1 ring cycle), and the core side sees it fall (3 core cycles)
+     - 40 ns
    * - ``ring_rst_n``
-     - Own synchroniser (3 ring cycles), request falls into the core (3 core cycles), acknowledge
-       falls back into the ring (3 ring cycles)
-     - 52 ns
+     - Own synchroniser (4 ring cycles), request falls (1 ring cycle) and reaches the core (3 core
+       cycles), acknowledge falls (1 core cycle) and reaches the ring (3 ring cycles)
+     - 69 ns
    * - ``ref_rst_n``
-     - Own synchroniser (3 ref cycles), last toggle change into the ring domain (3 ring cycles)
-     - 54 ns
+     - Own synchroniser (4 ref cycles), toggle reset (1 ref cycle), last toggle change through the
+       ring-domain synchroniser (3 ring cycles)
+     - 74 ns
+
+The ring side copies the hold register once more after the toggle change that a reference reset may
+cause. The hold register does not change during the reset, so that copy only repeats the last codes
+and need not finish within the 80 ns.
 
 A reset of one domain alone clears that domain, and the other side of every crossing treats the
 domain as absent.
 
 * A core reset clears the ingest, the lanes, the arbiter and the register bank, including the schema
   table and the counters. ``s_axis_tready`` and ``m_axis_tvalid`` are low, so a row being sent is cut
-  without ``m_axis_tlast``. The core's reset state reaches the ring node through ``rfl_sync``. While it
-  is asserted, the node answers core-register accesses in place with an error response. A request
-  that the core has not yet served is dropped and answered with the same error in the next empty
-  frame, while a response that was already complete is still delivered. Sensor reads are still
-  answered. After the release
-  the core side of the bridge acts only on a request that it has seen low first, so a stale request
-  never lands. The droop stall register resets to stalled, so intake opens only after the quiet
-  period described under Droop stall.
+  without ``m_axis_tlast``. The core's reset state reaches the ring node through ``rfl_sync``. While
+  it is asserted, the node answers core-register accesses in place with an error response (data 2). An
+  access that the node had already taken from the ring but that has not completed is dropped and
+  answered with the same error in the next empty frame, while a response that was already complete is
+  still delivered. Sensor reads are still answered. After the release the core side of the bridge acts
+  only on a request that it has seen low first, so a stale request never lands. The droop stall
+  register resets to stalled, so intake opens only after the quiet period described under Droop stall.
 * A ring reset clears the ring node, the ring side of the bridge and the ring side of the sensor
-  interface. ``ring_out_valid`` is low and frames passing through the node are lost. A pending access
-  is dropped. If the core side had already performed a write, the write stands but no response is
-  sent. After the release the node ignores traffic until the next frame start, and SENSOR reads zero
-  until the first code transfer.
+  interface. ``ring_out_valid`` is low and frames passing through the node are lost. An access already
+  passed to the bridge is still performed once by the core, since the request stays high far longer
+  than the core needs to see it, but its response is lost. After the release the node ignores traffic
+  until the next frame start, and SENSOR reads zero until the first code transfer.
 * A reference reset clears the capture phase counter and the toggle, and drives the sensor's
   ``enable`` low. The ring side keeps the last SENSOR value until codes arrive again. The alarm path
   has no reference-domain flops, so the alarm still stalls intake.
@@ -273,8 +292,8 @@ Crossings
      - Method
    * - Droop alarm
      - sensor, core
-     - ``rfl_sync`` into the core domain. The output gates every window write enable in the same
-       cycle and sets the stall register.
+     - ``rfl_sync`` into the core domain, inside the ingest. The output gates every window write
+       enable in the same cycle and sets the stall register.
    * - Core reset state
      - core, ring
      - ``rfl_sync`` of the core ``rst`` into the ring domain
@@ -284,7 +303,8 @@ Crossings
        registers while ``req`` is high, and these registers have no reset.
    * - Bridge acknowledge
      - core, ring
-     - ``ack`` through ``rfl_sync``. Read data is held in a core-domain register while ``ack`` is high.
+     - ``ack`` through ``rfl_sync``. Read data is held in a core-domain register while ``ack`` is
+       high.
    * - Sensor codes
      - ref, ring
      - Codes are captured on every ``ref_clk`` edge. Every fourth edge they are copied into a hold
@@ -300,8 +320,8 @@ Droop stall
 ===========
 
 The sensor's droop alarm is asynchronous and must stall lane intake within 6 core cycles (the
-Dolina-RFL requirements, opening section). Lane intake means writes into the lanes' windows.
-The alarm passes a two-flop synchroniser, and its output blocks every offset and leaf window write
+Dolina-RFL requirements, opening section). Lane intake means writes into the lanes' windows. The alarm
+passes a two-flop synchroniser in the ingest, and its output blocks every offset and leaf window write
 enable in the same cycle. If the alarm rises just after edge 0 and the first sample at edge 1 is
 metastable and resolves low, the first flop takes it at edge 2 and the synchroniser output is high
 after edge 3. The last window write is therefore at the third core edge after the alarm rises.
@@ -309,7 +329,8 @@ after edge 3. The last window write is therefore at the third core edge after th
 Beats already in the skid buffer or a gearbox are held, not dropped. ``s_axis_tready`` falls one cycle
 after the synchronised alarm. The stall register resets to stalled and is released only after the
 synchronised alarm has been low for 16 consecutive core cycles, so a core reset during an alarm does
-not open intake. STATUS shows the stall. The ingest carries an assertion that no window write
+not open intake. STATUS shows the stall, and for each lane whether its gearbox holds a beat while
+the stall holds. The ingest carries an assertion that no window write
 occurs while the stall holds.
 
 Test and clock gating
@@ -329,29 +350,40 @@ with its test enable from ``scan_en``), and the macros use their chip enable. Th
 Floorplan
 =========
 
-The cells are estimated at about 8,500 um2, and the 20 SRAM macros add 11,849 um2. At the
-required 50% starting utilization the core needs 40,700 um2, which at a height to width ratio of
-1:1.4 is about 239 um wide and 171 um high. The sensor's 400 um2 is left out of the sum, since it is
-under 1% of the core. The outline may grow where the channels below need it.
+With three lanes the logic takes about 8,600 um2 at synthesis. The 15 SRAM macros add 8,887 um2
+(9 x 8.93 x 42, 3 x 8.36 x 33.6 and 3 x 33.25 x 46.8 um2), and the sensor adds 400 um2, for
+17,887 um2 in all. At the required 50% starting utilization the core needs 35,773 um2, which at a
+height to width ratio of 1:1.4 is about 224 um wide and 160 um high. The north band derived below
+needs 230.4 um, so the width grows to that and the height follows at 164.7 um. The core is then about
+37,960 um2, and the starting utilization comes out at about 47%.
+
+The floorplan script sums the cell and macro areas of the netlist it reads and widens the core to
+the band width in the same way. In its present form it places the south band for lanes 2 and 3 and
+needs a four-lane netlist, so the three-lane outline above, the utilization and the south band
+described below are derived here and not yet confirmed by a floorplan run.
 
 Every kit macro has its signal pins on M4 along its west edge. A rotation would turn the pins against
-the M4 direction, so macros stay at R0 (pins west) or MY (pins east). Lanes 0 and 1 place their macros in a band along the north edge, and lanes 2 and 3
-mirror them along the south edge. In each band the windows sit at the west end, close to the ingest,
-in back-to-back pairs. A lane's level 0 and level 1 windows form one pair, and its level 2 window and
-leaf window form another. Each channel between two pairs takes the pins of the two macros that face
-it. The two staging buffers sit at the east end with their pin edges facing each other across the
-packer channel.
+the M4 direction, so macros stay at R0 (pins west) or MY (pins east). Lanes 0 and 1 place their
+macros in a band along the north edge, and lane 2 places its macros along the south edge, at the
+positions that lane 0 takes in the north band. In each band the windows sit at the west end, close to
+the ingest, in back-to-back pairs. A lane's level 0 and level 1 windows form one pair, and its level
+2 window and leaf window form another. Each channel between two pairs takes the pins of the two
+macros that face it. In the north band the two staging buffers sit at the east end with their pin
+edges facing each other across the packer channel. Lane 2's staging buffer sits below lane 0's, with
+its pins facing the same channel. A four-lane build puts lane 3 in the south band at the positions
+of lane 1.
 
 Signals leave a channel vertically on M3 and M5, which give 28 and 21 tracks per um. Cells and straps
 take about half of them, so a channel needs about 0.04 um of width for each pin that faces it. A
 window channel is at least 8 um wide, to leave room for the hold buffers that the macro inputs need.
-M7 is not counted and stays as margin.
+M7 is not counted and stays as margin. A ``fakeram7_256x34`` has 79 signal pins, a
+``fakeregfile_128x64`` 210 and a ``fakeram7_64x256`` 521.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20
 
-   * - Channel (per band, west to east)
+   * - Channel (north band, west to east)
      - Pins
      - Width
    * - West edge, lane 0 level 0 window
@@ -373,32 +405,36 @@ M7 is not counted and stays as margin.
      - 1,042
      - 41.7 um
 
-A band then measures 137 um of macros, 86 um of channels and an 8 um margin at the east edge, which
-fits the 239 um width. The window channels get soft placement blockages. The packer channel stays open,
-because it also holds both packers (about 1,470 um2 of cells), which spill into the middle band
-below it. The staging buffers set the band height at 47 um, so the middle band is about 77 um high.
+The north band then measures 136.8 um of macros, 85.6 um of channels and an 8 um margin at the east
+edge, 230.4 um in all, which sets the width of the core. The south band keeps the same channel
+positions, so lane 2's windows and staging buffer line up with lane 0's. Its stretch below lane 1's
+windows and staging buffer holds no macro and is open to cells. The window channels get soft
+placement blockages. The packer channel stays open, because it also holds the packers, which spill
+into the middle band. The staging buffers set the band height at 46.8 um, so the middle band is about
+71 um high.
 
 The middle band holds, from west to east, the ingest, the walkers and lane control, the sensor, and
-the arbiter with its route to the east edge. The register bank and
-the ring node sit north of centre, and the sensor capture registers sit next to the sensor. The
-sensor has a 3 um halo and must lie within 30 um of the lane logic's centroid. We place it at the
-centroid of the lane macros' pin edges weighted by their pin counts, since the walkers and packers
-gather at those edges. Its M1 to M5 blockage lies across both west-to-east 256-bit buses, so the
-leaf buses from walker to packer and the window write buses are routed around it on M5 to M7, with a
-register stage if the path needs one.
+the arbiter with its route to the east edge. The register bank and the ring node sit north of centre,
+and the sensor capture registers sit next to the sensor. The sensor has a 3 um halo and must lie
+within 30 um of the lane logic's centroid. A trial global placement, with the sensor at the centroid
+of the lane macros' pin edges weighted by their pin counts, shows where the lane cells gather, and
+the sensor is then placed at the centroid of those cells, clear of the macro bands. With two lanes in
+the north band that centroid lies north of the middle. The sensor's M1 to M5 blockage lies across
+both west-to-east 256-bit buses, so the leaf buses from walker to packer and the window write buses
+are routed around it on M5 to M7, with a register stage if the path needs one.
 
 The input stream pins are on the west edge and the output stream pins on the east edge, both within
 the span of the middle band. The ring, ``ring_clk``, ``ref_clk`` and their resets are on the north
 edge, and ``core_clk``, ``core_rst_n`` and the scan pins on the south edge. The north and south pins
-sit over the packer channel, which is the only open corridor through the macro bands.
+sit over the packer channel, which is the only corridor through the north band.
 
 Power grid
 ==========
 
 VDD and VSS run on M1 and M2 rails, M5 and M6 straps, and M8 and M9 straps on the 50 um bump pitch,
-with VDD and VSS 25 um apart. About 16 bump sites fall over the block. M7 carries only single-track straps, on the two tracks
-in every three that the top level leaves to us, because every third M7 track belongs to the chip's
-buses. Macros get M5 straps over their M4 power pins.
+with VDD and VSS 25 um apart. About 15 bump sites fall over the three-lane core. M7 carries only
+single-track straps, on the two tracks in every three that the top level leaves to us, because every
+third M7 track belongs to the chip's buses. Macros get M5 straps over their M4 power pins.
 
 ``VDDS`` for the sensor is its own net. It comes from one bump placed over the sensor onto an M9
 strap, which is the block's ``VDDS`` pin, and runs down M8 straps laid over the sensor's M6 supply
@@ -407,12 +443,11 @@ bars. The cell grid is cut out over the sensor's halo, so ``VDDS`` never touches
 the cell grid.
 
 Static IR drop is held to 2% of the 0.7 V nominal supply, 14 mV, on each of VDD, VSS and VDDS. The
-macros draw 30.4 mW at the figures given in the Dolina-RFL requirements, Targets (12 x 1.2 mW and
-8 x 2.0 mW), and the logic's share comes from the workload run's activity. ``VDDS`` carries 3 mA
-(2.1 mW), so its path may have up to 4.7 ohm, far above what the short M9 and M8 path over the
-sensor gives. The
-bumps land directly on the block's M9, so no other level of grid shares the budget and the block
-takes all of it.
+three-lane macros draw 22.8 mW at the figures given in the Dolina-RFL requirements, Targets
+(9 x 1.2 mW and 6 x 2.0 mW), and the logic's share comes from the workload run's activity. ``VDDS``
+carries 3 mA (2.1 mW), so its path may have up to 4.7 ohm, far above what the short M9 and M8 path
+over the sensor gives. The bumps land directly on the block's M9, so no other level of grid shares
+the budget and the block takes all of it.
 
 Sizes
 =====
@@ -432,12 +467,13 @@ consumed and replaced by an 8-byte record with the oversize flag.
 
 **Staging depth.** The 64 words are set by the row limit. A workload row uses 5 words, so staging
 holds a dozen of them, and a lane can build new rows while earlier rows wait for the arbiter. The
-row queue has four entries per lane.
+row queue has two entries per lane, so a lane finishes a third row only after the arbiter has taken
+the first.
 
-**Skid buffer.** Ready is registered, so a beat can still arrive in the cycle after the ingest
-decides to lower it. While dispatch is held up, the two entries take the beat from the input register
-and that late beat. Each gearbox holds two beats,
-so two beats in a row for one lane are absorbed while the first is written.
+**Skid buffer.** Ready is registered, so a beat can still arrive in the cycle after the ingest decides
+to lower it. While dispatch is held up, the two entries take the beat from the input register and that
+late beat. Each gearbox holds two beats, so two beats in a row for one lane are absorbed while the
+first is written.
 
 Margins
 =======
@@ -466,10 +502,10 @@ register, through the reset gate for the three handshake outputs.
      - 3.6 ns
      - 4.4 ns
 
-The port paths use only a wire, a buffer and one gate on either side of the register, so these
-budgets leave ample slack. The one exception is ``m_axis_tready``, which must not be registered. It
-drives the output buffer's load logic, the clock gate enables of the head register and the two
-entries, and about ten control flops. The head register's 323 flops sit behind their clock gate, so
+The port paths use only a wire, a buffer and one gate on either side of the register, so these budgets
+leave ample slack. The one exception is ``m_axis_tready``, which must not be registered. It drives the
+load logic of the output stage, the clock-gate enables of the output register and the two buffer
+entries, and about ten state flops. The output register's 323 flops sit behind their clock gate, so
 the ready path fans out to a few loads instead of a buffer tree. After the clock gate's setup about
 480 ps remain for two or three gate levels.
 
@@ -499,22 +535,27 @@ is 5 output beats. The walker emits one step for the list head and one for each 
      - 0.68
 
 With four lanes the output port is the limit, at one beat a cycle. The requirement is 0.7 output
-beats a cycle with four lanes and 0.5 with three.
+beats a cycle with four lanes and 0.5 with three, and the specification's limit is 700 output beats
+per thousand cycles whatever the lane count. The table counts only the walk. The workload run
+measures 804 with three lanes and 938 with four (the run record First synthesis and the lane count).
 
 The input side must keep up. A workload row needs 4 leaf beats and an eighth of an offset beat
 (validity adds 1/256 of a beat, which we ignore), so 4.125 input beats for 5 output beats. For 0.7
-output beats a cycle the input must therefore carry 0.58 beats a cycle. A leaf beat takes four cycles to write through
-the 64-bit port, and with lanes interleaved beat by beat the skid buffer and gearboxes carry one beat
-a cycle. A longer run of beats to one lane falls to a quarter of a beat a cycle for the duration of
-the run.
+output beats a cycle the input must therefore carry 0.58 beats a cycle. A leaf beat takes four cycles
+to write through the 64-bit port, and with lanes interleaved beat by beat the skid buffer and
+gearboxes carry one beat a cycle. A longer run of beats to one lane falls to a quarter of a beat a
+cycle for the duration of the run.
 
-The workload run prints ``FIGURE out_beats_per_kcycle N`` (output beats per thousand cycles), which
-is held to at least 700 with four lanes.
+The workload run prints ``FIGURE out_beats_per_kcycle N`` (output beats per thousand cycles). The
+testbench fails the run below 500, the requirement for three lanes, and sign-off holds the figure to
+the specification's limit of 700.
 
 Lane count
 ==========
 
-The lane count is the top-level parameter ``LANES`` (4, or 3 if the block runs large). It is set from
-the first synthesis to the value whose placed cell count is nearest the 49,000 cells of the
-Dolina-RFL requirements, and the figure and the choice are recorded in the run records. We plan 4. If
-``LANES`` becomes 3, the workload limit becomes 500 in the same change.
+The lane count is the top-level parameter ``LANES``, 3 in the default build of ``rtl/dolina_rfl.sv``
+and in the flow settings. The first synthesis gave 82,287 cells with four lanes and 63,457 with three,
+against the 49,000 placed cells of the Dolina-RFL requirements, so three lanes were chosen (the run
+record First synthesis and the lane count). The parameter still accepts 4, which builds the 20
+macros of the plan. The ports do not change with the lane count. A three-lane build has no lane 3,
+and the interface document gives what happens to traffic and register accesses for it.
