@@ -533,6 +533,10 @@ package rfl_model_pkg;
     bit abandons;
     int id;
 
+    // Records under the value that a schema write racing the header leaves in the entry, and which were seen
+    rfl_record racing[$];
+    bit took_racing;
+
     function new(rfl_column column, int schema_index, longint unsigned first_row, int unsigned rows, int lane = 0);
       this.column = column;
       this.schema_index = schema_index;
@@ -540,6 +544,7 @@ package rfl_model_pkg;
       this.rows = rows;
       this.lane = lane;
       id = 0;
+      took_racing = 0;
       derive();
       expect_records();
     endfunction
@@ -590,6 +595,20 @@ package rfl_model_pkg;
       this.lane = lane;
       foreach (records[i])
         records[i].lane = lane;
+      foreach (racing[i])
+        racing[i].lane = lane;
+    endfunction
+
+    // The same rows read with another schema of the same levels and fields
+    function void race(rfl_schema other);
+      rfl_column shadow;
+      rfl_group twin;
+      shadow = new(other, column.level[0].base, column.level[1].base, column.level[2].base, column.leaf_base);
+      shadow.level = column.level;
+      shadow.field = column.field;
+      shadow.salt = column.salt;
+      twin = new(shadow, schema_index, first_row, rows, lane);
+      racing = twin.records;
     endfunction
 
     // Reserved bits carry filler, since the design must ignore them. A start field of a level that the

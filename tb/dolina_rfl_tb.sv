@@ -338,6 +338,18 @@ module dolina_rfl_tb;
       return;
     end
     beat = agent[lane].rx_beat;
+
+    // A group sent against a racing schema write takes the racing records if its first blob length says so
+    if (beat == 0 && agent[lane].rx_record == 0 && agent[lane].groups[agent[lane].rx_group].racing.size() != 0) begin
+      rfl_group g;
+      g = agent[lane].groups[agent[lane].rx_group];
+      if (m_axis_tdata[31:0] != expected.length() && m_axis_tdata[31:0] == g.racing[0].length()) begin
+        g.records = g.racing;
+        g.took_racing = 1;
+        expected = g.records[0];
+      end
+      g.racing.delete();
+    end
     last = (beat == expected.beats() - 1);
     where = $sformatf("%s, group %0d, beat %0d of %0d", expected.describe(), agent[lane].rx_group, beat,
                       expected.beats());
@@ -870,13 +882,10 @@ module dolina_rfl_tb;
 
   // Resets
 
-  task automatic core_reset_pulse(real length);
-    realtime fall;
-    @(posedge core_clk);
-    #(0.08 + (core_period - 0.16) * real'(rng.range(0, 999)) / 1000.0);
+  // Bench view of a core reset pin fall
+  function automatic void core_reset_fall();
     core_rst_n = 0;
     core_fall_time = $realtime;
-    fall = $realtime;
     core_resets++;
     for (int i = 0; i < 16; i++)
       schema_ready[i] = (schema_value[i] == 0);
@@ -884,21 +893,63 @@ module dolina_rfl_tb;
       stale = pending;
       pending = null;
     end
-    stale_until = fall + StaleWindow;
-    #(length);
+    stale_until = $realtime + StaleWindow;
+  endfunction
+
+  // Handshake outputs a moment after a reset pin fell between clock edges. Out of test mode the pin first
+  // passes the synchroniser, so nothing may change before the next edge; in test mode the pin acts at once.
+  localparam real PinSettle = 0.03;
+
+  function automatic void check_core_pin_fall(bit ready_before, bit valid_before);
+    if (test_mode && (s_axis_tready || m_axis_tvalid))
+      fail($sformatf("test mode: s_axis_tready %0d m_axis_tvalid %0d right after core_rst_n fell", s_axis_tready,
+                     m_axis_tvalid));
+    if (!test_mode && (s_axis_tready != ready_before || m_axis_tvalid != valid_before))
+      fail($sformatf("s_axis_tready %0d->%0d m_axis_tvalid %0d->%0d before the first core edge after core_rst_n fell",
+                     ready_before, s_axis_tready, valid_before, m_axis_tvalid));
+  endfunction
+
+  task automatic core_reset_pulse(real length);
+    bit ready_before;
+    bit valid_before;
+    @(posedge core_clk);
+    #(0.08 + (core_period - 0.16) * real'(rng.range(0, 999)) / 1000.0);
+    ready_before = s_axis_tready;
+    valid_before = m_axis_tvalid;
+    core_reset_fall();
+    #(PinSettle);
+    check_core_pin_fall(ready_before, valid_before);
+    #(length - PinSettle);
     core_rst_n = 1;
     core_rise_time = $realtime;
   endtask
 
   task automatic ring_reset_pulse(real length);
+    bit valid_before;
     @(posedge ring_clk);
     #(0.1 + (RingPeriod - 0.2) * real'(rng.range(0, 999)) / 1000.0);
-    ring_reset_now(length);
+    valid_before = ring_out_valid;
+    fork
+      ring_reset_now(length);
+      begin
+        #(PinSettle);
+        if (!test_mode && ring_out_valid != valid_before)
+          fail($sformatf("ring_out_valid %0d->%0d before the first ring edge after ring_rst_n fell", valid_before,
+                         ring_out_valid));
+      end
+    join
   endtask
 
   task automatic ring_reset_now(real length);
     ring_rst_n = 0;
-    #(length);
+    if (test_mode) begin
+      #(PinSettle);
+      if (ring_out_valid)
+        fail("test mode: ring_out_valid high right after ring_rst_n fell");
+      #(length - PinSettle);
+    end else begin
+      #(length);
+    end
     ring_rst_n = 1;
     ring_tolerate_until = ring_cycle + 8;
   endtask
@@ -1231,7 +1282,7 @@ module dolina_rfl_tb;
     column.push_list(0, 31);
     column.fill_leaves(rng);
     g = new(column, 3, 9, 3);
-    agent[3].add_group(g);
+    agent[3 % Lanes].add_group(g);
 
     // The same shapes again behind each other on one lane
     schema = new(3, 2, 2, 8);
@@ -1243,6 +1294,17 @@ module dolina_rfl_tb;
     column = random_column(schema, 3, shape);
     g = new(column, 4, column.level[0].base, 3);
     agent[1].add_group(g);
+
+    // Groups of exactly 1024 rows, the row count with bit 10 alone set, of empty, one-leaf and null lists
+    schema = new(1, 1, 2);
+    write_schema(5, schema);
+    shape = new();
+    shape.set(0, 0, 1, 30);
+    for (int l = 0; l < Lanes; l++) begin
+      column = random_column(schema, 1024, shape);
+      g = new(column, 5, column.level[0].base, 1024);
+      agent[l].add_group(g);
+    end
     lane_pick = PickRandom;
     wait_idle("window");
   endtask
@@ -1273,7 +1335,7 @@ module dolina_rfl_tb;
     agent[2].add_group(g);
     row += 300;
     g = new(column, 0, row, 600 - 84 - 300);
-    agent[3].add_group(g);
+    agent[3 % Lanes].add_group(g);
 
     // Three levels with nulls everywhere
     schema = new(3, 1, 2);
@@ -1349,6 +1411,48 @@ module dolina_rfl_tb;
     rfl_tb_pkg::sensor_alarm = 0;
   endtask
 
+  // A lone data beat for the lane, then the alarm right after the edge that took it. Nothing is ahead of the
+  // beat, so it reaches the gearbox before the synchronised alarm blocks writes, and STATUS must show it.
+  task automatic droop_gearbox_status(int lane);
+    rfl_beat b;
+    bit [31:0] status;
+    int tries;
+    for (int l = 0; l < Lanes; l++)
+      agent[l].hold = 1;
+    core_cycles(80);
+    b = null;
+    for (tries = 0; tries < 200; tries++) begin
+      agent[lane].hold = 0;
+      b = agent[lane].next_beat(stream_pick, rng);
+      agent[lane].hold = 1;
+      if (b == null) begin
+        core_cycles(20);
+        continue;
+      end
+      inject.push_back(b);
+      wait_input_beat();
+      if (b.window() >= 0)
+        break;
+      core_cycles(20);
+    end
+    if (b == null || b.window() < 0) begin
+      fail($sformatf("bench: no data beat for lane %0d to hold in a droop stall", lane));
+      return;
+    end
+    #(0.05);
+    rfl_tb_pkg::sensor_alarm = 1;
+    droop_events++;
+    core_cycles(20);
+    reg_read(RegStatus, status);
+    if (!status[31] || !status[4 * lane + 2])
+      fail($sformatf("STATUS 0x%08h in a droop stall with a beat of lane %0d in its gearbox, bits 31 and %0d expected",
+                     status, lane, 4 * lane + 2));
+    rfl_tb_pkg::sensor_alarm = 0;
+    for (int l = 0; l < Lanes; l++)
+      agent[l].hold = 0;
+    core_cycles(100);
+  endtask
+
   task automatic test_droop();
     rfl_schema schema;
     rfl_column column;
@@ -1358,6 +1462,10 @@ module dolina_rfl_tb;
     column = random_column(schema, 1400, flat_shape(16), 1);
     deal_groups(column, 0, 40, 80, 0);
     core_cycles(300);
+
+    // Per-lane stall bits
+    for (int l = 0; l < Lanes; l++)
+      droop_gearbox_status(l);
 
     // Each phase of a beat and of a leaf write
     for (int k = 0; k < 24; k++) begin
@@ -1390,6 +1498,16 @@ module dolina_rfl_tb;
     core_reset_pulse(ResetMinimum);
     restore_schema();
     wait_idle("droop");
+
+    // A stall with every gearbox empty sets bit 31 alone
+    rfl_tb_pkg::sensor_alarm = 1;
+    droop_events++;
+    core_cycles(30);
+    reg_read(RegStatus, status);
+    if (status != 32'h8000_0000)
+      fail($sformatf("STATUS 0x%08h in a droop stall at idle, expected 0x80000000", status));
+    rfl_tb_pkg::sensor_alarm = 0;
+    core_cycles(40);
     reg_read(RegStatus, status);
     if (status != 0)
       fail($sformatf("STATUS 0x%08h at idle after the droop test, expected 0", status));
@@ -1581,6 +1699,41 @@ module dolina_rfl_tb;
       #(250.0);
       check_sensor("after all resets");
     end
+
+    // Test mode with scan_en low: the pins bypass the synchronisers. The core pin falls while a beat waits on the
+    // output, and test_mode drops as the pins rise, so the release runs through the synchronisers as usual.
+    do begin
+      @(posedge core_clk);
+      #(0.3);
+    end while (!m_axis_tvalid);
+    test_mode = 1;
+    ring_rst_n = 0;
+    ref_rst_n = 0;
+    fork
+      begin
+        #(0.2);
+        core_reset_fall();
+        #(PinSettle);
+        check_core_pin_fall(1'b1, 1'b1);
+      end
+      begin
+        #(PinSettle);
+        if (ring_out_valid)
+          fail("test mode: ring_out_valid high right after ring_rst_n fell");
+      end
+    join
+    #(ResetMinimum);
+    test_mode = 0;
+    core_rst_n = 1;
+    ring_rst_n = 1;
+    ref_rst_n = 1;
+    core_rise_time = $realtime;
+    ring_tolerate_until = ring_cycle + 8;
+    all_reset_pulse(ResetMinimum, 6.0);
+    restore_schema();
+    #(250.0);
+    check_sensor("after the test mode reset");
+
     ring_noise_percent = 0;
     wait_idle("reset_all");
     check_counters("after the last reset of all domains");
@@ -1742,6 +1895,46 @@ module dolina_rfl_tb;
       agent[0].stream_hold[s] = 0;
     wait_idle("ring status");
 
+    // Schema writes racing a header, released at every core cycle from the start of the write frame on. Each group
+    // must come out whole under one entry value. A header taken before the frame is complete keeps the old value,
+    // and one sent after the response takes the new value.
+    begin
+      rfl_schema earlier;
+      rfl_schema later;
+      rfl_shape shape;
+      int taken[2];
+      earlier = new(1, 1, 8);
+      later = new(1, 1, 4);
+      shape = new();
+      shape.set(0, 1, 3);
+      column = random_column(earlier, 4 * 65, shape);
+      taken = '{0, 0};
+      for (int k = 0; k <= 64; k++) begin
+        write_schema(7, earlier);
+        g = new(column, 7, column.level[0].base + 4 * k, 4);
+        g.race(later);
+        agent[0].hold = 1;
+        agent[0].add_group(g);
+        request = new(1, RegSchema + 7, later.entry(), 0);
+        ring_send(request);
+        wait_sent(request);
+        if (k < 64)
+          core_cycles(k);
+        else
+          ring_wait(request);
+        agent[0].hold = 0;
+        ring_wait(request);
+        schema_value[7] = later.entry();
+        wait_idle("schema race", 20000);
+        taken[g.took_racing]++;
+        if (k <= 4 && g.took_racing)
+          fail($sformatf("group released %0d core cycles into a schema write frame read the new entry", k));
+        if (k == 64 && !g.took_racing)
+          fail("group sent after a schema write was answered read the old entry");
+      end
+      note($sformatf("schema race: %0d groups read the old entry, %0d the new one", taken[0], taken[1]));
+    end
+
     // Error answer during a core reset
     fork
       core_reset_pulse(300.0);
@@ -1770,6 +1963,7 @@ module dolina_rfl_tb;
     shape = new();
     shape.set(0, 1, 6);
     shape.set(1, 1, 4);
+    shape.set(2, 1, 3);
     column = new(schema, 40, base, base * 2, base * 3);
     column.fill_random(rng, 60, shape);
     row = 40;
@@ -1779,10 +1973,9 @@ module dolina_rfl_tb;
     end
 
     // End entry of a list in the middle of the second group
-    if (level == 0)
-      bad = g[1].first_row + 9;
-    else
-      bad = column.level[0].entry(g[1].first_row + 6) + 1;
+    bad = (level == 0) ? g[1].first_row + 9 : column.level[0].entry(g[1].first_row + 6) + 1;
+    if (level == 2)
+      bad = column.level[1].entry(bad - 1) + 1;
     value = column.level[level].entry(bad);
     column.mark_bad(level, bad);
     g[1].expect_records();
@@ -1795,9 +1988,88 @@ module dolina_rfl_tb;
     rfl_tb_pkg::corrupt_offset = -1;
   endtask
 
+  // Two groups on one lane; in the second, the end entry of a list at the given level drops below its start
+  task automatic errors_order(int lane, rfl_schema schema, int index, int level, longint unsigned base);
+    rfl_column column;
+    rfl_shape shape;
+    rfl_group g;
+    longint unsigned list;
+    shape = new();
+    shape.set(0, 1, 4);
+    shape.set(1, 1, 3);
+    shape.set(2, 1, 3);
+    column = new(schema, 300, base, base * 2, base * 3);
+    column.fill_random(rng, 30, shape);
+    list = 315;
+    for (int l = 0; l < level; l++)
+      list = column.level[l].entry(list);
+    column.level[level].set_entry(list + 1, column.level[level].entry(list) - 1);
+    g = new(column, index, 300, 10);
+    agent[lane].add_group(g);
+    g = new(column, index, 310, 20);
+    agent[lane].add_group(g);
+  endtask
+
+  // One-row groups whose level-0 entries fall, so every group ends in an offset error at its first row
+  task automatic errors_many(int lane, int groups, longint unsigned first_row);
+    rfl_schema schema;
+    rfl_column column;
+    rfl_group g;
+    schema = new(1, 1, 8);
+    column = new(schema, first_row, 0, 0, 0);
+    for (int i = 0; i < groups; i++)
+      column.push_list(0, 0);
+    for (int i = 0; i <= groups; i++)
+      column.level[0].set_entry(first_row + longint'(i), 32'(400 - i));
+    column.fill_leaves(rng);
+    for (int i = 0; i < groups; i++) begin
+      g = new(column, 0, first_row + longint'(i), 1);
+      agent[lane].add_group(g);
+    end
+  endtask
+
+  // Every counter of every lane cleared on its own, with all the others read back unchanged
+  task automatic counter_clears(int protocol[Lanes]);
+    bit [31:0] expected[Lanes][4];
+    bit [31:0] value;
+    string wrong;
+    for (int l = 0; l < Lanes; l++) begin
+      expected[l][0] = 32'(agent[l].rows_received);
+      expected[l][1] = 32'(agent[l].groups_completed);
+      expected[l][2] = {16'(protocol[l]), 16'(agent[l].offset_errors)};
+      expected[l][3] = 32'(agent[l].abort_row);
+      for (int k = 0; k < 4; k++)
+        if (expected[l][k] == 0)
+          fail($sformatf("bench: register 0x%03h of lane %0d is 0 before the clear test", RegRows + k, l));
+    end
+    for (int step = -1; step < 4 * Lanes; step++) begin
+      if (step >= 0) begin
+        reg_write(RegRows + step, 32'(rng.next()));
+        if (step % 4 != 3)
+          expected[step / 4][step % 4] = 0;
+      end
+      wrong = "";
+      for (int l = 0; l < Lanes; l++)
+        for (int k = 0; k < 4; k++) begin
+          reg_read(RegRows + 4 * l + k, value);
+          if (value != expected[l][k])
+            wrong = {wrong, $sformatf(" 0x%03h:0x%08h/0x%08h", RegRows + 4 * l + k, value, expected[l][k])};
+        end
+      if (wrong != "")
+        fail($sformatf("%s, lane counters (address:read/expected):%s", (step < 0) ? "before the clears" :
+                       $sformatf("after a write to 0x%03h", RegRows + step), wrong));
+    end
+    for (int l = 0; l < Lanes; l++) begin
+      agent[l].rows_received = 0;
+      agent[l].groups_completed = 0;
+      agent[l].offset_errors = 0;
+    end
+  endtask
+
   task automatic test_errors();
     rfl_schema flat;
     rfl_schema nested;
+    rfl_schema deep;
     rfl_column column;
     rfl_group g;
     rfl_group extra;
@@ -1811,10 +2083,22 @@ module dolina_rfl_tb;
     nested = new(2, 2, 4, 2);
     write_schema(1, nested);
 
+    deep = new(3, 2, 2, 1);
+    write_schema(2, deep);
+
     // Parity errors, one lane at a time so the corrupted value is written once
     errors_parity(0, flat, 0, 0, 1000000);
     errors_parity(2, nested, 1, 1, 3000000);
     errors_parity(2, nested, 1, 0, 5000000);
+    errors_parity(1, deep, 2, 2, 7000000);
+
+    // End before start below level 0, then enough errors on every lane to carry ERRORS past bit 5
+    errors_order(0, nested, 1, 1, 20000);
+    errors_order(2, deep, 2, 2, 40000);
+    errors_order(1, deep, 2, 1, 60000);
+    for (int l = 0; l < Lanes; l++)
+      errors_many(l, 34 + l, 100000 + 1000 * l);
+    wait_idle("offset errors");
 
     // End before start
     column = new(flat, 200, 0, 0, 64);
@@ -1841,7 +2125,10 @@ module dolina_rfl_tb;
     b = new(KindOffsets, 0, {8{32'hBAD0_0002}});
     b.lane = 3;
     inject.push_back(b);
-    protocol[3] += 2;
+
+    // A three-lane build drops lane 3 beats without a count
+    if (Lanes > 3)
+      protocol[Lanes - 1] += 2;
 
     // Over credit: leaves fill their region while the offsets are held back
     column = new(flat, 0, 0, 0, 0);
@@ -1921,6 +2208,7 @@ module dolina_rfl_tb;
         fail($sformatf("ERRORS of lane %0d reads 0x%08h, expected %0d protocol and %0d offset errors", l, value,
                        protocol[l], agent[l].offset_errors));
     end
+    counter_clears(protocol);
   endtask
 
   // Main sequence
