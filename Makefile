@@ -1,0 +1,109 @@
+# dolina_rfl: synthesis, place and route, hand-off views and sign-off
+
+DESIGN   := dolina_rfl
+THREADS  ?= 8
+BUILD    ?= build
+SYNTH    := $(BUILD)/synth
+PNR      := $(BUILD)/pnr
+VIEWS    := $(BUILD)/views
+SIGNOFF  := $(BUILD)/signoff-full
+NETLIST  ?= $(SYNTH)/$(DESIGN).v
+
+OPENROAD := openroad -no_init -exit -threads $(THREADS)
+YOSYS    := yosys
+
+export THREADS NETLIST
+export BUILD_DIR := $(abspath $(BUILD))
+export SDC_FUNC ?= constraints/func.sdc
+export SDC_SCAN ?= constraints/scan_shift.sdc
+
+SETUP    := flow/setup.tcl
+SDCS     := $(SDC_FUNC) $(SDC_SCAN)
+VIEW_SRC := $(wildcard views/*.lef views/*.lib)
+
+# Stages
+# A stage runs again when the content of its inputs changes: each keeps the hash of its
+# scripts, constraints and the database before it, and dates are never compared.
+# stage(name, output, script, inputs)
+define stage
+	@mkdir -p $(PNR) $(BUILD)/logs
+	@hash=$$(cat $(4) | sha256sum | cut -d' ' -f1); \
+	if [ -f $(2) ] && [ "$$hash" = "$$(cat $(2).hash 2>/dev/null)" ]; then \
+		echo "$(1): up to date"; \
+	else \
+		rm -f $(2).hash; \
+		echo "$(1): running $(3)"; \
+		start=$$(date +%s); \
+		$(OPENROAD) $(3) > $(BUILD)/logs/$(1).log 2>&1 || { tail -20 $(BUILD)/logs/$(1).log; exit 1; }; \
+		echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
+		echo "$$hash" > $(2).hash; \
+	fi
+endef
+
+.PHONY: test synth floorplan pdn place cts route finish eco signoff check-floorplan clean-pnr
+
+# The test command of continuous integration
+test:
+	tests/ci.sh
+
+# A netlist given on the command line (NETLIST=...) is used as it is
+synth:
+ifeq ($(NETLIST),$(SYNTH)/$(DESIGN).v)
+	@mkdir -p $(SYNTH) $(BUILD)/logs
+	@hash=$$(cat $(SETUP) flow/synth.tcl $(sort $(wildcard rtl/*.sv)) $(VIEW_SRC) | sha256sum | cut -d' ' -f1); \
+	if [ -f $(NETLIST) ] && [ "$$hash" = "$$(cat $(NETLIST).hash 2>/dev/null)" ]; then \
+		echo "synth: up to date"; \
+	else \
+		rm -f $(NETLIST).hash; \
+		echo "synth: running flow/synth.tcl"; \
+		$(YOSYS) -c flow/synth.tcl > $(BUILD)/logs/synth.log 2>&1 || { tail -20 $(BUILD)/logs/synth.log; exit 1; }; \
+		echo "$$hash" > $(NETLIST).hash; \
+	fi
+else
+	@echo "synth: using $(NETLIST)"
+endif
+
+floorplan: synth
+	$(call stage,floorplan,$(PNR)/2_floorplan.odb,flow/floorplan.tcl,\
+		$(SETUP) flow/floorplan.tcl $(SDCS) $(VIEW_SRC) $(NETLIST))
+	@CHECK_STAGE=floorplan CHECK_DB=$(PNR)/2_floorplan.odb $(OPENROAD) tests/check_floorplan.tcl > $(BUILD)/logs/check_floorplan.log 2>&1 \
+		|| { cat $(BUILD)/logs/check_floorplan.log; exit 1; }
+
+pdn: floorplan
+	$(call stage,pdn,$(PNR)/3_pdn.odb,flow/pdn.tcl,\
+		$(SETUP) flow/pdn.tcl $(PNR)/2_floorplan.odb)
+
+place: pdn
+	$(call stage,place,$(PNR)/4_place.odb,flow/place.tcl,\
+		$(SETUP) flow/place.tcl flow/scan.tcl $(SDCS) $(PNR)/3_pdn.odb)
+	@$(OPENROAD) tests/check_floorplan.tcl > $(BUILD)/logs/check_floorplan.log 2>&1 \
+		|| { cat $(BUILD)/logs/check_floorplan.log; exit 1; }
+	@tail -4 $(BUILD)/logs/check_floorplan.log
+
+cts: place
+	$(call stage,cts,$(PNR)/5_cts.odb,flow/cts.tcl,\
+		$(SETUP) flow/cts.tcl $(SDCS) $(PNR)/4_place.odb)
+
+route: cts
+	$(call stage,route,$(PNR)/6_route.odb,flow/route.tcl,\
+		$(SETUP) flow/route.tcl $(SDCS) $(PNR)/5_cts.odb)
+
+finish: route
+	$(call stage,finish,$(PNR)/6_final.odb,flow/finish.tcl,\
+		$(SETUP) flow/finish.tcl $(SDCS) $(PNR)/6_route.odb)
+
+# Last-violation fixes on the routed database, run by hand
+eco: route
+	$(call stage,eco,$(PNR)/6_eco.odb,flow/eco.tcl,\
+		$(SETUP) flow/eco.tcl $(SDCS) $(PNR)/6_route.odb)
+
+check-floorplan:
+	$(OPENROAD) tests/check_floorplan.tcl
+
+signoff: finish
+	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF)
+	$(MAKE) check-floorplan
+	tests/scan_shift_check.sh $(PNR)/scan.v $(BUILD)/reports/scan_chains.txt
+
+clean-pnr:
+	rm -rf $(PNR)

@@ -1,0 +1,137 @@
+# Global and detailed routing of dolina_rfl
+
+source [file join [file dirname [info script]] setup.tcl]
+
+set sdc_func [file normalize [env_or SDC_FUNC $project_root/constraints/func.sdc]]
+set reports [report_dir]
+
+read_kit
+read_db [pnr_dir]/5_cts.odb
+set ::clock_tree_built 1
+read_sdc $sdc_func
+set_propagated_clock [all_clocks]
+set_parasitics_model
+mark_dont_use
+set block [ord::get_db_block]
+
+# Scan enable stays free, as in placement
+unset_case_analysis [get_ports scan_en]
+
+# Layers
+# Signals and clocks stay on M2 to M7. The M7 track grid already lacks every third track,
+# so the router never uses the top level's tracks; the check after detailed routing
+# confirms it.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# Global route
+pin_access
+global_route -congestion_iterations 50 -verbose \
+    -congestion_report_file $reports/route_congestion.rpt
+estimate_parasitics -global_routing
+set summary $reports/route_global.txt
+file delete $summary
+foreach command {
+    {report_worst_slack -max -digits 1}
+    {report_worst_slack -min -digits 1}
+    {report_tns -digits 1}
+} {
+    tee -file $summary -append $command
+}
+
+# Repair against global route parasitics
+repair_design -slew_margin 10 -cap_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100 -setup_margin 0 -max_passes 20 -verbose
+repair_timing -hold -hold_margin 10 -max_buffer_percent 20 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/route_congestion_timing.rpt
+estimate_parasitics -global_routing
+check_placement -verbose
+
+foreach command {
+    {report_worst_slack -max -digits 1}
+    {report_worst_slack -min -digits 1}
+    {report_tns -digits 1}
+    {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+    {report_checks -path_delay max -group_path_count 5 -format end}
+    {report_checks -path_delay min -group_path_count 5 -format end}
+} {
+    tee -file $summary -append $command
+}
+tee -file $reports/route_global_paths.txt \
+    {report_checks -path_delay max -group_path_count 3 -fields {slew capacitance fanout} -digits 1}
+tee -file $reports/route_global_paths.txt -append {report_checks -path_delay min -digits 1}
+save_stage 6_global
+
+# Detailed routing starts only near closure
+# Detailed routing takes most of an hour at this size, so it runs only when setup is
+# within 30 ps at global route and hold is met. global_route above stops the stage on
+# any overflow.
+set setup_limit [env_or ROUTE_SETUP_LIMIT_PS -30]
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+if {$setup_slack < $setup_limit || $hold_slack < 0} {
+    utl::error FLW 501 [format "global route: setup %.1f ps, hold %.1f ps; detailed routing skipped" \
+        $setup_slack $hold_slack]
+}
+
+# Antennas
+# The kit's technology LEF has no antenna rules, so this normally finds nothing.
+repair_antennas -iterations 5
+check_antennas -report_file $reports/route_antennas_global.txt
+
+# Fill
+# Fill and decap cells go in before detailed routing, because the decaps have M1
+# obstructions that a router working around them respects and a later fill would not.
+filler_placement [list FILLERxp5_ASAP7_75t_$vt_primary FILLER_ASAP7_75t_$vt_primary \
+    DECAPx1_ASAP7_75t_$vt_primary DECAPx2_ASAP7_75t_$vt_primary DECAPx4_ASAP7_75t_$vt_primary \
+    DECAPx6_ASAP7_75t_$vt_primary DECAPx10_ASAP7_75t_$vt_primary]
+global_connect
+check_placement -verbose
+
+# Detailed route
+detailed_route \
+    -bottom_routing_layer M2 \
+    -top_routing_layer M7 \
+    -output_drc $reports/route_drc.rpt \
+    -output_maze $reports/route_maze.log \
+    -droute_end_iter 64 \
+    -verbose 1
+check_antennas -report_file $reports/route_antennas.txt
+
+# Top-level M7 tracks
+# Every third M7 track (x = 0.144 + n * 0.192 um) belongs to the top level. No M7 wire
+# or via of the block may cover one.
+set pitch [ord::microns_to_dbu 0.192]
+set reserved [ord::microns_to_dbu 0.144]
+set half_width [ord::microns_to_dbu 0.016]
+set blocked 0
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        continue
+    }
+    foreach shape [$wire getShapes] {
+        set layer [$shape getTechLayer]
+        if {$layer eq "NULL" || [$layer getName] ne "M7"} {
+            continue
+        }
+        set low [$shape xMin]
+        set high [$shape xMax]
+        set first [expr {int(floor(double($low - $reserved - $half_width) / $pitch)) + 1}]
+        if {$reserved + $first * $pitch - $half_width < $high} {
+            incr blocked
+        }
+    }
+}
+puts "M7 shapes on the top level's tracks: $blocked"
+if {$blocked} {
+    utl::error FLW 502 "$blocked M7 shapes cover the top level's tracks"
+}
+
+save_stage 6_route
