@@ -94,7 +94,11 @@ foreach inst [$block getInsts] {
         lappend macros $inst
     }
 }
-result [expr {[llength $macros] == 21}] "[llength $macros] macros (20 SRAMs and the sensor)"
+# Five SRAMs a lane: three offset windows, a leaf window and a staging buffer
+set lanes [setting LANES 3]
+set expected_macros [expr {5 * $lanes + 1}]
+result [expr {[llength $macros] == $expected_macros}] \
+    "[llength $macros] macros ([expr {5 * $lanes}] SRAMs for $lanes lanes and the sensor)"
 set turned {}
 set loose {}
 foreach inst $macros {

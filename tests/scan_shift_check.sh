@@ -60,6 +60,12 @@ for file in "$models"/asap7sc7p5t_*_RVT_TT_*.v; do
     done
 done
 
+# Physical cells
+# Taps, fill and decaps have no ports and no model, so each gets an empty module.
+grep -oE '^ *(TAPCELL|FILLER|DECAP)[A-Za-z0-9_]*' $work/netlist.v | sort -u | while read -r cell; do
+    echo "module $cell (); endmodule"
+done > $work/physical_cells.v
+
 # Chain lengths
 plusargs=$(awk '/^chain [0-9]+ +flops/ {printf "+length%d=%d ", $2, $4}' "$report")
 [ "$(echo $plusargs | wc -w)" -eq 8 ] || fail "chain report $report does not list 8 chains"
@@ -67,7 +73,7 @@ plusargs=$(awk '/^chain [0-9]+ +flops/ {printf "+length%d=%d ", $2, $4}' "$repor
 iverilog -g2012 -o $work/scan_shift.vvp -s scan_shift_tb \
     tests/scan_shift_pkg.sv sim/fakeram7_256x34.sv sim/fakeregfile_128x64.sv \
     sim/fakeram7_64x256.sv sim/thermal_droop_sensor.sv \
-    $work/asap7sc7p5t_*.v $work/netlist.v tests/scan_shift_tb.sv \
+    $work/asap7sc7p5t_*.v $work/physical_cells.v $work/netlist.v tests/scan_shift_tb.sv \
     > $work/compile.log 2>&1 || { tail -20 $work/compile.log; fail "compile"; }
 
 vvp -n $work/scan_shift.vvp $plusargs > $work/run.log 2>&1 || true
