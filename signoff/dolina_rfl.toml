@@ -35,3 +35,41 @@ name = "thermal_droop_sensor"
 lef = "views/thermal_droop_sensor.lef"
 lib = { slow = "views/thermal_droop_sensor_ss.lib", typical = "views/thermal_droop_sensor_tt.lib", fast = "views/thermal_droop_sensor_ff.lib" }
 model = ["sim/thermal_droop_sensor.sv"]
+
+# Neighbours' drivers and loads at every port
+# The specification gives none, so each port sees a 4x buffer and 4 fF, as from an abutting block.
+[[timing.port]]
+name = "*"
+driver = "BUFx4f_ASAP7_75t_L"
+load_ff = 4
+
+# Shift mode keeps the stream budget on every port
+[[timing.port]]
+name = "*"
+modes = ["scan_shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+# Scan, added after placement by flow/scan.tcl
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "every flop becomes an SDFH scan flop, DLLx1 lockup latches sit at clock changes and 8 chains are stitched after placement; with scan_en low each SDFH acts as its DFFHQN, and scan_out, tied low in the RTL, is driven by the chain ends"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches (DLLx1) where a chain changes clock domain"
+
+# Scan ends in functional mode
+# With scan enable low the chain ends carry nothing; the SDC gives them half a core period.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.555]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.555]

@@ -1,0 +1,83 @@
+=====================
+Runs of the flow
+=====================
+
+Each run that decided something has its own record in this folder. Timing is at SS with 5% OCV
+and 33 ps of setup uncertainty; "ideal" means before the clock tree. A dash is a figure that the
+run did not produce.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - Synthesis, four lanes
+     - synthesis
+     - +313 (no wires)
+     - 0
+     - -17.6
+     - --
+     - --
+     - 11,391
+     - First synthesis and the lane count
+   * - Synthesis, three lanes
+     - synthesis
+     - +317 (no wires)
+     - 0
+     - -17.6
+     - --
+     - --
+     - 8,819
+     - First synthesis and the lane count
+   * - Placement, four lanes, first
+     - placement
+     - -415
+     - -232,000
+     - --
+     - --
+     - --
+     - --
+     - Placement trial with four lanes
+   * - Placement, four lanes, second
+     - placement
+     - -36.7
+     - -194.5
+     - -12.6 (ideal)
+     - --
+     - --
+     - 13,545
+     - Placement trial with four lanes
+   * - Placement, four lanes, third
+     - placement
+     - -0.8
+     - -0.8
+     - -12.9 (ideal)
+     - 0
+     - --
+     - 13,545
+     - Placement trial with four lanes
+   * - Clock tree, four lanes
+     - clock tree
+     - +7.5
+     - 0
+     - -37.6
+     - --
+     - --
+     - --
+     - Clock tree trial with four lanes
+   * - Placement, three lanes
+     - placement
+     - -1.2
+     - -1.2
+     - -13.2 (ideal)
+     - 0
+     - --
+     - 10,341
+     - Placement with three lanes
