@@ -60,6 +60,14 @@ adders, with a buffer tree on the select::
     ...
     gen_lane[0].u_lane.u_walker.g_field[0].position[6]/D  1050.4   slack -1.2
 
+The scan flush simulation (``tests/scan_shift_check.sh`` on the stitched netlist with the kit's
+cell models, Icarus) shifted a pseudo-random stream through all 8 chains with the expected
+delay and inversion::
+
+    chain 0: 1875 flops, 201 bits through
+    ...
+    SCAN PASS
+
 The placement stage passes the project's floorplan check (utilization, outline, macro count and
 orientation, sensor distance and halo, pin sides and layers, reserved M7 tracks, VDDS, scan
 chains). The clock tree, routing and GDS are not part of this run.
