@@ -7,8 +7,8 @@ Each fault below was shown with a concrete failing case, and the plan was fixed.
 the fixed plan found the last five cases. The coverage column names the testbench runs
 (``+test=NAME``) and flow runs that must show each fix. All twelve testbench runs pass with three
 lanes under the sign-off command's lock, design and bench checks, and the workload run gives 804
-output beats per thousand cycles. The placement and power grid runs have not been made yet, so the
-findings that rest on them stay pending.
+output beats per thousand cycles. The placement run is made; the power grid's drop analysis and
+the routed congestion need the routed design, so the findings that rest on them stay pending.
 
 .. list-table::
    :header-rows: 1
@@ -86,7 +86,7 @@ findings that rest on them stay pending.
      - Medium
      - Macros at R0 or MY, paired back to back across pin channels sized from their pin counts.
      - Placement run, floorplan check
-     - pending
+     - pass (placement with three lanes: R0 and MY only, no overflow); routed congestion pending
    * - 10
      - The plan's throughput figures used 22 cycles a row, and a limit of 700 fails a three-lane
        build that the requirements accept.
