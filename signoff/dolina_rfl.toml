@@ -73,3 +73,50 @@ input_ns = [0.0, 0.555]
 name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 0.555]
+
+# Crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.ack", "u_bridge.req", "u_sensor.droop_alarm", "u_sensor_if.toggle"]
+reason = "bridge request and acknowledge of the four-phase handshake, the sensor's asynchronous droop alarm, and the toggle that marks new sensor codes, each into an rfl_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.stage1"]
+modes = ["func"]
+reason = "asynchronous reset pin into its rfl_reset_sync, which synchronises assertion and release"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.stage1"]
+modes = ["func"]
+reason = "asynchronous reset pin into its rfl_reset_sync, which synchronises assertion and release"
+
+[[crossing]]
+scheme = "reset"
+from = ["ref_rst_n"]
+to = ["u_ref_reset.stage1"]
+modes = ["func"]
+reason = "asynchronous reset pin into its rfl_reset_sync, which synchronises assertion and release"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.reset_reg"]
+reason = "the core's reset state, carried to the ring domain through the bridge's own rfl_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["reg_addr", "reg_write", "reg_wdata"]
+reason = "access held in ring_clk registers while the request is high, read by the core only after the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["bridge_rdata"]
+reason = "read data held in core_clk registers while the acknowledge is high, copied by the ring node only after the synchronised acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_sensor_if.droop_hold", "u_sensor_if.temp_hold"]
+reason = "sensor codes held for four ref_clk cycles around each toggle, copied in the ring domain only on a synchronised toggle change"
