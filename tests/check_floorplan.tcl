@@ -129,6 +129,24 @@ for {set i 0} {$i < [llength $macros]} {incr i} {
     }
 }
 
+# Threshold voltage mix
+# Standard cells only: macros, taps and fill are left out of the count.
+set cells 0
+set slvt_cells 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match TAPCELL* [$master getName]] || [string match FILLER* [$master getName]]} {
+        continue
+    }
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+        incr slvt_cells
+    }
+}
+set slvt_share [expr {$cells ? 100.0 * $slvt_cells / $cells : 100.0}]
+result [expr {$cells > 0 && $slvt_share <= 35.0}] \
+    [format "SLVT share %.1f%% of %d cells, 35%% at most" $slvt_share $cells]
+
 # Sensor halo and position
 set sensor [$block findInst u_sensor]
 set sensor_box [$sensor getBBox]

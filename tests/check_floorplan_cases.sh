@@ -20,6 +20,16 @@ else
     echo "turned macro: fails as it must ($(grep -c '^FAIL' "$out/turned.log") items)"
 fi
 
+# A copy of the placed database with most common cells swapped to SLVT
+SOURCE_DB=$placed TARGET_DB=$out/slvt.odb openroad -no_init -exit tests/cases/slvt_swap.tcl > "$out/slvt_build.log" 2>&1 \
+    || { echo "slvt_swap.tcl did not run"; exit 1; }
+if CHECK_DB=$out/slvt.odb openroad -no_init -exit tests/check_floorplan.tcl > "$out/slvt.log" 2>&1; then
+    echo "SLVT swap: the check passed a bad database"
+    status=1
+else
+    echo "SLVT swap: fails as it must ($(grep '^FAIL' "$out/slvt.log" | head -1))"
+fi
+
 # Flow settings with a turned staging buffer and signals on M8
 if CHECK_SETTINGS=tests/cases/bad_settings.tcl openroad -no_init -exit tests/check_floorplan.tcl > "$out/settings.log" 2>&1; then
     echo "bad settings: the check passed bad settings"
