@@ -223,6 +223,10 @@ module dolina_rfl_tb;
   bit resume_due;
   int droop_events;
 
+  // Outputs of a domain are judged once its first reset has acted. Gate simulation starts every flop and
+  // memory from random values, so the ports mean nothing before that.
+  bit core_judged;
+
   initial begin
     failures = 0;
     configure();
@@ -264,6 +268,7 @@ module dolina_rfl_tb;
     stall_held = 0;
     resume_due = 0;
     droop_events = 0;
+    core_judged = 0;
   end
 
   // Fetch engine: beat choice
@@ -440,21 +445,24 @@ module dolina_rfl_tb;
       end
     end
 
+    if (!core_rst_n && core_reset_edges > HandshakeGrace)
+      core_judged = 1;
+
     if (!core_rst_n && core_reset_edges > HandshakeGrace && (s_axis_tready || m_axis_tvalid))
       fail($sformatf("s_axis_tready %0d m_axis_tvalid %0d, %0d core edges into the core reset", s_axis_tready,
                      m_axis_tvalid, core_reset_edges));
 
-    accepted = s_axis_tvalid && s_axis_tready;
-    if (core_rst_n && s_axis_tready && !ready_seen_since_reset) begin
+    accepted = core_judged && s_axis_tvalid && s_axis_tready;
+    if (core_judged && core_rst_n && s_axis_tready && !ready_seen_since_reset) begin
       ready_seen_since_reset = 1;
       if (accepted)
         first_cycle_accesses++;
     end
     if (accepted && trace)
       note($sformatf("in  lane %0d user %0d data %064h", s_axis_tdest, s_axis_tuser, s_axis_tdata));
-    if (s_axis_credit_valid && trace)
+    if (core_judged && s_axis_credit_valid && trace)
       note($sformatf("credit lane %0d window %0d", s_axis_credit_lane, s_axis_credit_window));
-    if (m_axis_tvalid && m_axis_tready && trace)
+    if (core_judged && m_axis_tvalid && m_axis_tready && trace)
       note($sformatf("out lane %0d row %0d keep %08h last %0d data %064h", m_axis_tid, m_axis_tuser, m_axis_tkeep,
                      m_axis_tlast, m_axis_tdata));
     if (accepted) begin
@@ -477,7 +485,7 @@ module dolina_rfl_tb;
                        alarm_low_edges));
     end
 
-    if (s_axis_credit_valid) begin
+    if (core_judged && s_axis_credit_valid) begin
       last_progress = core_cycle;
       if (!core_rst_n && core_reset_edges > HandshakeGrace)
         fail("credit returned during the core reset");
@@ -485,7 +493,7 @@ module dolina_rfl_tb;
         credit_returned();
     end
 
-    if (m_axis_tvalid && m_axis_tready) begin
+    if (core_judged && m_axis_tvalid && m_axis_tready) begin
       last_progress = core_cycle;
       if (!core_rst_n && core_reset_edges > HandshakeGrace)
         fail($sformatf("output beat taken %0d core edges into the core reset", core_reset_edges));
@@ -553,6 +561,7 @@ module dolina_rfl_tb;
   bit ring_decoy;
   int ring_reset_edges;
   int ring_release_edges;
+  bit ring_judged;
 
   rfl_ring_request pending;
   rfl_ring_request stale;
@@ -575,12 +584,17 @@ module dolina_rfl_tb;
     ring_decoy = 0;
     ring_reset_edges = 0;
     ring_release_edges = 0;
+    ring_judged = 0;
     pending = null;
     stale = null;
     stale_until = 0;
     out_count = 0;
     out_key = 0;
     ring_tolerate_until = 0;
+    for (int i = 0; i < 16; i++) begin
+      driven_data[i] = 0;
+      driven_valid[i] = 0;
+    end
   end
 
   function automatic rfl_ring_frame noise_frame();
@@ -772,6 +786,8 @@ module dolina_rfl_tb;
 
     if (ring_release_edges == 1)
       ring_tolerate_until = ring_cycle + 10;
+    if (in_reset && ring_reset_edges > HandshakeGrace)
+      ring_judged = 1;
 
     // Output monitor
     if (in_reset) begin
@@ -779,7 +795,7 @@ module dolina_rfl_tb;
         fail($sformatf("ring_out_valid high %0d ring edges into the ring reset", ring_reset_edges));
       if (ring_reset_edges == HandshakeGrace + 1)
         ring_lost_requests();
-    end else if (ring_out_valid) begin
+    end else if (ring_judged && ring_out_valid) begin
       if (ring_out_start) begin
         if (out_count != 0 && ring_cycle > ring_tolerate_until)
           fail($sformatf("output ring frame cut after %0d words by a new start", out_count));

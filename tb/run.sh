@@ -1,23 +1,25 @@
 #!/bin/sh
-# Usage: tb/run.sh [TEST ...] from the project root; no TEST runs all twelve. Builds with Verilator into build/bench/.
+# Usage: tb/run.sh [TEST ...] from the project root; no TEST runs all twelve. Builds with Verilator into build/bench/,
+# or into $RFL_BENCH_DIR when it is set.
 set -e
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
-build=build/bench/obj
-mkdir -p build/bench
+out=${RFL_BENCH_DIR:-build/bench}
+build=$out/obj
+mkdir -p "$out"
 tests="workload nested window validity burst ready droop reset_core reset_domains reset_all ring errors"
 [ $# -gt 0 ] && tests="$*"
 
 verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
   --top-module dolina_rfl_tb -Mdir "$build" -o dolina_rfl_tb \
   model/rfl_model.sv tb/rfl_tb_pkg.sv sim/*.sv rtl/*.sv tb/dolina_rfl_tb.sv \
-  > build/bench/build.log 2>&1 || { tail -40 build/bench/build.log; exit 1; }
+  > "$out/build.log" 2>&1 || { tail -40 "$out/build.log"; exit 1; }
 
 status=0
 for test in $tests; do
-  log=build/bench/$test.log
+  log=$out/$test.log
   start=$(date +%s%N)
   "$build/dolina_rfl_tb" +test="$test" +period_ns=1.111 > "$log" 2>&1 || true
   milliseconds=$(( ($(date +%s%N) - start) / 1000000 ))
