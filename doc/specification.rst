@@ -354,13 +354,13 @@ With three lanes the logic takes about 8,600 um2 at synthesis. The 15 SRAM macro
 (9 x 8.93 x 42, 3 x 8.36 x 33.6 and 3 x 33.25 x 46.8 um2), and the sensor adds 400 um2, for
 17,887 um2 in all. At the required 50% starting utilization the core needs 35,773 um2, which at a
 height to width ratio of 1:1.4 is about 224 um wide and 160 um high. The north band derived below
-needs 230.4 um, so the width grows to that and the height follows at 164.7 um. The core is then about
-37,960 um2, and the starting utilization comes out at about 47%.
+needs 230.4 um, so the width grows to that and the height follows at 164.7 um. The run record
+"Placement with three lanes" gives a core of 230.5 x 164.7 um and a starting utilization of
+48.1%, against the 50% of the requirements.
 
 The floorplan script sums the cell and macro areas of the netlist it reads and widens the core to
-the band width in the same way. In its present form it places the south band for lanes 2 and 3 and
-needs a four-lane netlist, so the three-lane outline above, the utilization and the south band
-described below are derived here and not yet confirmed by a floorplan run.
+the band width in the same way, so the outline follows each synthesis. A four-lane netlist fills the
+south band with lanes 2 and 3.
 
 Every kit macro has its signal pins on M4 along its west edge. A rotation would turn the pins against
 the M4 direction, so macros stay at R0 (pins west) or MY (pins east). Lanes 0 and 1 place their
@@ -408,8 +408,8 @@ M7 is not counted and stays as margin. A ``fakeram7_256x34`` has 79 signal pins,
 The north band then measures 136.8 um of macros, 85.6 um of channels and an 8 um margin at the east
 edge, 230.4 um in all, which sets the width of the core. The south band keeps the same channel
 positions, so lane 2's windows and staging buffer line up with lane 0's. Its stretch below lane 1's
-windows and staging buffer holds no macro and is open to cells. The window channels get soft
-placement blockages. The packer channel stays open, because it also holds the packers, which spill
+windows and staging buffer holds no macro and is open to cells. The window channels beside a macro
+get soft placement blockages. The packer channel stays open, because it also holds the packers, which spill
 into the middle band. The staging buffers set the band height at 46.8 um, so the middle band is about
 71 um high.
 
