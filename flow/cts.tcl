@@ -51,9 +51,13 @@ if {[env_or CTS_STEP tree] eq "repair"} {
 
     # Repair
     # Hold gets 10 ps over the uncertainty, since flat timing across the block's edge has
-    # read 4 to 6 ps worse than the block alone.
+    # read 4 to 6 ps worse than the block alone. The kit's delay cells (HB*xp67) are
+    # freed for this step only, since chains of BUFx2 at the SRAM inputs ran into the
+    # repair's buffer limit (RSZ-0060).
+    unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_$vt_primary]
     repair_timing -setup -repair_tns 100 -setup_margin 0 -max_passes 20 -verbose
     repair_timing -hold -hold_margin 10 -max_buffer_percent 20 -verbose
+    mark_dont_use
     detailed_placement
     optimize_mirroring
     estimate_parasitics -placement
@@ -130,44 +134,37 @@ foreach port {core_clk ring_clk ref_clk} {
     }
 }
 
-# Leaf nets of the register tree
-# A leaf net drives register clock pins. The search passes buffers and inverters only, so
-# it never enters a gated branch.
-proc register_leaves {root} {
-    set leaves {}
+# Nets of the register tree
+# The search passes buffers only, so it never enters a gated branch.
+proc register_tree_nets {root} {
+    set nets {}
     set queue [list $root]
     while {[llength $queue]} {
         set net [lindex $queue 0]
         set queue [lrange $queue 1 end]
-        set drives_registers 0
+        lappend nets $net
         foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
             set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {[string match BUF* $master] || [string match INV* $master]} {
+            if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
                 set out [[$inst findITerm Y] getNet]
                 if {$out ne "NULL"} {
                     lappend queue $out
                 }
-            } elseif {[string match {SDF*} $master] || [string match {DFF*} $master] || [string match {DLL*} $master]} {
-                set drives_registers 1
             }
         }
-        set driver [$net getFirstOutput]
-        if {$drives_registers && $driver ne "NULL"} {
-            lappend leaves [$driver getInst]
-        }
     }
-    return $leaves
+    return $nets
 }
 
 # SRAM clock buffers
-# Each SRAM gets a BUFx12 beside the register tree's leaf buffer nearest to its clock
-# pin, on that leaf's input net. The SRAMs stand 30 to 90 um from the nearest leaf, and
-# a buffer placed at the SRAM's end of that wire clocked it 60 to 90 ps after the
-# registers around it. Driven from the leaf's end, the wire costs about 15 ps.
+# Each SRAM gets a BUFx12 beside its clock pin, since 25 fF of pin at the end of 60 um
+# of wire cost 60 ps. The buffer's input reaches back to the nearest register tree net
+# whose clock arrives 60 to 110 ps before the registers' median at the slow corner, so
+# with the buffer and its wire the SRAM is clocked between 50 ps before and 10 ps after
+# that median. That keeps its read paths short and eases the 50 ps hold of its inputs.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
 set sram_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_$vt_primary]
 set macro_pins [dict create]
 foreach item $sram_clocks {
@@ -178,6 +175,26 @@ foreach item $sram_clocks {
 set index 0
 dict for {name iterms} $macro_pins {
     set inst [$block findInst $name]
+    set clock ""
+    foreach bterm [$root_net($inst) getBTerms] {
+        foreach candidate [all_clocks] {
+            if {[get_name [lindex [get_property $candidate sources] 0]] eq [$bterm getName]} {
+                set clock [get_name $candidate]
+            }
+        }
+    }
+    if {$clock eq ""} {
+        utl::error FLW 404 "no clock port drives $name"
+    }
+    set values {}
+    dict for {pin corners} [dict get $latencies $clock] {
+        lappend values [dict get $corners slow]
+    }
+    set values [lsort -real $values]
+    set median [lindex $values [expr {[llength $values] / 2}]]
+    set latest [expr {$median - 60e-12}]
+    set earliest [expr {$median - 110e-12}]
+
     set x 0
     set y 0
     foreach iterm $iterms {
@@ -185,20 +202,35 @@ dict for {name iterms} $macro_pins {
         set x [expr {$x + $pin_x / [llength $iterms]}]
         set y [expr {$y + $pin_y / [llength $iterms]}]
     }
-    set nearest ""
+    set tap ""
     set distance Inf
-    foreach leaf [register_leaves $root_net($inst)] {
-        lassign [$leaf getLocation] leaf_x leaf_y
-        set d [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    foreach net [register_tree_nets $root_net($inst)] {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set driver_inst [$driver getInst]
+        set pin [sta::find_pin [$driver_inst getName]/[[$driver getMTerm] getName]]
+        set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+        if {![dict exists $arrival $clock slow]} {
+            continue
+        }
+        set time [dict get $arrival $clock slow]
+        if {$time < $earliest || $time > $latest} {
+            continue
+        }
+        lassign [$driver_inst getLocation] driver_x driver_y
+        set d [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
         if {$d < $distance} {
             set distance $d
-            set nearest $leaf
+            set tap $net
+            set tap_time $time
         }
     }
-    if {$nearest eq ""} {
-        utl::error FLW 403 "no register tree leaf for $name"
+    if {$tap eq ""} {
+        utl::error FLW 403 "no register tree net for the clock of $name"
     }
-    set tap [[$nearest findITerm A] getNet]
+
     set buffer [odb::dbInst_create $block $sram_buffer sram_clock_buffer_$index]
     set clock_net [odb::dbNet_create $block sram_clock_$index]
     $clock_net setSigType CLOCK
@@ -207,10 +239,16 @@ dict for {name iterms} $macro_pins {
     foreach iterm $iterms {
         $iterm connect $clock_net
     }
-    $buffer setLocation {*}[$nearest getLocation]
+    set box [$inst getBBox]
+    if {$x - [$box xMin] < [$box xMax] - $x} {
+        set buffer_x [expr {[$box xMin] - [$sram_buffer getWidth] - [ord::microns_to_dbu 0.5]}]
+    } else {
+        set buffer_x [expr {[$box xMax] + [ord::microns_to_dbu 0.5]}]
+    }
+    $buffer setLocation $buffer_x [expr {round($y)}]
     $buffer setPlacementStatus PLACED
-    puts [format "%s: clock from %s, %.1f um from the leaf %s" \
-        $name [$tap getName] [ord::dbu_to_microns $distance] [$nearest getName]]
+    puts [format "%s: clock from %s at %.0f ps (median %.0f ps), %.1f um away" $name [$tap getName] \
+        [expr {1e12 * $tap_time}] [expr {1e12 * $median}] [ord::dbu_to_microns $distance]]
     incr index
 }
 

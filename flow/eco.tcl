@@ -20,33 +20,40 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Parasitics
 # Sign-off's own SPEF, when given, makes the repair see the slack that sign-off saw.
-if {$spef ne ""} {
-    foreach corner {slow fast} {
-        read_spef -corner $corner $spef
+proc load_parasitics {spef} {
+    if {$spef ne ""} {
+        foreach corner {slow fast} {
+            read_spef -corner $corner $spef
+        }
+    } else {
+        extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
     }
-} else {
-    estimate_parasitics -global_routing
 }
+define_process_corner -ext_model_index 0 X
+load_parasitics $spef
 report_worst_slack -max -digits 1 > $reports/eco_before.txt
 report_worst_slack -min -digits 1 >> $reports/eco_before.txt
 
 # Repair
 # Only new and resized cells move: every other instance is locked around the
 # legalisation.
+set block [ord::get_db_block]
 remove_fillers
-set masters_before [dict create]
-foreach inst [[ord::get_db_block] getInsts] {
-    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -verbose
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_$vt_primary]
 repair_timing -hold -hold_margin 10 -verbose
+mark_dont_use
 set locked {}
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name]
-        && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+        && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -55,22 +62,48 @@ detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
+
+# Old wires of every net at a new, resized or moved cell
+# The router keeps a routed net's wires, so they are removed where a pin changed.
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq
+        [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
 global_route -end_incremental
 
-# Reroute of the changed nets
+# Fill, then reroute of the changed nets
+# Fill goes in before the router, as in the main flow, because the decaps' M1
+# obstructions must be seen by it.
+set fill_cells {}
+foreach vt [concat $vt_flavours R] {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill_cells ${cell}_ASAP7_75t_$vt
+    }
+}
+filler_placement $fill_cells
+global_connect
 detailed_route \
-    -bottom_routing_layer M2 \
-    -top_routing_layer M7 \
     -output_drc $reports/eco_drc.rpt \
     -droute_end_iter 64 \
     -verbose 1
-filler_placement [list FILLERxp5_ASAP7_75t_$vt_primary FILLER_ASAP7_75t_$vt_primary \
-    DECAPx1_ASAP7_75t_$vt_primary DECAPx2_ASAP7_75t_$vt_primary DECAPx4_ASAP7_75t_$vt_primary \
-    DECAPx6_ASAP7_75t_$vt_primary DECAPx10_ASAP7_75t_$vt_primary]
-global_connect
+save_stage 6_eco
 
-estimate_parasitics -global_routing
+load_parasitics ""
 report_worst_slack -max -digits 1 > $reports/eco_after.txt
 report_worst_slack -min -digits 1 >> $reports/eco_after.txt
-
-save_stage 6_eco

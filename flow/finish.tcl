@@ -24,6 +24,10 @@ if {$view_corner ne ""} {
     set ::clock_tree_built 1
     read_sdc $sdc_func
     set_propagated_clock [all_clocks]
+
+    # The SDC's driving cell would go into every arc of the model, the clock port's too,
+    # and the top level times its own drivers, so the ports are driven ideally here.
+    set_drive 0 [all_inputs]
     write_timing_model -library_name ${design}_$view_corner $views/${design}_$view_corner.lib
     exit
 }

@@ -40,13 +40,16 @@ foreach command {
 }
 
 # Repair against global route parasitics
+# Hold repair gets the kit's delay cells, as after the tree.
 repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -setup_margin 0 -max_passes 20 -verbose
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_$vt_primary]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20 -verbose
+mark_dont_use
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_timing.rpt
@@ -88,16 +91,19 @@ check_antennas -report_file $reports/route_antennas_global.txt
 # Fill
 # Fill and decap cells go in before detailed routing, because the decaps have M1
 # obstructions that a router working around them respects and a later fill would not.
-filler_placement [list FILLERxp5_ASAP7_75t_$vt_primary FILLER_ASAP7_75t_$vt_primary \
-    DECAPx1_ASAP7_75t_$vt_primary DECAPx2_ASAP7_75t_$vt_primary DECAPx4_ASAP7_75t_$vt_primary \
-    DECAPx6_ASAP7_75t_$vt_primary DECAPx10_ASAP7_75t_$vt_primary]
+# Each gap takes fill of its neighbours' flavour, so every flavour in use is listed.
+set fill_cells {}
+foreach vt [concat $vt_flavours R] {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill_cells ${cell}_ASAP7_75t_$vt
+    }
+}
+filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
 # Detailed route
 detailed_route \
-    -bottom_routing_layer M2 \
-    -top_routing_layer M7 \
     -output_drc $reports/route_drc.rpt \
     -output_maze $reports/route_maze.log \
     -droute_end_iter 64 \
@@ -105,33 +111,65 @@ detailed_route \
 check_antennas -report_file $reports/route_antennas.txt
 
 # Top-level M7 tracks
-# Every third M7 track (x = 0.144 + n * 0.192 um) belongs to the top level. No M7 wire
-# or via of the block may cover one.
-set pitch [ord::microns_to_dbu 0.192]
-set reserved [ord::microns_to_dbu 0.144]
-set half_width [ord::microns_to_dbu 0.016]
-set blocked 0
-foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-        continue
-    }
-    foreach shape [$wire getShapes] {
-        set layer [$shape getTechLayer]
-        if {$layer eq "NULL" || [$layer getName] ne "M7"} {
+# Every third M7 track (x = 0.144 + n * 0.192 um) belongs to the top level, and no M7
+# wire or via of the block may cover one. The routed nets are read back from a DEF,
+# since the database's wire shapes are not reachable from Tcl.
+# A wire's centre line from low to high (dbu) covers a reserved track when the two
+# 32 nm wide lines overlap.
+proc covers_reserved_track {low high} {
+    set pitch [ord::microns_to_dbu 0.192]
+    set first_track [ord::microns_to_dbu 0.144]
+    set reach [ord::microns_to_dbu 0.032]
+    set n [expr {int(floor(double($low - $reach - $first_track) / $pitch)) + 1}]
+    return [expr {$first_track + $n * $pitch < $high + $reach}]
+}
+
+proc reserved_track_shapes {def_file} {
+    set handle [open $def_file r]
+    set in_nets 0
+    set count 0
+    while {[gets $handle line] >= 0} {
+        if {[regexp {^\s*NETS\s} $line]} {
+            set in_nets 1
             continue
         }
-        set low [$shape xMin]
-        set high [$shape xMax]
-        set first [expr {int(floor(double($low - $reserved - $half_width) / $pitch)) + 1}]
-        if {$reserved + $first * $pitch - $half_width < $high} {
-            incr blocked
+        if {!$in_nets} {
+            continue
+        }
+        if {[regexp {^\s*END NETS} $line]} {
+            break
+        }
+        if {![regexp {(?:ROUTED|FIXED|COVER|NEW)\s+M7\s+(.*)$} $line -> rest]} {
+            continue
+        }
+        set xs {}
+        set previous ""
+        foreach {all x} [regexp -all -inline {\(\s*(\S+)\s+\S+[^)]*\)} $rest] {
+            if {$x eq "*"} {
+                set x $previous
+            }
+            lappend xs $x
+            set previous $x
+        }
+        if {![llength $xs]} {
+            continue
+        }
+        if {[covers_reserved_track [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]]} {
+            incr count
         }
     }
-}
-puts "M7 shapes on the top level's tracks: $blocked"
-if {$blocked} {
-    utl::error FLW 502 "$blocked M7 shapes cover the top level's tracks"
+    close $handle
+    return $count
 }
 
 save_stage 6_route
+
+set check_def [pnr_dir]/6_route_tracks.def
+write_def $check_def
+set blocked [reserved_track_shapes $check_def]
+file delete $check_def
+puts "M7 wires and vias on the top level's tracks: $blocked"
+if {$blocked} {
+    utl::error FLW 502 "$blocked M7 wires or vias cover the top level's tracks"
+}
+
