@@ -81,3 +81,30 @@ run did not produce.
      - --
      - 10,341
      - Placement with three lanes
+   * - Clock tree, three lanes
+     - clock tree
+     - +6.4
+     - 0
+     - +8.2 (SS and FF)
+     - --
+     - --
+     - 21,328
+     - Clock tree and routing, first full pass
+   * - Global route, three lanes
+     - global route
+     - 0.0
+     - 0
+     - +10.0
+     - 0
+     - --
+     - 21,328
+     - Clock tree and routing, first full pass
+   * - Detailed route and finish, three lanes
+     - GDS
+     - +4.7 (extracted)
+     - 0
+     - -5.4 (FF)
+     - 0
+     - 0
+     - 21,354
+     - Clock tree and routing, first full pass
