@@ -18,7 +18,7 @@ export SDC_FUNC ?= constraints/func.sdc
 export SDC_SCAN ?= constraints/scan_shift.sdc
 
 SETUP    := flow/setup.tcl
-SDCS     := $(SDC_FUNC) $(SDC_SCAN)
+SDCS     := $(SDC_FUNC) $(SDC_SCAN) constraints/crossings.sdc
 VIEW_SRC := $(wildcard views/*.lef views/*.lib)
 
 # Stages

@@ -69,10 +69,7 @@ set_input_delay {*}$ring_outside -min 0 $ring_inputs
 set_output_delay {*}$ring_outside -max 3600 $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
-# Droop alarm into core_clk
-# The sensor's alarm has no clock, and rfl_sync resolves it, so the wire to the first stage
-# is bounded to one core period with no hold check.
-set alarm_pin [get_pins u_sensor/droop_alarm]
-set alarm_stage [get_pins u_ingest.u_alarm_sync.meta/D]
-set_max_delay -ignore_clock_latency $crossing_max -from $alarm_pin -to $alarm_stage
-set_false_path -hold -from $alarm_pin -to $alarm_stage
+# Crossings
+# The functional data inputs of every register still have timing arcs in shift, and the three
+# clocks run in phase here, so the crossings keep their functional bounds.
+source [file join [file dirname [info script]] crossings.sdc]
