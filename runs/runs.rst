@@ -108,3 +108,12 @@ run did not produce.
      - 0
      - 21,354
      - Clock tree and routing, first full pass
+   * - First complete sign-off run
+     - sign-off
+     - +4.7
+     - 0
+     - -171 (scan_shift), -5.4 (FF)
+     - --
+     - 0 (drc passes)
+     - 11,895
+     - First complete sign-off run

@@ -7,27 +7,30 @@ another. It is one flat ASAP7 block, `dolina_rfl`, clocked at 900 MHz, with thre
 macros and the analog team's thermal and droop sensor. The register ring runs at 125 MHz and the
 sensor at 100 MHz.
 
-![Placed dolina_rfl](runs/place.png)
+![Routed dolina_rfl](runs/route.png)
 
-The picture is the placed block (`make place`, record "Placement with three lanes"): offset and
-leaf windows at the west end of the north and south bands, staging buffers at the east end, the
-sensor in the middle band.
+The picture is the routed block of the first pass to GDS (record "Clock tree and routing, first
+full pass"): offset and leaf windows at the west end of the north and south bands, staging buffers
+at the east end, the sensor with its own M8 and M9 supply in the middle band.
 
-The design is **not signed off**. The flow is closed through placement; the clock tree, routing,
-GDS and the full `signoff run` are the next work, and every check that needs them is listed in
-`signoff/pending`.
+The design is **not signed off**. The flow runs from RTL to GDS. In the first complete sign-off
+run on the routed trial, 22 checks passed (among them bench, gatesim, equiv, crossings, routing,
+drc and lvs), and rtl, parasitics, power, ir, slack, clocks and electrical stayed open; each item
+stands in `signoff/pending` with its figure (record "First complete sign-off run").
 
 ## Targets and results
 
-Figures come from the runs named in the last column, on the commit that adds the placement
-record (see `git log runs/place_three_lanes.rst`). Timing after placement uses ideal clocks and
-placement parasitics, so it is an estimate until the routed design is extracted, and paths
-through the SRAMs rest on their typical-only views.
+Figures come from the runs named in the last column, on the commit that adds the record of the
+first pass to GDS (see `git log runs/route_trial.rst`). That pass started from a placement made just
+before the record "Placement with three lanes", so its placed figures differ slightly. Paths
+through the SRAMs rest on their typical-only views and are estimates.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 33 ps uncertainty | 1.111 ns | WNS -1.2 ps, TNS -1.2 ps after placement | Placement with three lanes |
-| Hold at SS and FF | met | -13.2 ps at SS before the clock tree; FF not run | Placement with three lanes |
+| Core clock at SS, 5% OCV, 33 ps uncertainty | 1.111 ns | WNS +4.7 ps, TNS 0 after extraction (-1.2 ps after placement) | Clock tree and routing, first full pass |
+| Hold at SS and FF | met | +7.4 ps at SS, -5.4 ps at FF (14 endpoints) | Clock tree and routing, first full pass |
+| core_clk skew | small | about 120 ps at SS, 67 ps at FF | Clock tree and routing, first full pass |
+| DRC and LVS | clean | drc and lvs pass (LVS traces metal to the cells' pins; ASAP7 has no deck) | First complete sign-off run |
 | Port budgets (450 ps in, 560 ps out, 3.6 ns ring) | in the SDC | `signoff run --early`: sdc, constrained, exceptions pass | Placement with three lanes |
 | Placed cells | about 49,000 | 65,693 standard cells and 5,913 taps | Placement with three lanes |
 | Lane count | 4, or 3 if large | 3 (63,457 cells at synthesis, 82,287 with four) | First synthesis and the lane count |
@@ -36,8 +39,9 @@ through the SRAMs rest on their typical-only views.
 | Scan | 8 chains within 5% | 8 chains of 1,874 or 1,875 flops | Placement with three lanes |
 | Sensor | within 30 um of the lane logic, 3 um halo | 12.2 um, halo clear | Placement with three lanes |
 | Global route overflow | 0 | 0 | Placement with three lanes |
-| Layers | M1 to M7, every third M7 track free, M8 and M9 power | track grid keeps them free; not routed yet | Placement with three lanes |
-| Static IR drop | 2% | not run | |
+| Layers | M1 to M7, every third M7 track free, M8 and M9 power | signals on M2 to M7, none on the reserved M7 tracks | Clock tree and routing, first full pass |
+| Static IR drop | 2% | not run: sign-off's extraction does not fit 343 port nets | First complete sign-off run |
+| Gate simulation | every run on both netlists | 25 of 25 items | First complete sign-off run |
 | Workload throughput | 0.5 beats a cycle with three lanes (limit 700 per 1000) | 804 per 1000 cycles | signoff bench, workload run |
 | Droop stall | no intake from the sixth core cycle | droop run passes | signoff bench |
 | Bench | all runs pass | 12 of 12 | signoff `--only design,bench` |
@@ -53,7 +57,7 @@ fetched from a package registry.
 
     make test              # the CI test command (.ci/run calls it)
     make place             # synthesis, floorplan, power grid, placement, scan stitch
-    make cts route finish  # clock tree, routing, GDS and views (not closed yet)
+    make finish            # clock tree, routing, GDS and hand-off views
     make signoff           # every stage, then signoff run and the project's own checks
 
 `make test` runs `signoff run --only lock,design,bench,mutants`, the sensor view check, the
@@ -82,10 +86,14 @@ inputs, so a stage runs again only when those change. `THREADS` (default 8) is p
 
 ## Open items
 
-- Clock tree, routing, GDS and the full sign-off run in both modes. A four-lane trial tree had
-  314 ps of `core_clk` skew (record "Clock tree trial with four lanes").
-- Every sign-off check that needs the routed design, listed in `signoff/pending`, and the scan
-  flush simulation on the final netlist.
+- Hold at FF on one staging buffer's inputs (-5.4 ps), to be fixed by the ECO stage, which has not
+  run; `core_clk` skew of about 120 ps at SS; scan chains ordered by location rather than by
+  clock-gate branch, which cost 8,830 hold cells.
+- The sign-off checks listed in `signoff/pending`: the rtl comparison (52 registers differ while
+  equiv and gate simulation pass), the extraction of the port nets that stops power and IR, hold
+  in scan_shift (the fix in the SDC is not rerun on a routed database), port skew and clock slew.
+- The scan flush simulation has run on the placed netlist, not yet on the final one.
+- Starting utilization is 48.1%, because the north band of macros sets the core width.
 - Coverage runs in CI only from the RTL freeze, which is not declared yet.
 - One mutant of the sensor interface survives (record "Mutants on the first passing bench").
 - The block is one flat level, so flat timing across a hierarchy does not apply.
