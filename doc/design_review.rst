@@ -102,7 +102,7 @@ the routed congestion need the routed design, so the findings that rest on them 
      - 9-bit address, 2-bit type and 4-bit hop count. VSS stacks from the M8 straps beside the
        sensor.
      - ``ring``, power grid run
-     - ``ring`` pass, IR pending
+     - ``ring`` pass; IR not run yet (sign-off extraction of the port nets fails)
    * - 12
      - The next group's beats could arrive while the walker still read the current group's windows
        and overwrite them.
