@@ -46,3 +46,9 @@ items stand in ``signoff/pending`` with their figures. The rtl result needs a cl
 final netlist is equivalent to the synthesized one, and gate simulation passes every run, so the
 difference lies between the RTL as the check reads it and Yosys's synthesis. The parasitics,
 power and ir results share one cause, the extraction of the port nets, which is not found yet.
+
+One cause was tried and ruled out. Every differing arbiter register is loaded through a two-bit
+lane number, which in a three-lane build can name a lane that does not exist, so an out-of-range
+read might be filled differently by synthesis than by the check. A copy of the arbiter that reads
+zero-padded four-lane copies instead, synthesized and checked on its floorplan database, gave
+the same 3,028 differing registers, so the change was not kept.
