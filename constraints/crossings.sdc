@@ -31,8 +31,7 @@ set_false_path -hold -from [get_clocks core_clk] -to $acknowledge_stage
 # Address, write data and direction are held in ring_clk registers while the request is
 # high and are read only after the synchronised request, so they are bounded to one core
 # period with no hold check.
-# Synthesis names these registers after the nets that they drive toward the register bank.
-set held_access [get_cells {reg_write reg_addr* reg_wdata*}]
+set held_access [get_cells {u_bridge.held_write u_bridge.held_addr* u_bridge.held_wdata*}]
 set_max_delay -ignore_clock_latency $crossing_max -from $held_access -to [get_clocks core_clk]
 set_false_path -hold -from $held_access -to [get_clocks core_clk]
 
@@ -40,8 +39,7 @@ set_false_path -hold -from $held_access -to [get_clocks core_clk]
 # The read data is held in core_clk registers while the acknowledge is high and is read
 # only after the synchronised acknowledge, so it is bounded to one core period with no
 # hold check.
-# Synthesis names these registers after the nets that they drive toward the ring node.
-set held_read [get_cells bridge_rdata*]
+set held_read [get_cells u_bridge.rdata_hold*]
 set_max_delay -ignore_clock_latency $crossing_max -from $held_read -to [get_clocks ring_clk]
 set_false_path -hold -from $held_read -to [get_clocks ring_clk]
 

@@ -27,13 +27,18 @@ hierarchy -check -top $design
 synth -flatten -nofsm -top $design -run :fine
 synth -flatten -nofsm -top $design -noabc -run fine: \
     -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
-opt -purge
 
 # Register names
 # Each flop takes the name of the register bit that it holds, so equivalence, scan and
-# timing reports name the RTL's registers.
+# timing reports name the RTL's registers. The names are given before any purge: once
+# opt -purge has dropped the registers' own wires, a flop took the name of whichever alias
+# came first, often a port or another unit's input (u_arbiter.addr_q became
+# gen_lane[0].u_lane.stg_rd_addr, and u_ring_node.out_data the port ring_out_data). The
+# comparison with the RTL then paired registers wrongly, and a flop named like a port
+# made the extracted parasitics of that port's net unreadable.
 splitnets
 yosys rename -wire -move-to-cell t:\$_*DFF*
+opt -purge
 
 # Flops
 set dont_use_args {}

@@ -1,4 +1,4 @@
-include = "signoff/dolina_rfl.limits.toml"
+include = ["signoff/dolina_rfl.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 6
 
@@ -108,12 +108,12 @@ reason = "the core's reset state, carried to the ring domain through the bridge'
 
 [[crossing]]
 scheme = "qualified"
-from = ["reg_addr", "reg_write", "reg_wdata"]
+from = ["u_bridge.held_addr", "u_bridge.held_write", "u_bridge.held_wdata"]
 reason = "access held in ring_clk registers while the request is high, read by the core only after the synchronised request"
 
 [[crossing]]
 scheme = "qualified"
-from = ["bridge_rdata"]
+from = ["u_bridge.rdata_hold"]
 reason = "read data held in core_clk registers while the acknowledge is high, copied by the ring node only after the synchronised acknowledge"
 
 [[crossing]]
