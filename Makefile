@@ -40,7 +40,7 @@ define stage
 	fi
 endef
 
-.PHONY: test synth floorplan pdn place cts route finish eco signoff check-floorplan clean-pnr
+.PHONY: test synth floorplan pdn place cts route finish eco signoff power-sources check-floorplan clean-pnr
 
 # The test command of continuous integration
 test:
@@ -88,22 +88,33 @@ route: cts
 	$(call stage,route,$(PNR)/6_route.odb,flow/route.tcl,\
 		$(SETUP) flow/route.tcl $(SDCS) $(PNR)/5_cts.odb)
 
-finish: route
-	$(call stage,finish,$(PNR)/6_final.odb,flow/finish.tcl,\
-		$(SETUP) flow/finish.tcl $(SDCS) $(PNR)/6_route.odb)
-
-# Last-violation fixes on the routed database, run by hand
+# Last-violation fixes on the routed database, against its extracted parasitics
 eco: route
 	$(call stage,eco,$(PNR)/6_eco.odb,flow/eco.tcl,\
 		$(SETUP) flow/eco.tcl $(SDCS) $(PNR)/6_route.odb)
 
+finish: eco
+	$(call stage,finish,$(PNR)/6_final.odb,flow/finish.tcl,\
+		$(SETUP) flow/finish.tcl $(SDCS) $(PNR)/6_eco.odb)
+
 check-floorplan:
 	$(OPENROAD) tests/check_floorplan.tcl
 
-signoff: finish
-	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF)
+# Sign-off of the final database, the own checks on it, and the runs/ records
+signoff: finish power-sources
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF) --record
 	$(MAKE) check-floorplan
 	tests/scan_shift_check.sh $(PNR)/scan.v $(BUILD)/reports/scan_chains.txt
+	CLOCK_DB=$(PNR)/6_final.odb $(OPENROAD) tests/clock_report.tcl > $(BUILD)/logs/clock_report.log 2>&1 \
+		|| { tail -20 $(BUILD)/logs/clock_report.log; exit 1; }
+	tests/record_runs.py $(SIGNOFF) $(BUILD)
+
+# The committed feed points of the IR analysis must match the power grid
+power-sources: pdn
+	@POWER_SOURCES=$(BUILD)/power_sources.toml $(OPENROAD) flow/power_sources.tcl > $(BUILD)/logs/power_sources.log 2>&1 \
+		|| { tail -5 $(BUILD)/logs/power_sources.log; exit 1; }
+	@diff -q $(BUILD)/power_sources.toml signoff/power_sources.toml \
+		|| { echo "signoff/power_sources.toml differs from the power grid: run flow/power_sources.tcl"; exit 1; }
 
 clean-pnr:
 	rm -rf $(PNR)
