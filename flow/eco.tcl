@@ -19,18 +19,20 @@ unset_case_analysis [get_ports scan_en]
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Parasitics
-# Sign-off's own SPEF, when given, makes the repair see the slack that sign-off saw.
-proc load_parasitics {spef} {
-    if {$spef ne ""} {
-        foreach corner {slow fast} {
-            read_spef -corner $corner $spef
-        }
-    } else {
+# The routed wires are extracted, written and read back for each corner, as sign-off
+# reads them; sign-off's own SPEF serves instead when one is given.
+proc load_parasitics {spef tag} {
+    if {$spef eq ""} {
+        set spef [pnr_dir]/6_eco_$tag.spef
         extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+        write_spef $spef
+    }
+    foreach corner {slow fast} {
+        read_spef -corner $corner $spef
     }
 }
 define_process_corner -ext_model_index 0 X
-load_parasitics $spef
+load_parasitics $spef before
 report_worst_slack -max -digits 1 > $reports/eco_before.txt
 report_worst_slack -min -digits 1 >> $reports/eco_before.txt
 
@@ -104,6 +106,6 @@ detailed_route \
     -verbose 1
 save_stage 6_eco
 
-load_parasitics ""
+load_parasitics "" after
 report_worst_slack -max -digits 1 > $reports/eco_after.txt
 report_worst_slack -min -digits 1 >> $reports/eco_after.txt
