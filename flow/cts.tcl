@@ -252,6 +252,234 @@ dict for {name iterms} $macro_pins {
     incr index
 }
 
+# Gated branches
+# The tree builder balances the branches behind clock gates only coarsely. On the first
+# three-lane tree the registers behind a gate arrived from 46 ps before to 58 ps after the
+# median of core_clk at the slow corner; the early ones were the wide gated banks (the
+# arbiter's output head and queue, the packers' accumulators, heads and buffers), and the
+# output head alone put the port registers 58 ps apart. Each gate whose registers arrive
+# more than 20 ps before their clock's median gets BUFx4 stages ahead of its clock pin,
+# one a round, until they are within 15 ps or four stages stand. Late branches are left
+# as they are: nothing in the tree can make them earlier without a new tree.
+proc register_pin_index {} {
+    set index [dict create]
+    foreach pin [sta::all_registers -clock_pins] {
+        dict set index [get_full_name $pin] $pin
+    }
+    return $index
+}
+
+# Clock pins of registers and macros below a net, through buffers and inverters
+proc clock_sinks_below {net} {
+    set sinks {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set current [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {$current eq "NULL"} {
+            continue
+        }
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+                lappend queue [[$inst findITerm Y] getNet]
+            } else {
+                lappend sinks $iterm
+            }
+        }
+    }
+    return $sinks
+}
+
+# {clock mean} of the slow-corner arrivals at the registers behind a gate
+proc gated_arrival {gate pin_index} {
+    set sums [dict create]
+    foreach iterm [clock_sinks_below [[$gate findITerm GCLK] getNet]] {
+        set key [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+        if {![dict exists $pin_index $key]} {
+            continue
+        }
+        set pin [dict get $pin_index $key]
+        dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
+            if {[dict exists $corners slow]} {
+                dict lappend sums $clock [dict get $corners slow]
+            }
+        }
+    }
+    if {[dict size $sums] != 1} {
+        return {}
+    }
+    dict for {clock values} $sums {
+        return [list $clock [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [llength $values]]
+    }
+}
+
+proc clock_medians {} {
+    set medians [dict create]
+    dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+        set values {}
+        dict for {pin corners} $pins {
+            lappend values [dict get $corners slow]
+        }
+        set values [lsort -real $values]
+        dict set medians $clock [lindex $values [expr {[llength $values] / 2}]]
+    }
+    return $medians
+}
+
+# Leaf nets with slow clock edges
+# Behind some gates the tree builder leaves leaf buffers with 14 to 18 registers spread
+# wide: on the first three-lane tree 69 clock pins had more than 60 ps of slew at the
+# slow corner (94 ps at the worst, lane 1's packer head), and 11 broke the
+# specification's 60 ps at the typical corner after routing. Such a leaf net is split in
+# two along its longer side, and the far half gets a buffer of the same size, fed from the
+# same net and placed at the centre of its registers, so no level is added.
+set leaf_slew_limit [env_or CTS_LEAF_SLEW_PS 55]
+set split_index 0
+set split_report $reports/cts_leaves.txt
+set handle [open $split_report w]
+puts $handle "Leaf clock nets split for slew above $leaf_slew_limit ps at the slow corner"
+for {set round 0} {$round < 3} {incr round} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set slow_nets [dict create]
+    foreach pin [sta::all_registers -clock_pins] {
+        set slew [get_property $pin slew_max]
+        if {$slew <= $leaf_slew_limit} {
+            continue
+        }
+        set net [get_nets -of_objects $pin]
+        set net_name [get_full_name $net]
+        if {![dict exists $slow_nets $net_name] || [dict get $slow_nets $net_name] < $slew} {
+            dict set slow_nets $net_name $slew
+        }
+    }
+    if {![dict size $slow_nets]} {
+        break
+    }
+    dict for {net_name slew} $slow_nets {
+        set net [$block findNet $net_name]
+        if {$net eq "NULL"} {
+            set net [$block findNet [string map {[ \\[ ] \\]} $net_name]]
+        }
+        if {$net eq "NULL"} {
+            utl::warn FLW 405 "leaf clock net $net_name not found in the database"
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set driver_inst [$driver getInst]
+        set driver_master [$driver_inst getMaster]
+        if {![string match BUF* [$driver_master getName]]} {
+            puts $handle [format "round %d  %-56s %5.1f ps  driven by %s, not split" \
+                $round $net_name $slew [$driver_master getName]]
+            continue
+        }
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lassign [$iterm getAvgXY] found x y
+                lappend sinks [list $iterm $x $y]
+            }
+        }
+        if {[llength $sinks] < 4} {
+            continue
+        }
+        set xs [lmap item $sinks {lindex $item 1}]
+        set ys [lmap item $sinks {lindex $item 2}]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+            >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+        set sinks [lsort -real -index $axis $sinks]
+        set half [expr {[llength $sinks] / 2}]
+        lassign [$driver_inst getLocation] driver_x driver_y
+        set low [lrange $sinks 0 [expr {$half - 1}]]
+        set high [lrange $sinks $half end]
+        # The half farther from the present buffer moves
+        set low_end [lindex [lindex $low 0] $axis]
+        set high_end [lindex [lindex $high end] $axis]
+        set here [expr {$axis == 1 ? $driver_x : $driver_y}]
+        set moved [expr {abs($high_end - $here) >= abs($here - $low_end) ? $high : $low}]
+        set new_buffer [odb::dbInst_create $block $driver_master leaf_split_$split_index]
+        set new_net [odb::dbNet_create $block leaf_split_net_$split_index]
+        $new_net setSigType CLOCK
+        [$new_buffer findITerm A] connect [[$driver_inst findITerm A] getNet]
+        [$new_buffer findITerm Y] connect $new_net
+        set cx 0
+        set cy 0
+        foreach item $moved {
+            lassign $item iterm x y
+            $iterm disconnect
+            $iterm connect $new_net
+            set cx [expr {$cx + $x / double([llength $moved])}]
+            set cy [expr {$cy + $y / double([llength $moved])}]
+        }
+        $new_buffer setLocation [expr {round($cx)}] [expr {round($cy)}]
+        $new_buffer setPlacementStatus PLACED
+        puts $handle [format "round %d  %-56s %5.1f ps  %d of %d registers to leaf_split_%d" \
+            $round $net_name $slew [llength $moved] [llength $sinks] $split_index]
+        incr split_index
+    }
+}
+puts $handle "$split_index leaf nets split"
+close $handle
+puts "cts: $split_index leaf clock nets split, report in $split_report"
+
+set gate_stage [[ord::get_db] findMaster BUFx4_ASAP7_75t_$vt_primary]
+set gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend gates $inst
+    }
+}
+set balance_report $reports/cts_gates.txt
+set handle [open $balance_report w]
+puts $handle "Gated branches: mean slow-corner arrival of their registers against the clock's median (ps)"
+set stage_index 0
+set early_gates $gates
+for {set round 0} {$round <= 4 && [llength $early_gates]} {incr round} {
+    estimate_parasitics -placement
+    set medians [clock_medians]
+    set pin_index [register_pin_index]
+    set next {}
+    foreach gate $early_gates {
+        set arrival [gated_arrival $gate $pin_index]
+        if {![llength $arrival]} {
+            continue
+        }
+        lassign $arrival clock mean count
+        set offset [expr {1e12 * ($mean - [dict get $medians $clock])}]
+        puts $handle [format "round %d  %-60s %-8s %4d registers  %+6.1f" $round [$gate getName] $clock $count $offset]
+        set limit [expr {$round == 0 ? -20.0 : -15.0}]
+        if {$offset >= $limit || $round == 4} {
+            continue
+        }
+        # One more stage beside the gate, between the tree and its clock pin
+        set clock_pin [$gate findITerm CLK]
+        set tree_net [$clock_pin getNet]
+        set stage [odb::dbInst_create $block $gate_stage gate_delay_$stage_index]
+        set stage_net [odb::dbNet_create $block gate_delay_net_$stage_index]
+        $stage_net setSigType CLOCK
+        [$stage findITerm A] connect $tree_net
+        $clock_pin disconnect
+        $clock_pin connect $stage_net
+        [$stage findITerm Y] connect $stage_net
+        lassign [$gate getLocation] gate_x gate_y
+        $stage setLocation [expr {$gate_x - [$gate_stage getWidth]}] $gate_y
+        $stage setPlacementStatus PLACED
+        incr stage_index
+        lappend next $gate
+    }
+    set early_gates $next
+}
+puts $handle "$stage_index stages added"
+close $handle
+puts "cts: $stage_index delay stages ahead of early clock gates, report in $balance_report"
+
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 save_stage 5_cts_tree
