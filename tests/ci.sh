@@ -29,8 +29,9 @@ step() {
 
 
 # Sign-off groups that need only the sources
+# Coverage runs here since the RTL freeze
 step signoff_function signoff run signoff/dolina_rfl.toml -j "$threads" \
-    --only lock,design,bench,mutants --out "$out/signoff-function"
+    --only lock,design,bench,coverage,mutants --out "$out/signoff-function"
 
 # Own checks on views and RTL, each with its bad-input case
 step sensor_views tclsh tests/check_sensor_views.tcl --self-test
@@ -41,9 +42,15 @@ step reset_xcheck tests/reset_xcheck.sh
 # to the floorplan and scan targets
 step flow_place make place THREADS="$threads"
 
+# The committed feed points of the IR analysis must match the power grid
+step power_sources make power-sources THREADS="$threads"
+
 # Constraints and taps of the placed database
 step signoff_early signoff run signoff/dolina_rfl.toml -j "$threads" \
     --early build/pnr/4_place.odb --out "$out/signoff-early"
+
+# The clock report must fail on the placed database, which has no clock tree
+step clock_report_bad_input tests/clock_report_cases.sh
 
 # The floorplan check must fail on a turned macro and on bad flow settings
 step floorplan_bad_inputs tests/check_floorplan_cases.sh
