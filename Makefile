@@ -86,7 +86,7 @@ cts: place
 
 route: cts
 	$(call stage,route,$(PNR)/6_route.odb,flow/route.tcl,\
-		$(SETUP) flow/route.tcl $(SDCS) $(PNR)/5_cts.odb)
+		$(SETUP) flow/route.tcl flow/reserved_tracks.tcl $(SDCS) $(PNR)/5_cts.odb)
 
 # Last-violation fixes on the routed database, against its extracted parasitics
 eco: route

@@ -110,66 +110,21 @@ detailed_route \
     -verbose 1
 check_antennas -report_file $reports/route_antennas.txt
 
-# Top-level M7 tracks
-# Every third M7 track (x = 0.144 + n * 0.192 um) belongs to the top level, and no M7
-# wire or via of the block may cover one. The routed nets are read back from a DEF,
-# since the database's wire shapes are not reachable from Tcl.
-# A wire's centre line from low to high (dbu) covers a reserved track when the two
-# 32 nm wide lines overlap.
-proc covers_reserved_track {low high} {
-    set pitch [ord::microns_to_dbu 0.192]
-    set first_track [ord::microns_to_dbu 0.144]
-    set reach [ord::microns_to_dbu 0.032]
-    set n [expr {int(floor(double($low - $reach - $first_track) / $pitch)) + 1}]
-    return [expr {$first_track + $n * $pitch < $high + $reach}]
-}
-
-proc reserved_track_shapes {def_file} {
-    set handle [open $def_file r]
-    set in_nets 0
-    set count 0
-    while {[gets $handle line] >= 0} {
-        if {[regexp {^\s*NETS\s} $line]} {
-            set in_nets 1
-            continue
-        }
-        if {!$in_nets} {
-            continue
-        }
-        if {[regexp {^\s*END NETS} $line]} {
-            break
-        }
-        if {![regexp {(?:ROUTED|FIXED|COVER|NEW)\s+M7\s+(.*)$} $line -> rest]} {
-            continue
-        }
-        set xs {}
-        set previous ""
-        foreach {all x} [regexp -all -inline {\(\s*(\S+)\s+\S+[^)]*\)} $rest] {
-            if {$x eq "*"} {
-                set x $previous
-            }
-            lappend xs $x
-            set previous $x
-        }
-        if {![llength $xs]} {
-            continue
-        }
-        if {[covers_reserved_track [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]]} {
-            incr count
-        }
-    }
-    close $handle
-    return $count
-}
-
 save_stage 6_route
 
+# Top-level M7 tracks
+# No M7 wire, via or patch of the block may cover a track of the top level. The routed
+# nets are read back from a DEF, since the database's wire shapes are not reachable from
+# Tcl.
+source [file join [file dirname [info script]] reserved_tracks.tcl]
 set check_def [pnr_dir]/6_route_tracks.def
 write_def $check_def
-set blocked [reserved_track_shapes $check_def]
+set blocked [::reserved_tracks::shapes $check_def]
 file delete $check_def
-puts "M7 wires and vias on the top level's tracks: $blocked"
-if {$blocked} {
-    utl::error FLW 502 "$blocked M7 wires or vias cover the top level's tracks"
+foreach item [lrange $blocked 0 9] {
+    puts "M7 shape on a top-level track: $item"
 }
-
+puts "M7 wires and vias on the top level's tracks: [llength $blocked]"
+if {[llength $blocked]} {
+    utl::error FLW 502 "[llength $blocked] M7 wires or vias cover the top level's tracks"
+}

@@ -36,6 +36,7 @@ step signoff_function signoff run signoff/dolina_rfl.toml -j "$threads" \
 # Own checks on views and RTL, each with its bad-input case
 step sensor_views tclsh tests/check_sensor_views.tcl --self-test
 step reset_xcheck tests/reset_xcheck.sh
+step reserved_tracks tests/check_reserved_tracks.sh
 
 # Flow through global placement: stops on an unconstrained endpoint, a constraint that
 # matches nothing, an illegal macro or an unconnected supply, and holds the placed design
