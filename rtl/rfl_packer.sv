@@ -48,7 +48,7 @@ module rfl_packer (
 
     typedef struct packed {
         logic [63:0]  data;
-        logic [7:0]   mask;
+        logic [3:0]   mask_groups;
         logic [4:0]   offset;
         logic         word_done;
         logic         head_word;
@@ -162,23 +162,27 @@ module rfl_packer (
     place_t place_next;
     logic   place_valid;
     logic   place_clk;
-    logic [7:0]  byte_mask;
+    // Byte mask of the item, kept as its four distinct groups: byte 0, byte 1, bytes 2 and
+    // 3, bytes 4 to 7. Each group is one register, since equal mask bits would be equal
+    // registers.
+    logic [3:0]  mask_groups;
+    logic [7:0]  place_mask;
 
     always_comb begin
         case (app_size)
-            2'd0:    byte_mask = 8'h01;
-            2'd1:    byte_mask = 8'h03;
-            2'd2:    byte_mask = 8'h0F;
-            default: byte_mask = 8'hFF;
+            2'd0:    mask_groups = 4'b0001;
+            2'd1:    mask_groups = 4'b0011;
+            2'd2:    mask_groups = 4'b0111;
+            default: mask_groups = 4'b1111;
         endcase
         if (app_empty) begin
-            byte_mask = 8'h00;
+            mask_groups = 4'b0000;
         end
     end
 
     always_comb begin
         place_next.data       = app_data;
-        place_next.mask       = byte_mask;
+        place_next.mask_groups = mask_groups;
         place_next.offset     = app_offset;
         place_next.word_done  = app_word_done;
         place_next.head_word  = app_head_word;
@@ -235,7 +239,8 @@ module rfl_packer (
     logic         place_go;
 
     assign spread         = {256'd0, place.data} << {place.offset, 3'b000};
-    assign spread_enables = {24'd0, place.mask} << place.offset;
+    assign place_mask     = {{4{place.mask_groups[3]}}, {2{place.mask_groups[2]}}, place.mask_groups[1:0]};
+    assign spread_enables = {24'd0, place_mask} << place.offset;
 
     for (genvar b = 0; b < 32; b++) begin : g_merge
         assign merged[8*b +: 8] = spread_enables[b] ? spread[8*b +: 8] : accumulator[8*b +: 8];

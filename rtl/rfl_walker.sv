@@ -83,7 +83,8 @@ module rfl_walker (
         logic        empty;
         logic        first;
         logic        last;
-        logic [2:0]  flags;
+        logic        flag_error;
+        logic        flag_null;
         logic [4:0]  offset;
         logic [11:0] finish;
         logic        word_done;
@@ -548,11 +549,9 @@ module rfl_walker (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (row_step) begin
-            row_null <= desc_head[0].null_list;
-        end
-    end
+    // A row is null when its level-0 list is: that is muted[0], which loads on the row step
+    // (load[0]), so no register of its own holds it.
+    assign row_null = muted[0];
 
     always_ff @(posedge clk) begin
         if (start | row_step) begin
@@ -781,7 +780,8 @@ module rfl_walker (
         stage_tag.empty   <= step_error | step_mute;
         stage_tag.first   <= row_due;
         stage_tag.last    <= step_final | step_error;
-        stage_tag.flags   <= step_error ? 3'b100 : {2'b00, row_due ? step_null : row_null};
+        stage_tag.flag_error <= step_error;
+        stage_tag.flag_null  <= ~step_error & (row_due ? step_null : row_null);
 
         stage_tag.offset      <= step_start[4:0];
         stage_tag.finish      <= step_end[11:0];
@@ -791,11 +791,13 @@ module rfl_walker (
         stage_tag.head_word   <= (step_start[11:5] == 7'd0);
         stage_tag.multi_word  <= (step_end > 13'd32);
         stage_tag.over        <= step_over;
-
-        // Past the limit the count may wrap, which is harmless because row_over holds
-        row_over      <= step_over;
-        byte_position <= step_end[11:0];
     end
+
+    // The row's byte count and its overflow are the staged item's end and over bits, which
+    // load on the same edge. Past the limit the count may wrap, which is harmless because
+    // row_over holds.
+    assign byte_position = stage_tag.finish;
+    assign row_over      = stage_tag.over;
 
     // Item FIFO with a registered head
     // The packer reads the head straight from flops, so its ready logic does not start behind a
@@ -869,7 +871,7 @@ module rfl_walker (
     assign app_empty     = item_head.tag.empty;
     assign app_first     = item_head.tag.first;
     assign app_last      = item_head.tag.last;
-    assign app_row_flags = item_head.tag.flags;
+    assign app_row_flags = {item_head.tag.flag_error, 1'b0, item_head.tag.flag_null};
     assign app_offset      = item_head.tag.offset;
     assign app_end         = item_head.tag.finish;
     assign app_word_done   = item_head.tag.word_done;
