@@ -40,12 +40,16 @@ module rfl_arbiter #(
 
     // Current row
     logic             busy_q;
-    logic [1:0]       lane_q;
     logic [5:0]       addr_q;
     logic [6:0]       left_q;
     logic [31:0]      index_q;
     logic [4:0]       keep_q;
+    // The lane being served is the last one picked. A register of its own would equal this
+    // one whenever busy_q is set, and synthesis merged their equal bits, so the comparison with
+    // the RTL started them apart; lane_q names this register.
     logic [1:0]       last_lane_q;
+    logic [1:0]       lane_q;
+    assign lane_q = last_lane_q;
 
     // Beats read and not yet seen leaving
     logic [1:0]       inflight_q;
@@ -82,7 +86,6 @@ module rfl_arbiter #(
     always_ff @(posedge core_clk) begin
         if (rst) begin
             busy_q      <= 1'b0;
-            lane_q      <= '0;
             addr_q      <= '0;
             left_q      <= '0;
             index_q     <= '0;
@@ -90,7 +93,6 @@ module rfl_arbiter #(
             last_lane_q <= 2'(LANES - 1);
         end else if (pick) begin
             busy_q      <= 1'b1;
-            lane_q      <= pick_lane;
             addr_q      <= row_start[pick_lane];
             left_q      <= row_beats[pick_lane];
             index_q     <= row_index[pick_lane];
