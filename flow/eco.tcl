@@ -5,6 +5,40 @@ source [file join [file dirname [info script]] setup.tcl]
 set sdc_func [file normalize [env_or SDC_FUNC $project_root/constraints/func.sdc]]
 set spef [env_or ECO_SPEF ""]
 set reports [report_dir]
+set eco_script [file normalize [info script]]
+
+# Extraction, in a session of its own
+# extract_parasitics drops the router's patches from the database that it reads, and a
+# router started on such a database found over a million violations. So the routed
+# database is extracted in a separate session, which writes the SPEF and nothing else.
+if {[env_or ECO_STEP repair] eq "extract"} {
+    read_kit
+    read_db $::env(ECO_DB)
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $::env(ECO_SPEF_OUT)
+    exit
+}
+
+proc extract_to {db spef} {
+    set ::env(ECO_STEP) extract
+    set ::env(ECO_DB) $db
+    set ::env(ECO_SPEF_OUT) $spef
+    exec openroad -no_init -exit -threads $::threads $::eco_script >@ stdout 2>@ stderr
+    set ::env(ECO_STEP) repair
+}
+
+# Sign-off's own SPEF serves instead when one is given; each corner reads it.
+proc load_parasitics {spef} {
+    foreach corner {slow fast} {
+        read_spef -corner $corner $spef
+    }
+}
+
+if {$spef eq ""} {
+    set spef [pnr_dir]/6_eco_before.spef
+    extract_to [pnr_dir]/6_route.odb $spef
+}
 
 read_kit
 read_db [pnr_dir]/6_route.odb
@@ -18,21 +52,7 @@ mark_dont_use
 unset_case_analysis [get_ports scan_en]
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# Parasitics
-# The routed wires are extracted, written and read back for each corner, as sign-off
-# reads them; sign-off's own SPEF serves instead when one is given.
-proc load_parasitics {spef tag} {
-    if {$spef eq ""} {
-        set spef [pnr_dir]/6_eco_$tag.spef
-        extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-        write_spef $spef
-    }
-    foreach corner {slow fast} {
-        read_spef -corner $corner $spef
-    }
-}
-define_process_corner -ext_model_index 0 X
-load_parasitics $spef before
+load_parasitics $spef
 report_worst_slack -max -digits 1 > $reports/eco_before.txt
 report_worst_slack -min -digits 1 >> $reports/eco_before.txt
 
@@ -60,6 +80,9 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
+# A site of room beside each new cell, as after the tree, so that a new hold buffer does not
+# take the access of its neighbour's pins
+set_placement_padding -global -left 1 -right 1
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
@@ -100,12 +123,48 @@ foreach vt [concat $vt_flavours R] {
 }
 filler_placement $fill_cells
 global_connect
-detailed_route \
-    -output_drc $reports/eco_drc.rpt \
-    -droute_end_iter 64 \
-    -verbose 1
+# The router can stop on a pin without an access point (DRT-1231) next to a new cell, on a
+# net that was not touched: the first trial stopped so at a scan input beside a new hold
+# buffer. The wires of every net at that pin's cell are then removed too and the router
+# runs again, at most five times; any other error stops the stage.
+for {set attempt 1} {1} {incr attempt} {
+    set route_log $reports/eco_route_$attempt.log
+    if {![catch {
+        tee -file $route_log [list detailed_route \
+            -output_drc $reports/eco_drc.rpt \
+            -droute_end_iter 64 \
+            -verbose 1]
+    } message]} {
+        break
+    }
+    set handle [open $route_log r]
+    set text [read $handle]
+    close $handle
+    if {$attempt >= 5 || ![regexp {Pin (\S+)/\S+ does not have access point} $text -> inst_name]} {
+        error "eco: detailed routing stopped: $message"
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+        error "eco: no instance $inst_name after: $message"
+    }
+    puts "eco: DRT-1231 at $inst_name, rerouting every net of the cell (attempt $attempt)"
+    global_route -start_incremental
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+}
 save_stage 6_eco
 
-load_parasitics "" after
+# Figures after the repair, from a fresh extraction of the saved database
+set after_spef [pnr_dir]/6_eco_after.spef
+extract_to [pnr_dir]/6_eco.odb $after_spef
+load_parasitics $after_spef
 report_worst_slack -max -digits 1 > $reports/eco_after.txt
 report_worst_slack -min -digits 1 >> $reports/eco_after.txt
