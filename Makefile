@@ -40,7 +40,7 @@ define stage
 	fi
 endef
 
-.PHONY: test synth floorplan pdn place cts route finish eco signoff power-sources check-floorplan clean-pnr
+.PHONY: test synth floorplan pdn place cts route finish eco eco-drc signoff power-sources check-floorplan clean-pnr
 
 # The test command of continuous integration
 test:
@@ -93,9 +93,14 @@ eco: route
 	$(call stage,eco,$(PNR)/6_eco.odb,flow/eco.tcl,\
 		$(SETUP) flow/eco.tcl $(SDCS) $(PNR)/6_route.odb)
 
-finish: eco
+# Reroute of the nets at the router's last markers after the ECO
+eco-drc: eco
+	$(call stage,eco_drc,$(PNR)/6_eco_drc.odb,flow/eco_drc.tcl,\
+		$(SETUP) flow/eco_drc.tcl $(SDCS) $(PNR)/6_eco.odb)
+
+finish: eco-drc
 	$(call stage,finish,$(PNR)/6_final.odb,flow/finish.tcl,\
-		$(SETUP) flow/finish.tcl $(SDCS) $(PNR)/6_eco.odb)
+		$(SETUP) flow/finish.tcl $(SDCS) $(PNR)/6_eco_drc.odb)
 
 check-floorplan:
 	$(OPENROAD) tests/check_floorplan.tcl

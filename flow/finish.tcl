@@ -33,7 +33,7 @@ if {$view_corner ne ""} {
 }
 
 read_kit
-read_db $pnr/6_eco.odb
+read_db $pnr/6_eco_drc.odb
 set ::clock_tree_built 1
 read_sdc $sdc_func
 set_propagated_clock [all_clocks]

@@ -1,0 +1,70 @@
+# Reroute of the nets at the router's last violations, on the ECO's database of dolina_rfl
+#
+# The ECO's detailed routing of the first complete run stopped at 13 spacing markers that 40
+# more iterations did not move. Each round here removes the wires of every net that a
+# marker names and routes them again from new guides, at most three rounds. The stage saves
+# its database whatever is left, and the count stands in its report; sign-off's routing and
+# drc checks judge the result.
+
+source [file join [file dirname [info script]] setup.tcl]
+
+set sdc_func [file normalize [env_or SDC_FUNC $project_root/constraints/func.sdc]]
+set reports [report_dir]
+
+read_kit
+read_db [pnr_dir]/6_eco.odb
+set ::clock_tree_built 1
+read_sdc $sdc_func
+set_propagated_clock [all_clocks]
+set_parasitics_model
+mark_dont_use
+set_routing_layers -signal M2-M7 -clock M4-M7
+set block [ord::get_db_block]
+
+# Nets named by the markers of a router report; the count of markers
+proc marker_nets {report} {
+    if {![file exists $report]} {
+        error "eco_drc: router report $report is missing"
+    }
+    set handle [open $report r]
+    set text [read $handle]
+    close $handle
+    set count [regexp -all {violation type:} $text]
+    set nets {}
+    foreach {all name} [regexp -all -inline {net:(\S+)} $text] {
+        if {$name ni $nets} {
+            lappend nets $name
+        }
+    }
+    return [list $count $nets]
+}
+
+set summary $reports/eco_drc_summary.txt
+set handle [open $summary w]
+lassign [marker_nets $reports/eco_drc.rpt] count nets
+puts $handle "after the ECO: $count markers on [llength $nets] nets"
+for {set round 1} {$round <= 3 && $count > 0} {incr round} {
+    global_route -start_incremental
+    set removed 0
+    foreach name $nets {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+        }
+        if {$net eq "NULL" || [$net isSpecial]} {
+            continue
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr removed
+        }
+    }
+    global_route -end_incremental
+    set report $reports/eco_drc_$round.rpt
+    detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
+    lassign [marker_nets $report] count nets
+    puts $handle "round $round: $removed nets rerouted, $count markers left"
+}
+close $handle
+puts [exec cat $summary]
+save_stage 6_eco_drc
