@@ -109,7 +109,7 @@ check-floorplan:
 signoff: finish power-sources
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF) --record
 	$(MAKE) check-floorplan
-	tests/scan_shift_check.sh $(PNR)/scan.v $(BUILD)/reports/scan_chains.txt
+	tests/scan_shift_check.sh $(VIEWS)/$(DESIGN).v $(BUILD)/reports/scan_chains.txt
 	CLOCK_DB=$(PNR)/6_final.odb $(OPENROAD) tests/clock_report.tcl > $(BUILD)/logs/clock_report.log 2>&1 \
 		|| { tail -20 $(BUILD)/logs/clock_report.log; exit 1; }
 	tests/record_runs.py $(SIGNOFF) $(BUILD)
