@@ -7,8 +7,9 @@ Each fault below was shown with a concrete failing case, and the plan was fixed.
 the fixed plan found the last five cases. The coverage column names the testbench runs
 (``+test=NAME``) and flow runs that must show each fix. All twelve testbench runs pass with three
 lanes under the sign-off command's lock, design and bench checks, and the workload run gives 804
-output beats per thousand cycles. The placement run is made; the power grid's drop analysis and
-the routed congestion need the routed design, so the findings that rest on them stay pending.
+output beats per thousand cycles. The committed flow has run to the routed block and its complete
+sign-off run (record "The committed flow end to end"): routing, drc and lvs pass, and the static
+IR drop of VDD and VSS is open, so the findings that rest on it stay pending.
 
 .. list-table::
    :header-rows: 1
@@ -86,7 +87,8 @@ the routed congestion need the routed design, so the findings that rest on them 
      - Medium
      - Macros at R0 or MY, paired back to back across pin channels sized from their pin counts.
      - Placement run, floorplan check
-     - pass (placement with three lanes: R0 and MY only, no overflow); routed congestion pending
+     - pass (R0 and MY only; global route without overflow at 23% of resources, detailed routing
+       clean; record "The committed flow end to end")
    * - 10
      - The plan's throughput figures used 22 cycles a row, and a limit of 700 fails a three-lane
        build that the requirements accept.
@@ -102,7 +104,8 @@ the routed congestion need the routed design, so the findings that rest on them 
      - 9-bit address, 2-bit type and 4-bit hop count. VSS stacks from the M8 straps beside the
        sensor.
      - ``ring``, power grid run
-     - ``ring`` pass; IR not run yet (sign-off extraction of the port nets fails)
+     - ``ring`` pass; the sensor's supply VDDS passes the IR check, while VDD and VSS miss it (26.1%
+       and 34.4% against 2%), so the VSS feed beside the sensor is not shown alone; pending
    * - 12
      - The next group's beats could arrive while the walker still read the current group's windows
        and overwrite them.

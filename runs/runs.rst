@@ -117,3 +117,48 @@ run did not produce.
      - 0 (drc passes)
      - 11,895
      - First complete sign-off run
+   * - Placement, committed flow
+     - placement
+     - +1.5
+     - 0
+     - -9.6 (ideal)
+     - --
+     - --
+     - 19,809 (with macros)
+     - The committed flow end to end
+   * - Clock tree, committed flow
+     - clock tree
+     - -0.4
+     - -0.4
+     - +7.4 (SS and FF)
+     - --
+     - --
+     - 21,313 (with macros)
+     - The committed flow end to end
+   * - Global route, committed flow
+     - global route
+     - +2.7
+     - 0
+     - +9.6
+     - 0
+     - --
+     - --
+     - The committed flow end to end
+   * - Detailed route, ECO and finish, committed flow
+     - GDS
+     - +6.4 (own extraction)
+     - 0
+     - +7.7 (own extraction)
+     - 0
+     - 0
+     - --
+     - The committed flow end to end
+   * - Complete sign-off run, committed flow
+     - sign-off
+     - +2.3
+     - 0
+     - +7.7
+     - --
+     - 0 (drc passes)
+     - 11,915
+     - The committed flow end to end
