@@ -6,6 +6,11 @@ Each run that decided something has its own record in this folder. Timing is at 
 and 33 ps of setup uncertainty; "ideal" means before the clock tree. A dash is a figure that the
 run did not produce.
 
+RTL freeze: the RTL is frozen at commit 1b8aa09 ("Serve the arbiter's lane from the last-picked
+register"), the RTL of the record "The committed flow end to end", whose sign-off run passes
+rtl, equiv, bench, coverage and mutants. Later RTL changes need a reason from a report, a review
+row or a failing test.
+
 .. list-table::
    :header-rows: 1
 
