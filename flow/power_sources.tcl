@@ -59,20 +59,44 @@ proc on_strap {boxes x y} {
     return 0
 }
 
-set entries {}
-foreach {net phase} {VDD 25.0 VSS 0.0} {
-    set boxes [m9_straps $net]
-    set points {}
+# Bump columns: VDD bumps stand on the westmost VDD strap and every 50 um east of it, and
+# VSS bumps 25 um east of each VDD column, so a grid with more straps than bumps still gets
+# one feed point per bump.
+proc vertical_centres {boxes} {
+    set centres {}
     foreach box $boxes {
         lassign $box x0 y0 x1 y1
-        # Straps run north to south; a bump lands on the strap's centre line
-        if {$y1 - $y0 < $x1 - $x0} {
-            continue
+        if {$y1 - $y0 >= $x1 - $x0} {
+            lappend centres [list [expr {($x0 + $x1) / 2.0}] $box]
         }
-        set x [expr {($x0 + $x1) / 2.0}]
-        for {set y [expr {$die_y0 + $phase}]} {$y <= $die_y1} {set y [expr {$y + $bump_pitch}]} {
-            if {$y >= $y0 && $y <= $y1 && [on_strap $boxes $x $y]} {
-                lappend points [format {["M9", %.3f, %.3f]} $x $y]
+    }
+    return [lsort -real -index 0 $centres]
+}
+set die_x1 [ord::dbu_to_microns [$die xMax]]
+set vdd_straps [vertical_centres [m9_straps VDD]]
+if {![llength $vdd_straps]} {
+    utl::error FLW 804 "VDD has no north-south M9 strap"
+}
+set first_column [lindex $vdd_straps 0 0]
+
+set entries {}
+foreach {net phase column_offset} {VDD 25.0 0.0 VSS 0.0 25.0} {
+    set boxes [m9_straps $net]
+    set straps [vertical_centres $boxes]
+    set points {}
+    for {set column [expr {$first_column + $column_offset}]} {$column <= $die_x1} \
+            {set column [expr {$column + $bump_pitch}]} {
+        # The strap pieces under the bump column; a bump lands on their centre line
+        foreach item $straps {
+            lassign $item x strap
+            lassign $strap x0 y0 x1 y1
+            if {$column < $x0 || $column > $x1} {
+                continue
+            }
+            for {set y [expr {$die_y0 + $phase}]} {$y <= $die_y1} {set y [expr {$y + $bump_pitch}]} {
+                if {$y >= $y0 && $y <= $y1 && [on_strap $boxes $x $y]} {
+                    lappend points [format {["M9", %.3f, %.3f]} $x $y]
+                }
             }
         }
     }
