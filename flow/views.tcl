@@ -81,6 +81,7 @@ proc write_integration_sdc {file mode tag drivers} {
             lappend unreferenced $port
         } elseif {[regexp {^set_load -pin_load (\S+) \[get_ports \{(\S+)\}\]$} $line -> value port]} {
             dict lappend loads $value $port
+            dict set ::port_loads $port $value
         } elseif {[string match {*get_ports*} $line] && ![regexp {^\s+(-from|\[get_ports)} $line]} {
             utl::error FLW 901 "views: unread port constraint in $mode: $line"
         }
@@ -179,12 +180,11 @@ proc finite {args} {
 }
 
 # Port figures that write_timing_model leaves out
-# The model is made without the SDC's derates, and an output's clock-to-output arc holds only
-# its longest path. For each data input this takes the setup and hold required time at the pin,
-# and for each output the earliest and latest arrival at the pin that drives it. The model's
-# constraints then move by what the derates change, and an early model holds the shortest path.
-# The inputs' drivers stay out, as in the model. A trial with their slews set on the inputs
-# matched setup better but read hold up to 12 ps better than flat timing at SS.
+# The model is made without the SDC's derates and without the neighbours' drivers, its input
+# checks are scalars, and its clock-to-output arcs add the output driver's delay into a lumped
+# load. For each data input this takes the setup and hold required time for a rising and a
+# falling input from the worst path, at the pin ahead of any driver's delay, and for each output
+# the earliest and latest arrival at the pin.
 proc port_figures {} {
     set clock_ports [clock_port_names]
     set figures [dict create]
@@ -193,72 +193,90 @@ proc port_figures {} {
         if {$name in $clock_ports} {
             continue
         }
-        # Required times at the pin, so that a budget counted from a register's derated arrival
-        # does not count into the adjustment
-        set pin [sta::get_port_pin $port]
-        set setup {}
-        set hold {}
-        foreach rf {rise fall} {
-            set late [list [get_property $pin slack_max_$rf] [get_property $pin arrival_max_$rf]]
-            set early [list [get_property $pin slack_min_$rf] [get_property $pin arrival_min_$rf]]
-            if {[finite {*}$late]} {
-                lappend setup [expr {[lindex $late 0] + [lindex $late 1]}]
-            }
-            if {[finite {*}$early]} {
-                lappend hold [expr {[lindex $early 1] - [lindex $early 0]}]
+        set values {}
+        foreach side {max min} sign {1 -1} {
+            foreach rf {rise fall} {
+                set required INF
+                foreach path_end [find_timing_paths -${rf}_from $port -path_delay $side \
+                        -group_path_count 1 -endpoint_path_count 1] {
+                    set points [get_property $path_end points]
+                    set at [lindex $points 0]
+                    set slack [get_property $path_end slack]
+                    set arrival [get_property $at arrival]
+                    if {[finite $slack $arrival]} {
+                        set required [expr {$arrival + $sign * $slack}]
+                    }
+                }
+                lappend values $required
             }
         }
-        dict set figures $name [list input \
-            [expr {[llength $setup] ? [tcl::mathfunc::min {*}$setup] : "INF"}] \
-            [expr {[llength $hold] ? [tcl::mathfunc::max {*}$hold] : "INF"}]]
+        dict set figures $name [list input {*}$values]
     }
-    set block [ord::get_db_block]
     foreach port [all_outputs] {
-        set name [get_full_name $port]
-        set net [[$block findBTerm $name] getNet]
-        set drivers {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                lappend drivers "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-            }
-        }
-        if {[llength $drivers] != 1} {
-            utl::error FLW 904 "views: output $name has [llength $drivers] drivers"
-        }
-        set pin [get_pins [lindex $drivers 0]]
+        set pin [sta::get_port_pin $port]
         set arrivals {}
         foreach property {arrival_max_rise arrival_max_fall arrival_min_rise arrival_min_fall} {
             lappend arrivals [get_property $pin $property]
         }
-        dict set figures $name [list output {*}$arrivals]
+        dict set figures [get_full_name $port] [list output {*}$arrivals]
     }
     return $figures
 }
 
-# Adjustment of each port of the model: {setup hold} for inputs, {rise fall} for outputs
-# An input's setup and hold constraints grow by what the derates take from its required times.
-# An output's early arcs are its late arcs moved by the gap between its earliest and latest
-# arrival.
-proc model_adjustments {derated plain} {
+# Adjustment of each port of the model, keyed by "timing_type table"
+# An input's constraints move so that the model pin's required times equal the block's own at
+# the pin (derates and the neighbour's driver included), plus the delay that the same driver
+# takes into the model pin's lumped load, for each input edge. Where an edge has no finite
+# figure, the other edge's shift stands. An output's arcs get the arrival at the pin that they
+# must give at the budget's load, latest for the late model and earliest for the early model;
+# write_model turns that into a shift.
+proc model_adjustments {block plain drives} {
     set adjust [dict create]
     dict for {name figures} $plain {
         set direction [lindex $figures 0]
-        set with [lrange [dict get $derated $name] 1 end]
+        set with [lrange [dict get $block $name] 1 end]
         set without [lrange $figures 1 end]
-        if {![finite {*}$with {*}$without]} {
-            dict set adjust $name [list 0.0 0.0]
-            continue
-        }
+        set shifts [dict create]
         if {$direction eq "input"} {
-            lassign $with setup hold
-            lassign $without setup_plain hold_plain
-            dict set adjust $name [list [expr {$setup_plain - $setup}] [expr {$hold - $hold_plain}]]
-        } else {
+            if {![dict exists $drives $name]} {
+                utl::error FLW 909 "views: no driver delay into the model pin $name"
+            }
+            foreach type {setup_rising setup_rising hold_rising hold_rising} \
+                    table {rise_constraint fall_constraint rise_constraint fall_constraint} \
+                    own $with model $without drive [dict get $drives $name] sign {-1 -1 1 1} {
+                if {[finite $own $model $drive]} {
+                    dict set shifts "$type $table" [expr {$sign * ($own + $drive - $model)}]
+                }
+            }
+            foreach type {setup_rising hold_rising} {
+                set rise [dict exists $shifts "$type rise_constraint"]
+                set fall [dict exists $shifts "$type fall_constraint"]
+                if {$rise && !$fall} {
+                    dict set shifts "$type fall_constraint" [dict get $shifts "$type rise_constraint"]
+                } elseif {$fall && !$rise} {
+                    dict set shifts "$type rise_constraint" [dict get $shifts "$type fall_constraint"]
+                }
+            }
+        } elseif {[finite {*}$without]} {
             lassign $without max_rise max_fall min_rise min_fall
-            dict set adjust $name [list [expr {$min_rise - $max_rise}] [expr {$min_fall - $max_fall}]]
+            dict set shifts "rising_edge cell_rise" [list $max_rise $min_rise]
+            dict set shifts "rising_edge cell_fall" [list $max_fall $min_fall]
         }
+        dict set adjust $name $shifts
     }
     return $adjust
+}
+
+# Value of a one-axis table at x, linear between and beyond its points
+proc table_value {index values x} {
+    set last [expr {[llength $index] - 1}]
+    set i 0
+    while {$i < $last - 1 && $x > [lindex $index [expr {$i + 1}]]} {
+        incr i
+    }
+    lassign [lrange $index $i [expr {$i + 1}]] x0 x1
+    lassign [lrange $values $i [expr {$i + 1}]] y0 y1
+    return [expr {$y0 + ($y1 - $y0) * ($x - $x0) / ($x1 - $x0)}]
 }
 
 # Writes the model with its constraint values (both models) or its early clock-to-output
@@ -267,33 +285,45 @@ proc write_model {file text adjust kind header} {
     if {![regexp {time_unit\s*:\s*"1ps"} $text] || abs([sta::unit_scale time] - 1e-12) > 1e-15} {
         utl::error FLW 906 "views: the model's or the session's time unit is not 1 ps"
     }
+    if {![regexp -nocase {capacitive_load_unit\s*\(\s*1\s*,\s*ff\s*\)} $text]} {
+        utl::error FLW 907 "views: the model's capacitance unit is not 1 fF"
+    }
     set pin ""
     set type ""
     set table ""
+    set index {}
+    set capacitance 0.0
     set lines {}
     foreach line [split $text \n] {
         if {[regexp {^\s*library \((\S+)\)} $line -> name] && $kind eq "early"} {
             set line [string map [list $name ${name}_early] $line]
         } elseif {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
             set type ""
+        } elseif {[regexp {^\s*capacitance : (\S+);} $line -> capacitance]} {
         } elseif {[regexp {^\s*timing_type : (\w+);} $line -> type]} {
             if {$type ni {setup_rising hold_rising rising_edge min_clock_tree_path max_clock_tree_path}} {
                 utl::error FLW 905 "views: the model has a $type arc on $pin, which is not adjusted"
             }
         } elseif {[regexp {^\s*(\w+)\((scalar|template_\d+)\) \{} $line -> table]} {
+            set index {}
+        } elseif {[regexp {^\s*index_1\("([^"]+)"\)} $line -> axis]} {
+            set index [lmap value [split $axis ,] {string trim $value}]
         } elseif {[regexp {^(\s*values\(")([^"]+)("\);.*)$} $line -> head values tail]
-                  && [dict exists $adjust $pin]} {
-            lassign [dict get $adjust $pin] first second
-            set shift ""
-            if {$type in {setup_rising hold_rising}} {
-                set shift [expr {$type eq "setup_rising" ? $first : $second}]
-            } elseif {$type eq "rising_edge" && $kind eq "early" && $table in {cell_rise cell_fall}} {
-                set shift [expr {$table eq "cell_rise" ? $first : $second}]
+                  && [dict exists $adjust $pin "$type $table"]} {
+            set values [lmap value [split $values ,] {string trim $value}]
+            set shift [dict get $adjust $pin "$type $table"]
+            if {$type eq "rising_edge"} {
+                # The arc at the budget's load, the model pin's own capacitance included, takes the
+                # pin's arrival from the block's own delay calculation
+                if {![dict exists $::port_loads $pin] || [llength $index] != [llength $values]} {
+                    utl::error FLW 908 "views: no load or load axis for the $table arc of $pin"
+                }
+                set load [expr {$capacitance + [dict get $::port_loads $pin]}]
+                set target [lindex $shift [expr {$kind eq "early" ? 1 : 0}]]
+                set shift [expr {$target - [table_value $index $values $load]}]
             }
-            if {$shift ne ""} {
-                set moved [lmap value [split $values ,] {format %.5f [expr {[string trim $value] + $shift}]}]
-                set line "$head[join $moved ,]$tail"
-            }
+            set moved [lmap value $values {format %.5f [expr {$value + $shift}]}]
+            set line "$head[join $moved ,]$tail"
         }
         lappend lines $line
     }
@@ -305,8 +335,9 @@ proc write_model {file text adjust kind header} {
 
 # One corner and mode in a session of its own
 # With several corners loaded the fast model would take the slow clock-to-output. The SDC's
-# driving cells are held back while the model is written: write_timing_model would count the
-# clock port's driver into every arc. They go into the integration SDC instead.
+# driving cells are held back while the model is written: write_timing_model would count a
+# driver's delay into every arc, the clock port's and each input's. They go into the
+# integration SDC instead, and come back for the block's own figures.
 set view_corner [env_or VIEW_CORNER ""]
 if {$view_corner ne ""} {
     set view_mode [env_or VIEW_MODE func]
@@ -322,40 +353,143 @@ if {$view_corner ne ""} {
     read_spef $final_spef
     set ::clock_tree_built 1
 
-    # The SDC with its driving cells held back in ::port_drivers
+    # The SDC with its driving cells held back in ::port_drivers and its derates kept in
+    # ::port_derates, so that both can be set again
     proc read_constraints {file} {
         set ::port_drivers {}
+        set ::port_loads [dict create]
+        set ::port_derates {}
         rename set_driving_cell sdc_set_driving_cell
         proc set_driving_cell {args} {
             set objects [lindex $args end]
             set names [lmap object $objects {get_full_name $object}]
             lappend ::port_drivers [list [lrange $args 0 end-1] $names]
         }
+        rename set_timing_derate sdc_set_timing_derate
+        proc set_timing_derate {args} {
+            lappend ::port_derates $args
+            sdc_set_timing_derate {*}$args
+        }
         read_sdc $file
         rename set_driving_cell {}
         rename sdc_set_driving_cell set_driving_cell
+        rename set_timing_derate {}
+        rename sdc_set_timing_derate set_timing_derate
         set_propagated_clock [all_clocks]
     }
     read_constraints $project_root/constraints/$view_mode.sdc
 
     write_integration_sdc $views/${design}_${view_mode}_$tag.sdc $view_mode $tag $::port_drivers
     if {$view_mode eq "func"} {
-        set model $views/${design}_$tag.lib
-        set derated [port_figures]
-        write_timing_model -library_name ${design}_$tag $model
-        # The model's own conditions: no derates
+        write_timing_model -library_name ${design}_$tag $views/${design}_$tag.raw.lib
+        # The model's own conditions: no derates and no drivers
         unset_timing_derate
         set plain [port_figures]
-        set handle [open $model]
-        set text [read $handle]
+        # The block's conditions: the SDC's derates, and its drivers on the data inputs. The clock
+        # ports stay undriven, as in the integration SDC, whose budgets count from the
+        # reference registers' arrivals without a clock driver.
+        foreach derate $::port_derates {
+            set_timing_derate {*}$derate
+        }
+        set clock_ports [clock_port_names]
+        foreach driver $::port_drivers {
+            lassign $driver options names
+            set driven {}
+            foreach name $names {
+                if {$name ni $clock_ports} {
+                    lappend driven $name
+                }
+            }
+            if {[llength $driven]} {
+                set_driving_cell {*}$options [get_ports $driven]
+            }
+        }
+        set block [port_figures]
+        set handle [open $views/${design}_$tag.figures w]
+        puts $handle [list $plain $block $::port_loads]
         close $handle
-        file delete $model
-        set adjust [model_adjustments $derated $plain]
-        write_model $views/${design}_$tag.lib $text $adjust late \
-            "Generated by flow/views.tcl from the final database of $design at [string toupper $tag], for late (setup) analysis. Do not edit."
-        write_model $views/${design}_${tag}_early.lib $text $adjust early \
-            "Generated by flow/views.tcl from the final database of $design at [string toupper $tag], for early (hold) analysis. Do not edit."
     }
+    exit
+}
+
+# Final models of one corner, in a session of their own
+# A wrapper around the raw model, timed with the integration SDC, gives the delay that each
+# input's driver takes into the model pin's lumped load. The block's own driver sees the routed
+# net instead, up to 5 ps slower on the longest input wires, and the constraints allow for that.
+set model_corner [env_or MODEL_CORNER ""]
+if {$model_corner ne ""} {
+    set tag [dict get $corner_tags $model_corner]
+    set raw $views/${design}_$tag.raw.lib
+    set figures $views/${design}_$tag.figures
+    read_lef $tech_lef
+    read_lef $views/$design.lef
+    read_liberty [lindex [kit_libs $vt_primary $model_corner] 0]
+    read_liberty $raw
+
+    set master ""
+    foreach lib [[ord::get_db] getLibs] {
+        if {[$lib findMaster $design] ne "NULL"} {
+            set master [$lib findMaster $design]
+        }
+    }
+    set widths [dict create]
+    set directions [dict create]
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set base [regsub {\[\d+\]$} [$mterm getName] {}]
+        dict incr widths $base
+        dict set directions $base [string tolower [$mterm getIoType]]
+    }
+    set wrapper $views/${design}_$tag.wrapper.v
+    set out [open $wrapper w]
+    puts $out "module ${design}_wrapper ([join [dict keys $widths] {, }]);"
+    dict for {name width} $widths {
+        puts $out "  [dict get $directions $name] [expr {$width > 1 ? "\[[expr {$width - 1}]:0\] " : ""}]$name;"
+    }
+    puts $out "  $design u_block ([join [lmap name [dict keys $widths] {format ".%s(%s)" $name $name}] {, }]);"
+    puts $out "endmodule"
+    close $out
+    read_verilog $wrapper
+    link_design ${design}_wrapper
+    read_sdc $views/${design}_func_$tag.sdc
+
+    # Driver delay into each model pin: its arrival less the port's input delay
+    # The timing graph must stand before pin properties are read.
+    report_checks -path_delay min_max > /dev/null
+    set drives [dict create]
+    set clock_ports [clock_port_names]
+    foreach port [all_inputs] {
+        set name [get_full_name $port]
+        if {$name in $clock_ports} {
+            continue
+        }
+        set outer [sta::get_port_pin $port]
+        set inner [get_pins u_block/$name]
+        set values {}
+        foreach side {max min} {
+            foreach rf {rise fall} {
+                set at_port [get_property $outer arrival_${side}_$rf]
+                set at_pin [get_property $inner arrival_${side}_$rf]
+                lappend values [expr {[finite $at_port $at_pin] ? $at_pin - $at_port : "INF"}]
+            }
+        }
+        dict set drives $name $values
+    }
+
+    set handle [open $figures]
+    lassign [read $handle] plain block ::port_loads
+    close $handle
+    set handle [open $raw]
+    set text [read $handle]
+    close $handle
+    set adjust [model_adjustments $block $plain $drives]
+    write_model $views/${design}_$tag.lib $text $adjust late \
+        "Generated by flow/views.tcl from the final database of $design at [string toupper $tag], for late (setup) analysis. Do not edit."
+    write_model $views/${design}_${tag}_early.lib $text $adjust early \
+        "Generated by flow/views.tcl from the final database of $design at [string toupper $tag], for early (hold) analysis. Do not edit."
+    file delete $raw $figures $wrapper
     exit
 }
 
@@ -520,6 +654,11 @@ foreach corner {slow typical fast} {
     }
 }
 unset ::env(VIEW_CORNER) ::env(VIEW_MODE)
+foreach corner {slow typical fast} {
+    set ::env(MODEL_CORNER) $corner
+    exec openroad -no_init -exit -threads $threads [info script] >@ stdout 2>@ stderr
+}
+unset ::env(MODEL_CORNER)
 
 # Parasitics and layout
 # The kit's extraction rules have one process corner, so the slow and fast SPEF are the same

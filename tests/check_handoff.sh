@@ -1,5 +1,5 @@
 #!/bin/bash
-# Own check of the hand-off views, then its bad inputs: a moved pin and a blocked reserved track
+# Own check of the hand-off views, then its bad inputs: a moved pin, a blocked reserved track and a loose setup constraint
 set -uo pipefail
 cd "$(dirname "$0")/.."
 build=${BUILD_DIR:-build}
@@ -23,7 +23,7 @@ for corner in slow fast; do
         continue
     fi
     HANDOFF_STEP=model HANDOFF_CORNER=$corner openroad_run > "$work/model_$corner.log" 2>&1 || status=1
-    grep -E '^(pass|FAIL) |^HANDOFF' "$work/model_$corner.log" || tail -5 "$work/model_$corner.log"
+    grep -E '^(pass|FAIL|note) |^HANDOFF' "$work/model_$corner.log" || tail -5 "$work/model_$corner.log"
 done
 
 # Bad inputs, each made from the built abstract by a sed script in tests/cases
@@ -49,6 +49,30 @@ for case in moved_pin:"pin layers and places" blocked_track:"no M7 obstruction w
         status=1
     fi
 done
+
+# Bad timing model: a copy of the views whose SS model is edited by an awk script in tests/cases
+bad_views=$work/bad_views
+rm -rf "$bad_views"
+mkdir -p "$bad_views"
+for file in "$views"/*; do
+    ln -s "$(cd "$(dirname "$file")" && pwd)/$(basename "$file")" "$bad_views/"
+done
+rm "$bad_views/dolina_rfl_ss.lib"
+awk -f tests/cases/handoff_loose_setup.awk "$views/dolina_rfl_ss.lib" > "$bad_views/dolina_rfl_ss.lib"
+expected="slow: setup slack of every input"
+if cmp -s "$bad_views/dolina_rfl_ss.lib" "$views/dolina_rfl_ss.lib"; then
+    echo "FAIL  bad input loose_setup: the awk script changed nothing"
+    status=1
+elif HANDOFF_STEP=model HANDOFF_CORNER=slow HANDOFF_VIEWS=$bad_views openroad_run > "$work/bad_loose_setup.log" 2>&1; then
+    echo "FAIL  bad input loose_setup passed"
+    status=1
+elif grep -q "^FAIL  $expected" "$work/bad_loose_setup.log"; then
+    echo "pass  bad input loose_setup fails: $(grep -m1 "^FAIL  $expected" "$work/bad_loose_setup.log" | cut -c7-)"
+else
+    echo "FAIL  bad input loose_setup failed, but not on its fault"
+    grep -E '^FAIL|Error' "$work/bad_loose_setup.log" | head -5
+    status=1
+fi
 
 [ "$status" -eq 0 ] && echo "check_handoff: PASS" || echo "check_handoff: FAIL"
 exit $status

@@ -94,13 +94,45 @@ if {$step eq "flat"} {
     read_db [pnr_dir]/6_final.odb
     read_spef [pnr_dir]/6_final.spef
     set ::clock_tree_built 1
-    read_sdc $project_root/constraints/func.sdc
-    set_propagated_clock [all_clocks]
-    set out [open $work/flat_$corner.txt w]
-    foreach port [get_ports *] {
-        puts $out "[get_full_name $port] [get_property $port slack_max] [get_property $port slack_min]"
+
+    # The SDC's driver stays off the clock ports, as in the views: at the chip the clock tree
+    # drives them, and the integration SDC defines each clock at its port.
+    set ::clock_drivers {}
+    rename set_driving_cell sdc_set_driving_cell
+    proc set_driving_cell {args} {
+        set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
+        set driven {}
+        set clocks {}
+        foreach port [lindex $args end] {
+            if {[get_full_name $port] ni $clock_ports} {
+                lappend driven $port
+            } else {
+                lappend clocks $port
+            }
+        }
+        if {[llength $driven]} {
+            sdc_set_driving_cell {*}[lrange $args 0 end-1] $driven
+        }
+        if {[llength $clocks]} {
+            lappend ::clock_drivers [list {*}[lrange $args 0 end-1] $clocks]
+        }
     }
-    close $out
+    read_sdc $project_root/constraints/func.sdc
+    rename set_driving_cell {}
+    rename sdc_set_driving_cell set_driving_cell
+    set_propagated_clock [all_clocks]
+
+    # Port slacks, then again with the SDC's clock-port driver for the integration notes
+    foreach file [list flat_$corner flat_${corner}_clock_driver] {
+        set out [open $work/$file.txt w]
+        foreach port [get_ports *] {
+            puts $out "[get_full_name $port] [get_property $port slack_max] [get_property $port slack_min]"
+        }
+        close $out
+        foreach driver $::clock_drivers {
+            set_driving_cell {*}$driver
+        }
+    }
     puts "flat timing at $corner written to $work/flat_$corner.txt"
     exit
 }
@@ -307,11 +339,18 @@ if {$step eq "model"} {
         dict set flat [lindex $line 0] [lrange $line 1 2]
     }
     close $handle
+    set driven [dict create]
+    set handle [open $work/flat_${corner}_clock_driver.txt]
+    while {[gets $handle line] >= 0} {
+        dict set driven [lindex $line 0] [lrange $line 1 2]
+    }
+    close $handle
 
     # Resets are asynchronous and scan_en and test_mode are constants, so only data ports are compared
     set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
     set skipped [concat $clock_ports {core_rst_n ring_rst_n ref_rst_n scan_en test_mode}]
     set groups [dict create]
+    set clock_driver_spread [dict create]
     set unread {}
     foreach port [get_ports *] {
         set name [get_full_name $port]
@@ -327,6 +366,13 @@ if {$step eq "model"} {
         set model_hold [get_property $port slack_min]
         dict lappend groups [list [base_name $name] [get_property $port direction]] \
             [list $flat_setup $model_setup $flat_hold $model_hold]
+        if {[dict exists $driven $name]} {
+            foreach check {setup hold} model [list $model_setup $model_hold] own [dict get $driven $name] {
+                if {[string is double -strict $model] && [string is double -strict $own] && abs($model) < 1e20 && abs($own) < 1e20} {
+                    dict lappend clock_driver_spread "[get_property $port direction] $check" [expr {$model - $own}]
+                }
+            }
+        }
     }
     result [expr {![llength $unread]}] "every data port has a flat slack[expr {[llength $unread] ? ", not: $unread" : ""}]"
 
@@ -382,6 +428,12 @@ if {$step eq "model"} {
         result [expr {$high <= $optimism_ps && $low >= -$pessimism_ps}] \
             [format "%s: %s slack of every %s from %+.1f ps (%s) to %+.1f ps (%s) against flat" \
                 $corner $check $direction $low $low_name $high $high_name]
+    }
+
+    # Not judged: the same spread against flat timing with the SDC's driver on the clock ports
+    dict for {item diffs} $clock_driver_spread {
+        puts [format "note  %s: %s slack of every %s from %+.1f to %+.1f ps against flat timing with the clock-port driver" \
+            $corner [lindex $item 1] [lindex $item 0] [tcl::mathfunc::min {*}$diffs] [tcl::mathfunc::max {*}$diffs]]
     }
     finish
 }
