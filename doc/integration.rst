@@ -256,10 +256,11 @@ copies the text views into ``handoff/``, where sign-off checks that they equal t
        obstructions on M1 to M9 with the reserved M7 tracks open
    * - ``dolina_rfl_ss.lib``, ``_tt.lib``, ``_ff.lib`` (committed)
      - Late timing model at each corner, for setup: written by ``write_timing_model`` from the routed
-       and extracted database, one corner a session, with the ports undriven
+       and extracted database, one corner a session, and characterized at the port budgets'
+       drivers and loads
    * - ``dolina_rfl_ss_early.lib``, ``_tt_early.lib``, ``_ff_early.lib`` (committed)
-     - Early timing model at each corner, for hold: the late model with each clock-to-output arc
-       moved to the output's shortest path
+     - Early timing model at each corner, for hold: the same model with each clock-to-output arc
+       at the output's shortest path
    * - ``dolina_rfl_func_ss.sdc`` and the other five (committed)
      - Integration constraints by mode and corner: clocks, case analysis, derates, port budgets,
        drivers and loads
@@ -275,21 +276,28 @@ copies the text views into ``handoff/``, where sign-off checks that they equal t
 
 Each corner has a late and an early model, which the chip reads for its max and min analysis
 (``read_liberty -max`` and ``-min``, or ``define_scene -liberty_max`` and ``-liberty_min``). The
-models differ from ``write_timing_model``'s own output in two ways, both made by ``flow/views.tcl``.
+models start from ``write_timing_model``'s output, which ``flow/views.tcl`` then characterizes at
+the conditions of the port budgets (record "Hand-off models against flat timing").
 
-* ``write_timing_model`` sets the SDC's derates aside. The integration SDC applies the 5% derate at
-  the top, which covers the clock-to-output arcs. The inputs' setup and hold constraints are moved
-  by what the derates change in each input's required time at the pin.
-* A clock-to-output arc of ``write_timing_model`` holds only the longest path. In the early model
-  it is moved by the gap between the output's earliest and latest arrival, so hold at the outputs
-  reads the short path. The handshake outputs (``s_axis_tready``, ``m_axis_tvalid``,
-  ``ring_out_valid``) gain most from this, because their short path from the valid register runs
-  beside a long one from the reset.
+* Each input's setup and hold constraint, for a rising and a falling input, gives the block's own
+  required time at the pin with the SDC's derates and a ``BUFx4f`` driving the input, plus the
+  delay that this driver takes into the model pin's capacitance. The constraints are scalars, so
+  they hold for that driver. Another driver changes only its own delay into the pin.
+* Each clock-to-output arc gives the block's own arrival at the pin at the budget's 4 fF, the
+  latest in the late model and the earliest in the early model. The table keeps the output
+  driver's slope for other loads.
+* The integration SDC applies the 5% derate at the top, which covers the clock-to-output arcs.
+  The inputs' constraints already hold it.
 
 The supply pins appear in the models as plain inputs without arcs. The own check times a wrapper
 around the models with the integration SDC and compares every data port's slack with the block's
-flat timing at SS and FF. The table gives the spread of the model's slack less the flat slack
-(record "Outline, power grid and SRAM clock gates").
+flat timing at SS and FF, with each clock edge at its port as in the integration SDC. Every port
+agrees to within 0.1 ps at both corners, as the characterization intends. The check allows 5 ps
+better and 10 ps worse, and it fails a model whose setup on one input is 6 ps loose.
+
+The models take each clock edge as the chip's tree delivers it at the port. The block's own SDC
+drives its clock ports with a ``BUFx4f`` (a 76 ps edge at ``ring_clk``), under which flat timing
+reads less slack than the models. The table gives the model's slack less that flat slack.
 
 .. list-table::
    :header-rows: 1
@@ -301,20 +309,18 @@ flat timing at SS and FF. The table gives the spread of the model's slack less t
      - Output setup
      - Output hold
    * - SS
-     - +4.7 to +8.6 ps
-     - -0.1 to +5.7 ps
-     - -7.5 to -2.0 ps
-     - +2.5 to +6.5 ps
+     - +3.3 to +3.6 ps
+     - +3.3 to +7.8 ps
+     - -0.1 to +4.3 ps
+     - -3.7 to +0.1 ps
    * - FF
-     - +1.6 to +3.3 ps
-     - -0.6 to +1.1 ps
-     - -3.9 to -2.9 ps
-     - +2.7 to +3.4 ps
+     - +1.1 to +1.4 ps
+     - +1.1 to +1.6 ps
+     - 0.0 to +0.2 ps
+     - -0.2 to 0.0 ps
 
-A positive figure means the model reads that much more slack than flat timing. The check allows
-5 ps better and 10 ps worse. Every port at FF, where hold binds, lies within that. At SS the
-inputs' setup and hold and the outputs' hold read up to 8.6 ps better, so the chip should keep
-9 ps of margin at the block's ports when it closes setup at SS or reads hold there.
+A chip that drives a clock port as weakly as that should keep 8 ps of margin at the inputs at SS
+and 2 ps at FF.
 
 Sensor views
 ============

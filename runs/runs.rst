@@ -203,3 +203,12 @@ row or a failing test.
      - 0 (drc passes)
      - 11,405
      - Outline, power grid and SRAM clock gates
+   * - Rebuild of the release, new hand-off models
+     - sign-off (SIGNOFF PASS)
+     - +5.4
+     - 0
+     - +6.1
+     - 0
+     - 0 (drc passes)
+     - 11,405
+     - Hand-off models against flat timing
