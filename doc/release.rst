@@ -1,14 +1,20 @@
 ==========================
-Dolina-RFL release 1.0
+Dolina-RFL release 1.1
 ==========================
 
-Release 1.0 of ``dolina_rfl`` is commit 38d3e11. On it ``signoff run signoff/dolina_rfl.toml
+Release 1.1 of ``dolina_rfl`` is commit c03f8ba. On it ``signoff run signoff/dolina_rfl.toml
 --release`` gave SIGNOFF PASS, with 30 checks passed and four not applicable (frozen, antenna,
-levels, faults), and ``make signoff THREADS=8`` in a clean clone gave SIGNOFF PASS as well. Every
-own check of that run passed but the check of the hand-off views, whose timing models read up to
-8.6 ps optimistic at SS (open items). The block passes sign-off, and its timing models at SS
-remain open. The record "Outline, power grid and
-SRAM clock gates" describes the run and the changes that led to it.
+levels, faults). Before it, ``make signoff THREADS=8`` in a clean clone, whose stages were built
+from commit b464fc6 and whose views from 44af647, gave SIGNOFF PASS at 9d3ae85 with every own
+check passing, the check of the hand-off views included. The commits after b464fc6 change the
+views, documents and records, and no stage before the views. The block passes sign-off and its
+views are complete.
+
+Release 1.1 replaces release 1.0 (commit 38d3e11). The layout, abstract, integration SDCs and pin
+tables are the same. The timing models are new: those of release 1.0 read up to 8.6 ps more slack
+than flat timing at SS, and the new ones agree with it to within 0.1 ps at SS and FF (record
+"Hand-off models against flat timing"). The record "Outline, power grid and SRAM clock gates"
+describes the layout and the run that led to it.
 
 Views
 =====
@@ -64,8 +70,10 @@ From the release run (``runs/signoff_checks.txt``, ``runs/signoff.csv``).
 Open items
 ==========
 
-* Timing models at SS read up to 8.6 ps more slack than flat timing (5 ps allowed by the own
-  check), so the chip should keep 9 ps of margin at the ports at SS. At FF they are within 5 ps.
+* The timing models hold at the port budgets' drivers and loads, with each clock edge as the chip
+  delivers it at the port. With the block SDC's own weak driver on the clock ports, flat timing
+  reads up to 7.8 ps less input hold slack at SS than the models. A chip that drives its clock
+  ports that weakly should keep 8 ps of margin at the inputs.
 * Hold buffers: 3,693 against an aim of 1,500.
 * core_clk skew at SS: 102.2 ps against an aim of 60 ps. Sign-off's port register skew passes.
 * Scan capture is not simulated. The shift simulation covers every chain of the final netlist.

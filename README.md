@@ -13,12 +13,12 @@ The picture is the routed block of the release run: offset and leaf windows at t
 the north and south bands, paired face to face, staging buffers at the east end, and the sensor
 with its own supply in the middle band.
 
-The block passes sign-off, and its hand-off is not complete. Release 1.0 is commit 38d3e11: on it `signoff run
-signoff/dolina_rfl.toml --release` gave SIGNOFF PASS (30 checks passed, four not applicable), and
-`make signoff` from a clean clone gave SIGNOFF PASS with every own check but the hand-off check,
-which reads the timing models up to 8.6 ps optimistic at SS (open items below). The release note
-is `doc/release.rst`, and the record "Outline, power grid and SRAM clock gates" tells how the block
-got there.
+The block passes sign-off, and its hand-off views pass their own check. Release 1.1 is commit
+c03f8ba: on it `signoff run signoff/dolina_rfl.toml --release` gave SIGNOFF PASS (30 checks
+passed, four not applicable), and `make signoff` from a clean clone gave SIGNOFF PASS with every
+own check passing. Release 1.1 replaces release 1.0 (commit 38d3e11), whose timing models read up
+to 8.6 ps optimistic at SS. The release note is `doc/release.rst`. The records "Outline, power grid
+and SRAM clock gates" and "Hand-off models against flat timing" tell how the block got there.
 
 The RTL is frozen at commit 1b8aa09 ("Serve the arbiter's lane from the last-picked register"),
 with one change since, for a reason from the power report: a clock gate in front of every SRAM
@@ -26,12 +26,15 @@ clock.
 
 ## Targets and results
 
-Figures come from the release run: `make signoff THREADS=8` in a clean clone, which built every
-stage from the committed files and ends at commit 38d3e11 (`runs/signoff_checks.txt`,
-`runs/signoff.csv`, `runs/flow_figures.txt`; the record "Outline, power grid and SRAM clock gates"
-says how the clone moved from 476ab45 to 38d3e11 before the ECO), except where the last column
-names a record. Paths through the SRAMs rest on their typical-only views and are
-estimates. The block is one flat level, so flat timing across a hierarchy does not apply.
+Figures come from the release run: `make signoff THREADS=8` in a clean clone of commit b464fc6,
+which built every stage from the committed files, then moved to 44af647 for the views and to
+9d3ae85 for the committed models, whose changes touch no stage before the views
+(`runs/signoff_checks.txt`, `runs/signoff.csv`, `runs/flow_figures.txt`), except where the last
+column names a record. The clone then moved to c03f8ba, which changes only documents, records and
+the pending list, for `signoff run --release`. This build gave the same hold buffer counts at every stage as release 1.0's
+and the same abstract, integration SDCs and pin tables. Paths through the SRAMs rest on their
+typical-only views and are estimates. The block is one flat level, so flat timing across a
+hierarchy does not apply.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -57,7 +60,7 @@ estimates. The block is one flat level, so flat timing across a hierarchy does n
 | Workload throughput | 500 output beats per 1000 cycles | 804 | release run |
 | Bench, coverage | all runs pass, 90% | 17 of 17 items, 100% of lines, 99.7% of branches | release run |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | release run |
-| Hand-off views | equal to the built ones, own check | rebuilt passes; own check fails at SS (see below) | release run |
+| Hand-off views | equal to the built ones, own check | rebuilt passes; own check passes, every port within 0.1 ps of flat timing at SS and FF | release run, Hand-off models against flat timing |
 
 ## Hand-off views
 
@@ -142,11 +145,10 @@ two hours on 15 cores.
 
 ## Open items
 
-- The timing models read up to 8.6 ps more slack than flat timing at SS (input setup on
-  `ring_in_data`, input hold on `s_axis_tvalid` +5.7 ps, output hold on `scan_out` +6.5 ps) against
-  the own check's 5 ps, so `tests/check_handoff.sh` fails and `make signoff` ends on it. Every port
-  at FF is within 5 ps. `signoff/pending` holds the row `check_handoff`, and the integration notes
-  ask the chip for 9 ps of margin at the ports at SS.
+- The timing models are characterized at the port budgets' drivers and loads, and take each clock
+  edge as the chip delivers it at the port. With the block SDC's own `BUFx4f` on the clock ports,
+  flat timing reads up to 7.8 ps less input hold slack at SS than the models, so the integration
+  notes ask a chip that drives its clock ports that weakly to keep 8 ps of margin at the inputs.
 - Hold buffers: 3,693 against the aim of 1,500 (row `hold_buffers`). The staging buffers' write
   data took 618 of them. The cause is not isolated; the record "Outline, power grid and SRAM clock
   gates" gives the likely one.
@@ -162,6 +164,7 @@ two hours on 15 cores.
 - Paths through the SRAMs rest on their typical-only views, so those figures are estimates.
 - The flow's constraint check allows one named OpenSTA warning (the sensor's asynchronous alarm
   pin has no arc), since sign-off times that bound from the pin.
-- Global routing's hold repair gave 204 buffers in the release build and 168 in an earlier build of
-  the same inputs, so two builds can differ after routing although the thread count is pinned.
+- Global routing's hold repair gave 204 buffers in the builds of both releases and 168 in an
+  earlier build of the same inputs, so two builds can differ after routing although the thread
+  count is pinned.
 
