@@ -30,11 +30,11 @@ Figures come from the release run: `make signoff THREADS=8` in a clean clone of 
 which built every stage from the committed files, then moved to 44af647 for the views and to
 9d3ae85 for the committed models, whose changes touch no stage before the views
 (`runs/signoff_checks.txt`, `runs/signoff.csv`, `runs/flow_figures.txt`), except where the last
-column names a record. The clone then moved to c03f8ba, which changes only documents, records and
-the pending list, for `signoff run --release`. This build gave the same hold buffer counts at every stage as release 1.0's
-and the same abstract, integration SDCs and pin tables. Paths through the SRAMs rest on their
-typical-only views and are estimates. The block is one flat level, so flat timing across a
-hierarchy does not apply.
+column names a record. The clone then moved to c03f8ba, which changes only documents, records
+and the pending list, for `signoff run --release`. This build gave the same hold buffer counts at
+every stage as release 1.0's and the same abstract, integration SDCs and pin tables. Paths through
+the SRAMs rest on their typical-only views and are estimates. The block is one flat level, so flat
+timing across a hierarchy does not apply.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -101,7 +101,7 @@ placement (which stops on an unconstrained endpoint, a constraint that matches n
 illegal macro or an unconnected supply, and then holds the placed design to the floorplan and
 scan targets), the check that `signoff/power_sources.toml` matches the power grid,
 `signoff run --early` on the placed database, and the clock report and the floorplan check on
-their bad inputs. CI takes about 12 minutes from a clean clone.
+their bad inputs. CI took 11.3 minutes from a clean clone of a182613.
 
 `make finish` adds the clock tree (with the leaf splits and gate delay stages that
 `flow/cts.tcl` explains), global and detailed routing (which stops on a global-route overflow,
