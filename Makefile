@@ -13,6 +13,7 @@ OPENROAD := openroad -no_init -exit -threads $(THREADS)
 YOSYS    := yosys
 
 export THREADS NETLIST
+export SOURCE_DATE_EPOCH ?= $(shell git log -1 --format=%ct 2>/dev/null || echo 0)
 export BUILD_DIR := $(abspath $(BUILD))
 export SDC_FUNC ?= constraints/func.sdc
 export SDC_SCAN ?= constraints/scan_shift.sdc

@@ -22,6 +22,17 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $pnr/6_final.spef
 
+# Build dates
+# The SPEF's date line and the GDS timestamps would make two builds of one commit differ, so
+# both take the commit's time (SOURCE_DATE_EPOCH, set by make) or none.
+set epoch [env_or SOURCE_DATE_EPOCH 0]
+set spef_text [read [set handle [open $pnr/6_final.spef r]]]
+close $handle
+regsub -line {^\*DATE .*$} $spef_text "*DATE \"[clock format $epoch -format {%H:%M:%S %A %B %d, %Y} -gmt 1]\"" spef_text
+set handle [open $pnr/6_final.spef w]
+puts -nonewline $handle $spef_text
+close $handle
+
 # GDS
 # The technology file lists the LEFs relative to the DEF's folder, so it is written there,
 # or the streamed GDS would lose its vias. The sensor and the register files have no
@@ -33,7 +44,7 @@ exec $::env(PYTHON_EXE) $::env(FLOW_HOME)/util/generate_klayout_tech.py \
     --lef-files $tech_lef {*}[cell_lefs] \
     --reference-dir $pnr \
     --use-relative-paths >@ stdout 2>@ stderr
-set gds_files [concat [glob $platform_dir/gds/asap7sc7p5t_28_*_220121a.gds]]
+set gds_files [lsort [glob $platform_dir/gds/asap7sc7p5t_28_*_220121a.gds]]
 set ::env(GDS_ALLOW_EMPTY) {fakeregfile.*|fakeram.*|thermal_droop_sensor}
 exec klayout -zz \
     -rd design_name=$design \
@@ -44,3 +55,13 @@ exec klayout -zz \
     -rd tech_file=$lyt \
     -rd layer_map= \
     -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
+
+# The stream writer stamps the time of day into the library and every cell
+exec $::env(PYTHON_EXE) -c [join {
+    "import sys, klayout.db as db"
+    "layout = db.Layout()"
+    "layout.read(sys.argv[1])"
+    "options = db.SaveLayoutOptions()"
+    "options.gds2_write_timestamps = False"
+    "layout.write(sys.argv[1], options)"
+} "\n"] $pnr/6_final.gds >@ stdout 2>@ stderr
