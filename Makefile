@@ -41,7 +41,7 @@ define stage
 endef
 
 # The hand-off views are built by flow/views.mk, included at the end
-.PHONY: test synth floorplan pdn place cts route finish eco eco-drc eco2 eco2-drc signoff power-sources check-floorplan alarm-stall clean-pnr
+.PHONY: test synth floorplan pdn place cts route finish eco eco-drc eco2 eco2-drc signoff power-sources check-floorplan hold-causes alarm-stall clean-pnr
 
 # The test command of continuous integration
 test:
@@ -116,6 +116,19 @@ finish: eco2-drc
 
 check-floorplan:
 	$(OPENROAD) tests/check_floorplan.tcl
+
+# Hold buffers and hold endpoints by class: the built tree before hold repair, and the final database
+hold-causes:
+	@mkdir -p $(BUILD)/reports $(BUILD)/logs
+	@HOLD_DB=$(PNR)/5_cts_tree.odb HOLD_PARASITICS=placement HOLD_BUFFERS=absent \
+		HOLD_REPORT=$(BUILD)/reports/hold_causes_tree.txt \
+		$(OPENROAD) flow/hold_causes.tcl > $(BUILD)/logs/hold_causes_tree.log 2>&1 \
+		|| { tail -20 $(BUILD)/logs/hold_causes_tree.log; exit 1; }
+	@HOLD_DB=$(PNR)/6_final.odb HOLD_PARASITICS=spef HOLD_SPEF=$(PNR)/6_final.spef \
+		HOLD_REPORT=$(BUILD)/reports/hold_causes_final.txt \
+		$(OPENROAD) flow/hold_causes.tcl > $(BUILD)/logs/hold_causes_final.log 2>&1 \
+		|| { tail -20 $(BUILD)/logs/hold_causes_final.log; exit 1; }
+	@tail -n 8 $(BUILD)/reports/hold_causes_tree.txt $(BUILD)/reports/hold_causes_final.txt
 
 # Sign-off of the final database, the own checks on it, and the runs/ records
 signoff: finish views power-sources

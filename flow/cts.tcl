@@ -97,40 +97,206 @@ set block [ord::get_db_block]
 # Scan enable stays free, as in placement
 unset_case_analysis [get_ports scan_en]
 
-# SRAM clock pins off the tree
-# The tree builder puts macros and clock gates on a tree of their own and balances it
-# against the registers only coarsely, which clocked SRAMs far from their neighbours. Each
-# SRAM clock comes from its own clock gate in the memory wrapper, so the gates' clock pins
-# are disconnected here and hung on the register tree once it stands.
-set sram_clocks {}
-foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {$master ni $sram_masters} {
-        continue
+# Leaf drivers
+# Every register hangs on a leaf driver at one depth below the tree: a clock gate for a
+# gated bank and a buffer for the ungated registers. A bank wider than one leaf cluster
+# gets a copy of its gate for each cluster, with the same enable and test enable, placed
+# at the cluster's centre. The builder then sees only leaf drivers, all one cell above
+# their registers, and needs no delay padding.
+set leaf_size 32
+set leaf_span [ord::microns_to_dbu 30]
+set leaf_buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_$vt_primary]
+set leaf_delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_$vt_primary]
+
+# Recursive cuts of {iterm x y} sinks across the longer side of their box
+proc leaf_clusters {sinks size span} {
+    set count [llength $sinks]
+    set xs [lmap item $sinks {lindex $item 1}]
+    set ys [lmap item $sinks {lindex $item 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$count <= 1 || ($count <= $size && $width + $height <= $span)} {
+        return [list $sinks]
     }
-    set pin_names [lsort -unique [lmap lib_pin [get_lib_pins -filter "is_clock==1" */$master/*] {get_name $lib_pin}]]
-    foreach pin_name $pin_names {
-        set driver [[[$inst findITerm $pin_name] getNet] getFirstOutput]
-        if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
-            utl::error FLW 405 "[$inst getName]/$pin_name is not driven by a clock gate"
-        }
-        set iterm [[$driver getInst] findITerm CLK]
-        lappend sram_clocks [list $inst $iterm [$iterm getNet] [$inst findITerm $pin_name]]
+    set parts [expr {max(2, int(ceil(double($count) / $size)))}]
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $sinks]
+    set cut [expr {max(1, int(round(double($count) * ($parts / 2) / $parts)))}]
+    return [concat \
+        [leaf_clusters [lrange $sorted 0 [expr {$cut - 1}]] $size $span] \
+        [leaf_clusters [lrange $sorted $cut end] $size $span]]
+}
+
+proc cluster_centre {cluster} {
+    set count [llength $cluster]
+    set x 0.0
+    set y 0.0
+    foreach item $cluster {
+        set x [expr {$x + [lindex $item 1] / double($count)}]
+        set y [expr {$y + [lindex $item 2] / double($count)}]
+    }
+    return [list [expr {round($x)}] [expr {round($y)}]]
+}
+
+# Clock gate drive for a leaf
+# One strength unit for every six registers, rounded down, from ICGx2 to ICGx5, so that
+# the gates' delays stay close.
+proc leaf_gate_master {cluster} {
+    set strength [expr {min(5, max(2, [llength $cluster] / 6))}]
+    return [[ord::get_db] findMaster ICGx${strength}_ASAP7_75t_$::vt_primary]
+}
+
+proc move_sinks {cluster net} {
+    foreach item $cluster {
+        set iterm [lindex $item 0]
         $iterm disconnect
+        $iterm connect $net
     }
 }
 
+proc net_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            lappend sinks [list $iterm $x $y]
+        }
+    }
+    return $sinks
+}
+
+set root_nets {}
+set sram_gate_list {}
+set leaf_report $reports/cts_leaf_drivers.txt
+set handle [open $leaf_report w]
+puts $handle "Leaf drivers: clusters of at most $leaf_size registers within [ord::dbu_to_microns $leaf_span] um (half perimeter)"
+foreach port {core_clk ring_clk ref_clk} {
+    set root [[$block findBTerm $port] getNet]
+    lappend root_nets $root
+    set ungated {}
+    set gates {}
+    foreach iterm [$root getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            lappend gates $inst
+        } elseif {![[$inst getMaster] isBlock]} {
+            lassign [$iterm getAvgXY] found x y
+            lappend ungated [list $iterm $x $y]
+        }
+    }
+
+    # Ungated registers
+    set index 0
+    # A buffer alone is about 20 ps faster than a loaded clock gate, so a small buffer
+    # ahead of it makes up the difference.
+    foreach cluster [leaf_clusters $ungated $leaf_size $leaf_span] {
+        lassign [cluster_centre $cluster] x y
+        set feed $root
+        if {$leaf_delay_master ne "NULL"} {
+            set delay [odb::dbInst_create $block $leaf_delay_master clock_leaf_${port}_delay_$index]
+            set feed [odb::dbNet_create $block clock_leaf_${port}_delay_net_$index]
+            $feed setSigType CLOCK
+            [$delay findITerm A] connect $root
+            [$delay findITerm Y] connect $feed
+            $delay setLocation [expr {$x - [$leaf_delay_master getWidth]}] $y
+            $delay setPlacementStatus PLACED
+        }
+        set buffer [odb::dbInst_create $block $leaf_buffer_master clock_leaf_${port}_$index]
+        set net [odb::dbNet_create $block clock_leaf_${port}_net_$index]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm Y] connect $net
+        move_sinks $cluster $net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr index
+    }
+    puts $handle [format "%-9s ungated   %5d registers  %4d leaf buffers" $port [llength $ungated] $index]
+
+    # Gated banks
+    set gate_count 0
+    set clone_count 0
+    set sram_gates {}
+    foreach gate $gates {
+        set gclk_net [[$gate findITerm GCLK] getNet]
+        set sinks [net_sinks $gclk_net]
+        set macro_sinks {}
+        foreach item $sinks {
+            if {[[[[lindex $item 0] getInst] getMaster] isBlock]} {
+                lappend macro_sinks $item
+            }
+        }
+
+        # SRAM clock gates stand beside the macro's clock pin, past its 2 um halo, as an
+        # ICGx4: the ICGx1 from synthesis left 500 ps slews on the wire to a 25 fF pin.
+        if {[llength $macro_sinks]} {
+            set macro_iterm [lindex $macro_sinks 0 0]
+            set macro [$macro_iterm getInst]
+            set box [$macro getBBox]
+            lassign [$macro_iterm getAvgXY] found pin_x pin_y
+            set master [[ord::get_db] findMaster ICGx5_ASAP7_75t_$vt_primary]
+            $gate swapMaster $master
+            set gap [ord::microns_to_dbu 2.0]
+            if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+                set gate_x [expr {[$box xMin] - [$master getWidth] - $gap}]
+            } else {
+                set gate_x [expr {[$box xMax] + $gap}]
+            }
+            $gate setLocation $gate_x [expr {round($pin_y)}]
+            $gate setPlacementStatus PLACED
+            lappend sram_gates [list $gate [[$macro getMaster] getName] $macro_iterm]
+            continue
+        }
+
+        set clusters [leaf_clusters $sinks $leaf_size $leaf_span]
+        set copy 0
+        foreach cluster $clusters {
+            set master [leaf_gate_master $cluster]
+            if {$copy == 0} {
+                set leaf_gate $gate
+                $gate swapMaster $master
+            } else {
+                set leaf_gate [odb::dbInst_create $block $master "[$gate getName]_leaf$copy"]
+                set net [odb::dbNet_create $block "[$gclk_net getName]_leaf$copy"]
+                $net setSigType CLOCK
+                foreach pin_name {CLK ENA SE} {
+                    [$leaf_gate findITerm $pin_name] connect [[$gate findITerm $pin_name] getNet]
+                }
+                [$leaf_gate findITerm GCLK] connect $net
+                move_sinks $cluster $net
+                incr clone_count
+            }
+            lassign [cluster_centre $cluster] x y
+            $leaf_gate setLocation $x $y
+            $leaf_gate setPlacementStatus PLACED
+            incr copy
+        }
+        incr gate_count
+    }
+    lappend sram_gate_list {*}$sram_gates
+    puts $handle [format "%-9s gated     %5d banks      %4d gate copies added, %d SRAM gates" \
+        $port $gate_count $clone_count [llength $sram_gates]]
+}
+close $handle
+puts [exec cat $leaf_report]
+
 # Tree
-# A BUFx12 tree on M5 wires keeps the insertion delay near 350 ps. Buffers every 60 um
-# on the trunks keep wire delay, which does not scale with the corner, from skewing the
-# fast corner against the slow one. Note that -macro_clustering_size 1 made the tree
-# builder delete the core_clk port here, so the clock ports are counted after it.
+# The builder sees the leaf drivers' clock pins and nothing below them, so it balances
+# one level of sinks. Its own clusters of leaf drivers follow their density.
 repair_clock_inverters
 clock_tree_synthesis \
-    -root_buf BUFx12_ASAP7_75t_$vt_primary \
-    -buf_list [list BUFx4_ASAP7_75t_$vt_primary BUFx8_ASAP7_75t_$vt_primary BUFx12_ASAP7_75t_$vt_primary] \
+    -clk_nets [lmap net $root_nets {$net getName}] \
+    -root_buf BUFx16f_ASAP7_75t_SL \
+    -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
     -sink_clustering_enable \
+    -sink_clustering_size 24 \
+    -sink_clustering_max_diameter 80 \
     -distance_between_buffers 60 \
+    -no_insertion_delay \
+    -dont_use_dummy_load \
     -repair_clock_nets \
     -apply_ndr none
 foreach port {core_clk ring_clk ref_clk} {
@@ -139,152 +305,15 @@ foreach port {core_clk ring_clk ref_clk} {
     }
 }
 
-# Nets of the register tree
-# The search passes buffers only, so it never enters a gated branch.
-proc register_tree_nets {root} {
-    set nets {}
-    set queue [list $root]
-    while {[llength $queue]} {
-        set net [lindex $queue 0]
-        set queue [lrange $queue 1 end]
-        lappend nets $net
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-                set out [[$inst findITerm Y] getNet]
-                if {$out ne "NULL"} {
-                    lappend queue $out
-                }
-            }
-        }
-    }
-    return $nets
-}
+# Leaf drivers trimmed to the median
+# The builder's leaf buffers drive different loads, and so do the leaf drivers, so the
+# leaves land up to 40 ps apart. A leaf driver whose registers arrive more than 6 ps off
+# their clock's median at the slow corner moves one size down when early or up when late,
+# for at most three rounds.
+set gate_sizes {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+set buffer_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f}
+set trim_limit 8.0
 
-# SRAM clock buffers
-# Each SRAM clock gate moves beside its clock pin, past the 2 um row halo, and becomes an
-# ICGx4, since the ICGx1 that synthesis gives left 500 ps slews on the placed wire to a
-# 25 fF pin. Each SRAM gets a BUFx12 beside its gates. The buffer's input reaches back to
-# the nearest register tree net whose clock arrives 60 to 110 ps before the registers'
-# median at the slow corner, so with the buffer, the gate and their wires the SRAM is
-# clocked near that median. That keeps its read paths short and eases the 50 ps hold of
-# its inputs.
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
-set sram_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_$vt_primary]
-set macro_pins [dict create]
-foreach item $sram_clocks {
-    lassign $item inst iterm net macro_iterm
-    dict lappend macro_pins [$inst getName] [list $iterm $macro_iterm]
-    set root_net($inst) $net
-}
-set index 0
-dict for {name pairs} $macro_pins {
-    set inst [$block findInst $name]
-    set iterms [lmap pair $pairs {lindex $pair 0}]
-    set clock ""
-    foreach bterm [$root_net($inst) getBTerms] {
-        foreach candidate [all_clocks] {
-            if {[get_name [lindex [get_property $candidate sources] 0]] eq [$bterm getName]} {
-                set clock [get_name $candidate]
-            }
-        }
-    }
-    if {$clock eq ""} {
-        utl::error FLW 404 "no clock port drives $name"
-    }
-    set values {}
-    dict for {pin corners} [dict get $latencies $clock] {
-        lappend values [dict get $corners slow]
-    }
-    set values [lsort -real $values]
-    set median [lindex $values [expr {[llength $values] / 2}]]
-    set latest [expr {$median - 60e-12}]
-    set earliest [expr {$median - 110e-12}]
-
-    set x 0
-    set y 0
-    foreach pair $pairs {
-        lassign [[lindex $pair 1] getAvgXY] found pin_x pin_y
-        set x [expr {$x + $pin_x / [llength $iterms]}]
-        set y [expr {$y + $pin_y / [llength $iterms]}]
-    }
-    set tap ""
-    set distance Inf
-    foreach net [register_tree_nets $root_net($inst)] {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            continue
-        }
-        set driver_inst [$driver getInst]
-        set pin [sta::find_pin [$driver_inst getName]/[[$driver getMTerm] getName]]
-        set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-        if {![dict exists $arrival $clock slow]} {
-            continue
-        }
-        set time [dict get $arrival $clock slow]
-        if {$time < $earliest || $time > $latest} {
-            continue
-        }
-        lassign [$driver_inst getLocation] driver_x driver_y
-        set d [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-        if {$d < $distance} {
-            set distance $d
-            set tap $net
-            set tap_time $time
-        }
-    }
-    if {$tap eq ""} {
-        utl::error FLW 403 "no register tree net for the clock of $name"
-    }
-
-    set buffer [odb::dbInst_create $block $sram_buffer sram_clock_buffer_$index]
-    set clock_net [odb::dbNet_create $block sram_clock_$index]
-    $clock_net setSigType CLOCK
-    [$buffer findITerm A] connect $tap
-    [$buffer findITerm Y] connect $clock_net
-    foreach iterm $iterms {
-        $iterm connect $clock_net
-    }
-    set box [$inst getBBox]
-    set west [expr {$x - [$box xMin] < [$box xMax] - $x}]
-    set gap [ord::microns_to_dbu 2.0]
-    foreach pair $pairs {
-        lassign $pair iterm macro_iterm
-        set gate [$iterm getInst]
-        set master [[ord::get_db] findMaster [regsub {ICGx[0-9]+} [[$gate getMaster] getName] ICGx4]]
-        $gate swapMaster $master
-        set gate_width [$master getWidth]
-        lassign [$macro_iterm getAvgXY] found pin_x pin_y
-        set gate_x [expr {$west ? [$box xMin] - $gate_width - $gap : [$box xMax] + $gap}]
-        $gate setLocation $gate_x [expr {round($pin_y)}]
-        $gate setPlacementStatus PLACED
-    }
-    if {$west} {
-        set buffer_x [expr {[$box xMin] - $gate_width - [$sram_buffer getWidth] - 2 * $gap}]
-    } else {
-        set buffer_x [expr {[$box xMax] + $gate_width + 2 * $gap}]
-    }
-    $buffer setLocation $buffer_x [expr {round($y)}]
-    $buffer setPlacementStatus PLACED
-    puts [format "%s: clock from %s at %.0f ps (median %.0f ps), %.1f um away" $name [$tap getName] \
-        [expr {1e12 * $tap_time}] [expr {1e12 * $median}] [ord::dbu_to_microns $distance]]
-    incr index
-}
-
-# Gated branches
-# The tree builder balances the branches behind clock gates only coarsely. Its latency
-# balancing puts 0 to 4 BUFx12 delay buffers ahead of each gate and seven ahead of the
-# ungated registers, in whole buffers at shared branch points, so the gated banks arrive
-# from 80 ps before to 20 ps after the ungated registers at the slow corner. The wide
-# banks (three levels below their gate) get no padding and arrive early, the small ones
-# late. Each gate whose registers arrive more than 20 ps before their clock's median gets
-# BUFx4 stages ahead of its clock pin, one a round, until they are within 15 ps or four
-# stages stand. Late branches are left as they are: nothing in the tree can make them
-# earlier without a new tree. Switching the builder's balancing off and padding every
-# branch to the latest one here cut the skew but cost 700 more hold buffers, mostly at the
-# staging SRAMs' write data.
 proc register_pin_index {} {
     set index [dict create]
     foreach pin [sta::all_registers -clock_pins] {
@@ -293,51 +322,27 @@ proc register_pin_index {} {
     return $index
 }
 
-# Clock pins of registers and macros below a net, through buffers and inverters
-proc clock_sinks_below {net} {
-    set sinks {}
-    set queue [list $net]
-    while {[llength $queue]} {
-        set current [lindex $queue 0]
-        set queue [lrange $queue 1 end]
-        if {$current eq "NULL"} {
+# {clock mean-seconds} of the slow-corner arrivals below a leaf driver's output
+proc leaf_arrival {net pin_index} {
+    set sums [dict create]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
             continue
         }
-        foreach iterm [$current getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            set inst [$iterm getInst]
-            if {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
-                lappend queue [[$inst findITerm Y] getNet]
-            } else {
-                lappend sinks $iterm
-            }
-        }
-    }
-    return $sinks
-}
-
-# {clock mean} of the slow-corner arrivals at the registers behind a gate
-proc gated_arrival {gate pin_index} {
-    set sums [dict create]
-    foreach iterm [clock_sinks_below [[$gate findITerm GCLK] getNet]] {
         set key [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
         if {![dict exists $pin_index $key]} {
             continue
         }
         set pin [dict get $pin_index $key]
         dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
-            if {[dict exists $corners slow]} {
-                dict lappend sums $clock [dict get $corners slow]
-            }
+            dict lappend sums $clock [dict get $corners slow]
         }
     }
     if {[dict size $sums] != 1} {
         return {}
     }
     dict for {clock values} $sums {
-        return [list $clock [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [llength $values]]
+        return [list $clock [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
     }
 }
 
@@ -354,155 +359,137 @@ proc clock_medians {} {
     return $medians
 }
 
-# Leaf nets with slow clock edges
-# Behind some gates the tree builder leaves leaf buffers with 14 to 18 registers spread
-# wide: on the first three-lane tree 69 clock pins had more than 60 ps of slew at the
-# slow corner (94 ps at the worst, lane 1's packer head), and 11 broke the
-# specification's 60 ps at the typical corner after routing. Such a leaf net is split in
-# two along its longer side, and the far half gets a buffer of the same size, fed from the
-# same net and placed at the centre of its registers, so no level is added.
-set leaf_slew_limit [env_or CTS_LEAF_SLEW_PS 55]
-set split_index 0
-set split_report $reports/cts_leaves.txt
-set handle [open $split_report w]
-puts $handle "Leaf clock nets split for slew above $leaf_slew_limit ps at the slow corner"
-for {set round 0} {$round < 3} {incr round} {
-    estimate_parasitics -placement
-    sta::worst_slack_cmd max
-    set slow_nets [dict create]
-    foreach pin [sta::all_registers -clock_pins] {
-        set slew [get_property $pin slew_max]
-        if {$slew <= $leaf_slew_limit} {
-            continue
-        }
-        set net [get_nets -of_objects $pin]
-        set net_name [get_full_name $net]
-        if {![dict exists $slow_nets $net_name] || [dict get $slow_nets $net_name] < $slew} {
-            dict set slow_nets $net_name $slew
-        }
-    }
-    if {![dict size $slow_nets]} {
-        break
-    }
-    dict for {net_name slew} $slow_nets {
-        set net [$block findNet $net_name]
-        if {$net eq "NULL"} {
-            set net [$block findNet [string map {[ \\[ ] \\]} $net_name]]
-        }
-        if {$net eq "NULL"} {
-            utl::warn FLW 405 "leaf clock net $net_name not found in the database"
-            continue
-        }
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            continue
-        }
-        set driver_inst [$driver getInst]
-        set driver_master [$driver_inst getMaster]
-        if {![string match BUF* [$driver_master getName]]} {
-            puts $handle [format "round %d  %-56s %5.1f ps  driven by %s, not split" \
-                $round $net_name $slew [$driver_master getName]]
-            continue
-        }
-        set sinks {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal]} {
-                lassign [$iterm getAvgXY] found x y
-                lappend sinks [list $iterm $x $y]
-            }
-        }
-        if {[llength $sinks] < 4} {
-            continue
-        }
-        set xs [lmap item $sinks {lindex $item 1}]
-        set ys [lmap item $sinks {lindex $item 2}]
-        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-            >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-        set sinks [lsort -real -index $axis $sinks]
-        set half [expr {[llength $sinks] / 2}]
-        lassign [$driver_inst getLocation] driver_x driver_y
-        set low [lrange $sinks 0 [expr {$half - 1}]]
-        set high [lrange $sinks $half end]
-        # The half farther from the present buffer moves
-        set low_end [lindex [lindex $low 0] $axis]
-        set high_end [lindex [lindex $high end] $axis]
-        set here [expr {$axis == 1 ? $driver_x : $driver_y}]
-        set moved [expr {abs($high_end - $here) >= abs($here - $low_end) ? $high : $low}]
-        set new_buffer [odb::dbInst_create $block $driver_master leaf_split_$split_index]
-        set new_net [odb::dbNet_create $block leaf_split_net_$split_index]
-        $new_net setSigType CLOCK
-        [$new_buffer findITerm A] connect [[$driver_inst findITerm A] getNet]
-        [$new_buffer findITerm Y] connect $new_net
-        set cx 0
-        set cy 0
-        foreach item $moved {
-            lassign $item iterm x y
-            $iterm disconnect
-            $iterm connect $new_net
-            set cx [expr {$cx + $x / double([llength $moved])}]
-            set cy [expr {$cy + $y / double([llength $moved])}]
-        }
-        $new_buffer setLocation [expr {round($cx)}] [expr {round($cy)}]
-        $new_buffer setPlacementStatus PLACED
-        puts $handle [format "round %d  %-56s %5.1f ps  %d of %d registers to leaf_split_%d" \
-            $round $net_name $slew [llength $moved] [llength $sinks] $split_index]
-        incr split_index
-    }
-}
-puts $handle "$split_index leaf nets split"
-close $handle
-puts "cts: $split_index leaf clock nets split, report in $split_report"
-
-set gate_stage [[ord::get_db] findMaster BUFx4_ASAP7_75t_$vt_primary]
-set gates {}
+set leaf_drivers {}
 foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-        lappend gates $inst
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+        set sinks [[[$inst findITerm GCLK] getNet] getITerms]
+        if {![llength [lmap iterm $sinks {expr {[[[$iterm getInst] getMaster] isBlock] ? 1 : [continue]}}]]} {
+            lappend leaf_drivers [list $inst GCLK $gate_sizes]
+        }
+    } elseif {[regexp {^(clock_leaf_\S+_[0-9]+|leaf_split_[0-9]+)$} [$inst getName]] && ![string match *_delay_* [$inst getName]]} {
+        lappend leaf_drivers [list $inst Y $buffer_sizes]
     }
 }
-set balance_report $reports/cts_gates.txt
-set handle [open $balance_report w]
-puts $handle "Gated branches: mean slow-corner arrival of their registers against the clock's median (ps)"
-set stage_index 0
-set early_gates $gates
-for {set round 0} {$round <= 4 && [llength $early_gates]} {incr round} {
-    estimate_parasitics -placement
-    set medians [clock_medians]
-    set pin_index [register_pin_index]
-    set next {}
-    foreach gate $early_gates {
-        set arrival [gated_arrival $gate $pin_index]
+set trim_report $reports/cts_trim.txt
+set handle [open $trim_report w]
+puts $handle "Leaf drivers more than $trim_limit ps off the median at the slow corner, resized"
+estimate_parasitics -placement
+set medians [clock_medians]
+set pin_index [register_pin_index]
+set direction [dict create]
+for {set round 0} {$round < 3} {incr round} {
+    if {$round > 0} {
+        estimate_parasitics -placement
+    }
+    set changed 0
+    foreach item $leaf_drivers {
+        lassign $item inst output sizes
+        set net [[$inst findITerm $output] getNet]
+        set arrival [leaf_arrival $net $pin_index]
         if {![llength $arrival]} {
             continue
         }
-        lassign $arrival clock mean count
+        lassign $arrival clock mean
         set offset [expr {1e12 * ($mean - [dict get $medians $clock])}]
-        puts $handle [format "round %d  %-60s %-8s %4d registers  %+6.1f" $round [$gate getName] $clock $count $offset]
-        set limit [expr {$round == 0 ? -20.0 : -15.0}]
-        if {$offset >= $limit || $round == 4} {
+        if {abs($offset) <= $trim_limit} {
             continue
         }
-        # One more stage beside the gate, between the tree and its clock pin
-        set clock_pin [$gate findITerm CLK]
-        set tree_net [$clock_pin getNet]
-        set stage [odb::dbInst_create $block $gate_stage gate_delay_$stage_index]
-        set stage_net [odb::dbNet_create $block gate_delay_net_$stage_index]
-        $stage_net setSigType CLOCK
-        [$stage findITerm A] connect $tree_net
-        $clock_pin disconnect
-        $clock_pin connect $stage_net
-        [$stage findITerm Y] connect $stage_net
-        lassign [$gate getLocation] gate_x gate_y
-        $stage setLocation [expr {$gate_x - [$gate_stage getWidth]}] $gate_y
-        $stage setPlacementStatus PLACED
-        incr stage_index
-        lappend next $gate
+        # One direction a driver, and no driver below one size unit for 12 registers,
+        # which keeps the leaf slew in bounds
+        set step [expr {$offset < 0 ? -1 : 1}]
+        set name [$inst getName]
+        if {[dict exists $direction $name] && [dict get $direction $name] != $step} {
+            continue
+        }
+        dict set direction $name $step
+        set master [[$inst getMaster] getName]
+        regexp {^([A-Za-z0-9]+)_(.*)$} $master -> size suffix
+        set position [expr {[lsearch -exact $sizes $size] + $step}]
+        set smallest [expr {int(ceil([llength [$net getITerms]] / 12.0)) - 1}]
+        if {$position < max(0, $smallest) || $position >= [llength $sizes]} {
+            continue
+        }
+        set new_master [lindex $sizes $position]_$suffix
+        $inst swapMaster [[ord::get_db] findMaster $new_master]
+        puts $handle [format "round %d  %-64s %+6.1f ps  %s -> %s" $round [$inst getName] $offset $master $new_master]
+        incr changed
     }
-    set early_gates $next
+    if {!$changed} {
+        break
+    }
 }
-puts $handle "$stage_index stages added"
 close $handle
-puts "cts: $stage_index delay stages ahead of early clock gates, report in $balance_report"
+puts "cts: leaf drivers trimmed, report in $trim_report"
+
+# SRAM clock arrival
+# Each SRAM clock gate's clock pin moves to the tree net that lands the macro's edge
+# nearest its type's offset from the register median at the slow corner. An early SRAM
+# edge pays its 50 ps input hold and lengthens its read time at the cost of write setup.
+set sram_offsets {fakeram7_256x34 -40 fakeregfile_128x64 -40 fakeram7_64x256 -90}
+set sram_reach [ord::microns_to_dbu 60]
+estimate_parasitics -placement
+set medians [clock_medians]
+set tree_nets {}
+foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+        continue
+    }
+    set pin [sta::find_pin [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+    set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $arrival core_clk slow]} {
+        continue
+    }
+    set points {}
+    foreach iterm [$net getITerms] {
+        lappend points [[$iterm getInst] getLocation]
+    }
+    lappend tree_nets [list $net [dict get $arrival core_clk slow] $points]
+}
+set sram_report $reports/cts_sram_clocks.txt
+set handle [open $sram_report w]
+puts $handle "SRAM clock gates: tree net, estimated and target macro clock arrival against the register median (ps, slow corner)"
+foreach item $sram_gate_list {
+    lassign $item gate master macro_iterm
+    set clock_iterm [$gate findITerm CLK]
+    set clock_pin [sta::find_pin [$gate getName]/CLK]
+    set macro_pin [sta::find_pin [[$macro_iterm getInst] getName]/[[$macro_iterm getMTerm] getName]]
+    set gate_arrival [dict get [::clock_arrival::at_vertex [lindex [$clock_pin vertices] 0] rise] core_clk slow]
+    set macro_arrival [dict get [::clock_arrival::at_vertex [lindex [$macro_pin vertices] 0] rise] core_clk slow]
+    set gate_delay [expr {$macro_arrival - $gate_arrival}]
+    set median [dict get $medians core_clk]
+    set target [expr {$median + 1e-12 * [dict get $sram_offsets $master]}]
+    lassign [$gate getLocation] gate_x gate_y
+    set best ""
+    set best_error Inf
+    foreach candidate $tree_nets {
+        lassign $candidate net time points
+        set distance Inf
+        foreach point $points {
+            lassign $point x y
+            set distance [expr {min($distance, abs($x - $gate_x) + abs($y - $gate_y))}]
+        }
+        if {$distance > $sram_reach} {
+            continue
+        }
+        set error [expr {abs($time + $gate_delay - $target)}]
+        if {$error < $best_error} {
+            set best_error $error
+            set best $candidate
+        }
+    }
+    if {$best eq ""} {
+        utl::error FLW 403 "no clock tree net within reach of [$gate getName]"
+    }
+    lassign $best net time
+    $clock_iterm disconnect
+    $clock_iterm connect $net
+    puts $handle [format "%-56s %-20s %-24s %+6.1f  target %+6.1f" [$gate getName] $master [$net getName] \
+        [expr {1e12 * ($time + $gate_delay - $median)}] [dict get $sram_offsets $master]]
+}
+close $handle
+puts [exec cat $sram_report]
 
 set_placement_padding -global -left 1 -right 1
 detailed_placement
