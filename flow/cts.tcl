@@ -367,7 +367,7 @@ foreach inst [$block getInsts] {
         if {![llength [lmap iterm $sinks {expr {[[[$iterm getInst] getMaster] isBlock] ? 1 : [continue]}}]]} {
             lappend leaf_drivers [list $inst GCLK $gate_sizes]
         }
-    } elseif {[regexp {^(clock_leaf_\S+_[0-9]+|leaf_split_[0-9]+)$} [$inst getName]] && ![string match *_delay_* [$inst getName]]} {
+    } elseif {[regexp {^clock_leaf_\S+_[0-9]+$} [$inst getName]] && ![string match *_delay_* [$inst getName]]} {
         lappend leaf_drivers [list $inst Y $buffer_sizes]
     }
 }
