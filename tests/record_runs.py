@@ -4,7 +4,7 @@
     tests/record_runs.py SIGNOFF_OUT BUILD
 
 runs/signoff_checks.txt lists every check of the run with its status and the text of each
-item that did not pass; runs/flow_figures.txt takes the clock, gate, leaf, global-route and
+item that did not pass; runs/flow_figures.txt takes the clock tree, leaf driver, SRAM clock, global-route and
 ECO figures from the flow's reports. Each file names the run folder and the commit. A
 missing report or an unreadable report.json stops the script with an error, so no record
 is written from a partial run.
@@ -54,8 +54,9 @@ def flow_text(build: Path, head: str) -> str:
     parts = [head, ""]
     sections = [
         ("Clock tree, register latency after repair (cts_func.txt)", reports / "cts_func.txt", 10, None),
-        ("Leaf nets split for clock slew (cts_leaves.txt)", reports / "cts_leaves.txt", None, None),
-        ("Delay stages ahead of early clock gates (cts_gates.txt)", reports / "cts_gates.txt", None, "stages added"),
+        ("Leaf drivers of the clock tree (cts_leaf_drivers.txt)", reports / "cts_leaf_drivers.txt", None, None),
+        ("Leaf drivers resized in the last trim round (cts_trim.txt)", reports / "cts_trim.txt", None, "round 2"),
+        ("SRAM clock gates on the tree (cts_sram_clocks.txt)", reports / "cts_sram_clocks.txt", None, None),
         ("Global route after repair (route_global.txt)", reports / "route_global.txt", 12, None),
         ("ECO on the routed database, before (eco_before.txt)", reports / "eco_before.txt", None, None),
         ("ECO on the routed database, after (eco_after.txt)", reports / "eco_after.txt", None, None),
