@@ -58,8 +58,9 @@ if {[env_or CTS_STEP tree] eq "repair"} {
     repair_timing -setup -repair_tns 100 -setup_margin 0 -max_passes 20 -verbose
     repair_timing -hold -hold_margin 10 -max_buffer_percent 20 -verbose
     mark_dont_use
+    # No optimize_mirroring here: two builds of one commit mirrored different cells after the
+    # same legalisation, and every later stage parted from there.
     detailed_placement
-    optimize_mirroring
     estimate_parasitics -placement
 
     check_placement -verbose
