@@ -349,8 +349,9 @@ are ordered by location, so that consecutive flops share a branch of the tree wh
 allows. A shift path between two flops of one branch then sees only the skew inside that branch, and
 needs few hold buffers. Ordering by location alone had consecutive flops on different branches,
 whose arrival times at the slow corner spread over 112 ps, and cost 8,410 hold buffers after the
-tree. Clock gates are placed at the centroid of the registers that they drive. The run record
-"Scan chains by clock-gate branch" gives the figures.
+tree. The run record "Scan chains by clock-gate branch" gives the figures. The chains are ordered
+before the clock tree exists, so a chain also crosses from one leaf of a bank to the next (see Clock
+tree).
 
 Every register bank with an enable sits behind an ``rfl_clock_gate`` (the kit's integrated clock gate,
 with its test enable from ``scan_en``), and so does every SRAM clock. The kit's SRAM Liberty charges
@@ -360,6 +361,89 @@ enables of the leaf window's two ports. An idle macro then sees no edge. The ena
 the cycle in which it used to reach the chip enable alone, which still goes to the macro as well, so
 read data still appears one cycle after an access and holds while the macro is idle. The modes are
 ``func`` (``scan_en`` and ``test_mode`` at 0) and ``scan_shift`` (both at 1).
+
+Clock tree
+==========
+
+Every register hangs exactly one cell below the tree, on a leaf driver. A gated bank's leaf driver is
+its clock gate, and the ungated registers get a buffer pair. A bank wider than one leaf cluster gets
+a copy of its gate for each cluster, with the same enable and test enable, placed at the cluster's
+centre. The tree builder then balances only the leaf drivers' clock pins. Gated and ungated registers
+sit at the same depth, so the builder needs none of the delay buffers that padded the ungated
+registers of the first tree (seven BUFx12 in release 1.1, for about 340 ps of insertion at SS).
+
+The leaf size comes from the register density of the placed design. In 10 um squares the core holds
+a median of 57 registers per 100 um2, 73 in the middle band, 51 in the south band and 39 in the north
+band. A leaf holds at most 32 registers within a half perimeter of 30 um. In the middle band 32
+registers cover about 45 um2, so a leaf net is about 15 fF of clock pins (0.46 fF each) and 20 um of
+wire, and the span limit binds only at the sparse edges of a bank. A gate copy gets one strength unit
+for every six registers, rounded down, from ICGx2 to ICGx5, so that the leaves' delays stay close. An
+ICGx5 drives a full leaf with about 50 ps of slew at SS, well inside the 60 ps limit at TT. An
+ungated leaf is a BUFx2 ahead of a BUFx4f, because a buffer alone is about 20 ps faster than a
+loaded gate.
+
+With three lanes this gives 817 leaf drivers on ``core_clk`` (57 ungated leaves, 179 banks with 557
+gate copies added, and the 18 SRAM gates), about two per 100 um2. The builder groups them in clusters
+of at most 24 within 80 um, so one leaf buffer drives 24 gate clock pins and about 150 um of wire,
+near 70 fF, which a BUFx16f can drive. The 35 clusters need the root buffer, one level of the
+builder's tree and its leaf buffer, three buffers on every path. They are SLVT (BUFx12f and BUFx16f),
+40 cells in all. ``-balance_levels`` is obsolete in this version of the builder and is not set, and
+dummy loads are not used.
+
+The expected insertion delay at SS is the sum of five stages: about 50 ps from the port through the
+neighbour's driver to the root buffer, 35 ps in the root buffer, 45 ps in the tree's level, 60 to 100
+ps in the builder's leaf buffer and 50 ps in the leaf driver, about 240 to 280 ps, against 338 ps in
+release 1.1. The integration notes give the measured figures.
+
+The builder's leaf buffers drive different loads, and so do the leaf drivers, so leaves would land up
+to 40 ps apart. After the tree, each leaf driver whose registers arrive more than 8 ps off the
+clock's median at SS moves one size down (early) or up (late), for three rounds at most. A driver
+moves in one direction only and never below one strength unit for 12 registers.
+
+SRAM clock arrival
+------------------
+
+Each SRAM clock gate stands beside its macro's clock pin as an ICGx5, and its clock pin hangs on
+the tree net that lands the macro's edge nearest an offset from the registers' median at SS. An early
+SRAM edge pays the macro's 50 ps input hold (plus 8 ps uncertainty and the repair's 10 ps margin) and
+lengthens its read time, and it costs write setup. The offsets come from the release 1.1 tree before
+hold repair, where the macros were clocked 0 to 55 ps after the median at SS (0 to 31 ps at FF):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 16 16 16
+
+   * - Macro
+     - Write setup at SS
+     - Read setup at SS
+     - Input hold at FF
+     - Offset at SS
+     - Write setup left
+   * - ``fakeram7_256x34``
+     - 143.6 ps
+     - 754.3 ps
+     - -24.9 ps
+     - -40 ps
+     - about 70 ps
+   * - ``fakeregfile_128x64``
+     - 166.9 ps
+     - 618.1 ps
+     - -23.8 ps
+     - -40 ps
+     - about 95 ps
+   * - ``fakeram7_64x256``
+     - 437.2 ps
+     - 484.7 ps
+     - -59.1 ps
+     - -90 ps
+     - about 320 ps
+
+An offset at SS shrinks to about 0.6 of itself at FF. The offset window and leaf window need about
+25 ps more hold at FF, so -40 ps at SS (about -25 ps at FF, from a median macro edge near +15 ps)
+clears them with write setup to spare. The staging buffers need about 70 ps, so -90 ps at SS. The
+tree's levels are 40 to 60 ps apart, so a macro lands within about 30 ps of its offset, and earlier
+rather than later where it can. The run record "Clock tree at one depth" lists where each macro
+landed.
 
 Floorplan
 =========

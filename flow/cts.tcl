@@ -49,6 +49,11 @@ if {[env_or CTS_STEP tree] eq "repair"} {
     tee -file $skew_report -append {report_worst_slack -min -digits 1}
     tee -file $skew_report -append {report_tns -digits 1}
 
+    # Enable nets of the gate copies
+    # A gate's copies share its enable net, which now spans the whole bank, so the nets are
+    # repaired for slew before timing.
+    repair_design -slew_margin 10 -cap_margin 10
+
     # Repair
     # Hold gets 10 ps over the uncertainty, since flat timing across the block's edge has
     # read 4 to 6 ps worse than the block alone. The kit's delay cells (HB*xp67) are
@@ -382,6 +387,7 @@ set direction [dict create]
 for {set round 0} {$round < 3} {incr round} {
     if {$round > 0} {
         estimate_parasitics -placement
+        sta::worst_slack_cmd max
     }
     set changed 0
     foreach item $leaf_drivers {
@@ -396,8 +402,8 @@ for {set round 0} {$round < 3} {incr round} {
         if {abs($offset) <= $trim_limit} {
             continue
         }
-        # One direction a driver, and no driver below one size unit for 12 registers,
-        # which keeps the leaf slew in bounds
+        # One direction a driver, and no driver below one size unit for five registers:
+        # an ICGx1 on 11 registers left 84 ps of clock slew at TT
         set step [expr {$offset < 0 ? -1 : 1}]
         set name [$inst getName]
         if {[dict exists $direction $name] && [dict get $direction $name] != $step} {
@@ -407,13 +413,48 @@ for {set round 0} {$round < 3} {incr round} {
         set master [[$inst getMaster] getName]
         regexp {^([A-Za-z0-9]+)_(.*)$} $master -> size suffix
         set position [expr {[lsearch -exact $sizes $size] + $step}]
-        set smallest [expr {int(ceil([llength [$net getITerms]] / 12.0)) - 1}]
+        set smallest [expr {int(ceil(([llength [$net getITerms]] - 1) / 5.0)) - 1}]
         if {$position < max(0, $smallest) || $position >= [llength $sizes]} {
             continue
         }
         set new_master [lindex $sizes $position]_$suffix
         $inst swapMaster [[ord::get_db] findMaster $new_master]
         puts $handle [format "round %d  %-64s %+6.1f ps  %s -> %s" $round [$inst getName] $offset $master $new_master]
+        incr changed
+    }
+    if {!$changed} {
+        break
+    }
+}
+
+# Leaf slew
+# Any leaf driver whose registers see more than 65 ps of clock slew at SS, about 52 ps at
+# TT, moves one size up, whatever the trim did.
+for {set round 0} {$round < 3} {incr round} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set changed 0
+    foreach item $leaf_drivers {
+        lassign $item inst output sizes
+        set slew 0.0
+        foreach iterm [[[$inst findITerm $output] getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+                set slew [expr {max($slew, [get_property $pin slew_max])}]
+            }
+        }
+        if {$slew <= 65.0} {
+            continue
+        }
+        set master [[$inst getMaster] getName]
+        regexp {^([A-Za-z0-9]+)_(.*)$} $master -> size suffix
+        set position [expr {[lsearch -exact $sizes $size] + 1}]
+        if {$position >= [llength $sizes]} {
+            continue
+        }
+        set new_master [lindex $sizes $position]_$suffix
+        $inst swapMaster [[ord::get_db] findMaster $new_master]
+        puts $handle [format "slew %d   %-64s %5.1f ps  %s -> %s" $round [$inst getName] $slew $master $new_master]
         incr changed
     }
     if {!$changed} {
