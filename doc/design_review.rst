@@ -9,7 +9,9 @@ the fixed plan found the last five cases. The coverage column names the testbenc
 lanes under the sign-off command's lock, design and bench checks, and the workload run gives 804
 output beats per thousand cycles. The revised floorplan, power grid, SRAM clock gating and scan order got the same
 kind of review, from the requirements and the revised design alone, and rows 17 onwards hold its
-cases.
+cases. The clock tree at one depth (specification, Clock tree) was reviewed the same way, from the
+requirements and the clock design, with its cases worked on a trial database of the tree, and rows
+23 onwards hold them.
 
 .. list-table::
    :header-rows: 1
@@ -207,4 +209,86 @@ cases.
        still fitting in the 227.0 um core. The floorplan check holds the die's ratio.
      - floorplan check (die width to height 1.400 +- 0.01), ``die_area_um2`` goal
      - pass: die 1:1.400 (floorplan check)
+   * - 23
+     - In shift mode ``scan_en`` at 1 holds every clock gate's test enable, and the timer then passes no
+       edge through the gates: 14,393 of 15,013 register clock pins get no clock in the flow's own
+       shift timing, and the shift-mode integration SDC takes its mean from the 506 ungated registers
+       (266.9 against 257.6 ps at SS on the trial).
+     - High
+     - None in the flow this release. The sign-off command times the gated registers in shift mode
+       itself, so shift timing is judged there. The shift-mode integration SDC's reference register is
+       listed as a weakness in the integration notes.
+     - ``timing`` and ``hold`` in ``scan_shift`` at sign-off
+     - open: flow's own shift timing blind behind gates
+   * - 24
+     - The trim could take a leaf down to one strength unit for 12 registers. 172 clock pins on the trial
+       (335 on the first routed build) passed 60 ps of slew at TT, the worst 84 ps behind an ICGx1 on 11
+       registers.
+     - High
+     - The trim stops at one unit for five registers, and a last pass upsizes any leaf over 65 ps at SS.
+     - ``clock`` at sign-off (slew at TT), clock tree stage's trim report
+     - see the record "Clock tree at one depth"
+   * - 25
+     - The SRAM gate's tree net is chosen from the net's arrival at its driver, without the wire to the
+       gate. 10 of 15 macros landed 45 to 78 ps later than the report said, and 8 of 15 failed input
+       hold at FF before repair.
+     - Medium
+     - None this release: hold repair covers the macros' inputs and write setup keeps at least 136 ps at
+       SS. The record lists where each macro landed by the timer.
+     - ``hold`` at sign-off, hold causes of the final database (``make hold-causes``)
+     - open: landing estimate without the new wire
+   * - 26
+     - The offsets were scaled from SS to FF by 0.6, where the trial gives 0.6 to 0.8, and the table
+       rests on the typical-only SRAM views without saying so.
+     - Low
+     - The specification gives the range and marks the table as an estimate.
+     - specification, SRAM clock arrival
+     - fixed in the text
+   * - 27
+     - The trim read the arrivals without a timing update after each resize, so rounds 1 and 2 found
+       nothing and 381 of 793 leaves stayed more than 8 ps off the median.
+     - Medium
+     - Timing is updated at the start of every round.
+     - trim report (resizes in rounds 1 and 2)
+     - see the record "Clock tree at one depth"
+   * - 28
+     - The chains were ordered before the leaves existed: 2,955 of 14,986 chain links cross from one leaf
+       to another (2,564 between copies of one gate), and 1,683 of the trial's 2,247 hold buffers after
+       the tree sit on those shift paths.
+     - Medium
+     - None this release. Ordering the chains by leaf driver needs the leaves to be formed before the
+       stitch, in the placement stage.
+     - hold causes by class (``make hold-causes``), scan inputs row
+     - open: listed in signoff/pending under hold_buffers
+   * - 29
+     - The gate copies' enable nets span their banks with no repair before timing, so the clock tree stage
+       carried 249 slew violations, and the ingest lane 0 gates' enables were the block's worst setup
+       endpoints after global route (-48.1 ps).
+     - Medium
+     - The repair after the tree runs ``repair_design`` before timing repair.
+     - clock tree stage report, ``timing`` at sign-off
+     - see the record "Clock tree at one depth"
+   * - 30
+     - The integration notes' insertion delays include the 4x buffer that the block's SDC puts on the
+       clock ports, about 31 ps at SS and 13 ps at FF on the ``core_clk`` mean, while the timing models
+       and integration SDCs leave the ports undriven.
+     - Medium
+     - The integration notes say under which driver the figures hold and give the difference.
+     - integration notes, Clocks
+     - fixed in the text
+   * - 31
+     - 44 gate copies on port paths sit 33 to 58 ps before the mean at SS, and the clock report's port
+       register check does not look at clock gates.
+     - Low
+     - None: timing through them is met (299 ps of slack on the ``s_axis_tvalid`` enable), and the port
+       register limit is read as one on registers.
+     - ``timing`` at sign-off
+     - open: not in the own clock report
+   * - 32
+     - The specification's leaf count did not add up (817 against 811 leaf drivers) and said the span
+       limit seldom binds, where 187 leaves hold eight registers or fewer.
+     - Low
+     - Text corrected.
+     - specification, Clock tree
+     - fixed in the text
 

@@ -375,15 +375,17 @@ registers of the first tree (seven BUFx12 in release 1.1, for about 340 ps of in
 The leaf size comes from the register density of the placed design. In 10 um squares the core holds
 a median of 57 registers per 100 um2, 73 in the middle band, 51 in the south band and 39 in the north
 band. A leaf holds at most 32 registers within a half perimeter of 30 um. In the middle band 32
-registers cover about 45 um2, so a leaf net is about 15 fF of clock pins (0.46 fF each) and 20 um of
-wire, and the span limit binds only at the sparse edges of a bank. A gate copy gets one strength unit
-for every six registers, rounded down, from ICGx2 to ICGx5, so that the leaves' delays stay close. An
-ICGx5 drives a full leaf with about 50 ps of slew at SS, well inside the 60 ps limit at TT. An
-ungated leaf is a BUFx2 ahead of a BUFx4f, because a buffer alone is about 20 ps faster than a
-loaded gate.
+registers cover about 45 um2, so a full leaf net is about 15 fF of clock pins (0.46 fF each) and 20
+um of wire. Many banks are spread along a lane, though, so the span limit binds more often than the
+count: the gated banks make about 740 leaves where the count alone would give about 530, and 187
+leaves hold eight registers or fewer. A gate copy gets one strength unit for every six registers,
+rounded down, from ICGx2 to ICGx5, so that the leaves' delays stay close. An ungated leaf is a BUFx2
+ahead of a BUFx4f, because a buffer alone is about 20 ps faster than a loaded gate.
 
-With three lanes this gives 817 leaf drivers on ``core_clk`` (57 ungated leaves, 179 banks with 557
-gate copies added, and the 18 SRAM gates), about two per 100 um2. The builder groups them in clusters
+With three lanes this gives 811 leaf drivers on ``core_clk`` (57 ungated leaves, 179 banks with 557
+gate copies added, and the 18 SRAM gates), about two per 100 um2. A gate's copies share its enable
+net, which then spans the bank (29 enable pins over 49 x 64 um for the widest), so the nets are
+repaired for slew before timing. The builder groups them in clusters
 of at most 24 within 80 um, so one leaf buffer drives 24 gate clock pins and about 150 um of wire,
 near 70 fF, which a BUFx16f can drive. The 35 clusters need the root buffer, one level of the
 builder's tree and its leaf buffer, three buffers on every path. They are SLVT (BUFx12f and BUFx16f),
@@ -398,7 +400,9 @@ release 1.1. The integration notes give the measured figures.
 The builder's leaf buffers drive different loads, and so do the leaf drivers, so leaves would land up
 to 40 ps apart. After the tree, each leaf driver whose registers arrive more than 8 ps off the
 clock's median at SS moves one size down (early) or up (late), for three rounds at most. A driver
-moves in one direction only and never below one strength unit for 12 registers.
+moves in one direction only and never below one strength unit for five registers. A last pass then
+moves up any leaf driver whose registers see more than 65 ps of clock slew at SS (about 52 ps at
+TT), since an ICGx1 left on 11 registers gave 84 ps at TT against the 60 ps limit.
 
 SRAM clock arrival
 ------------------
@@ -438,12 +442,14 @@ hold repair, where the macros were clocked 0 to 55 ps after the median at SS (0 
      - -90 ps
      - about 320 ps
 
-An offset at SS shrinks to about 0.6 of itself at FF. The offset window and leaf window need about
+An offset at SS shrinks to 0.6 to 0.8 of itself at FF. These figures rest on the typical-only SRAM
+views, whose 50 ps setup and hold stand at every corner, and are estimates. The offset window and leaf window need about
 25 ps more hold at FF, so -40 ps at SS (about -25 ps at FF, from a median macro edge near +15 ps)
 clears them with write setup to spare. The staging buffers need about 70 ps, so -90 ps at SS. The
-tree's levels are 40 to 60 ps apart, so a macro lands within about 30 ps of its offset, and earlier
-rather than later where it can. The run record "Clock tree at one depth" lists where each macro
-landed.
+tree's levels are 40 to 60 ps apart, and the choice reads the candidate net's arrival at its driver,
+without the new wire to the gate, so a macro can land 45 to 80 ps later than its target. The run
+record "Clock tree at one depth" lists where each macro landed by the timer, and hold repair
+covers what the offset leaves.
 
 Floorplan
 =========
