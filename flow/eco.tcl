@@ -73,6 +73,58 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 global_route -start_incremental
+
+# Clock leaves
+# A leaf driver whose registers see more than 70 ps of clock slew at SS, about 56 ps at TT,
+# moves up a size. Once routed, the widest leaves of the packers' head registers reached 71 ps
+# at TT on an ICGx5, above the 60 ps limit, though the tree's own pass had them within bounds
+# on placement wires.
+set leaf_sizes {
+    ICGx2 ICGx3 ICGx4 ICGx5 ICGx6p67DC ICGx8DC
+    BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12
+}
+set leaf_report $reports/${pass}_clock_leaves.txt
+set handle [open $leaf_report w]
+puts $handle "Leaf drivers over 70 ps of clock slew at SS, resized"
+set slow_leaves [dict create]
+foreach pin [sta::all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew <= 70.0} {
+        continue
+    }
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    if {[llength $driver] != 1} {
+        continue
+    }
+    set name [get_full_name [get_cells -of_objects $driver]]
+    if {![dict exists $slow_leaves $name] || [dict get $slow_leaves $name] < $slew} {
+        dict set slow_leaves $name $slew
+    }
+}
+dict for {name slew} $slow_leaves {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$inst eq "NULL"} {
+        error "eco: leaf driver $name not found in the database"
+    }
+    set master [[$inst getMaster] getName]
+    if {![regexp {^([A-Za-z0-9]+)_(ASAP7_75t_.*)$} $master -> size suffix]} {
+        continue
+    }
+    set position [lsearch -exact $leaf_sizes $size]
+    set next [lindex $leaf_sizes [expr {$position + 1}]]
+    if {$position < 0 || $next eq "" || [string range $next 0 2] ne [string range $size 0 2]} {
+        puts $handle [format "%-64s %5.1f ps  %s, no larger size" $name $slew $master]
+        continue
+    }
+    set new_master ${next}_$suffix
+    $inst swapMaster [[ord::get_db] findMaster $new_master]
+    puts $handle [format "%-64s %5.1f ps  %s -> %s" $name $slew $master $new_master]
+}
+close $handle
+
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -verbose
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_$vt_primary]
