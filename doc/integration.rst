@@ -166,8 +166,10 @@ on the release database, with the port driven by a 4x buffer as in the block's S
      - 180.2, 181.9, 192.6 ps
      - 104.9, 106.1, 110.8 ps
 
-The chip's tree must clock the neighbours' registers at the block's mean register arrival, since
-every port budget counts from it. The timing models also give each clock pin's minimum and maximum
+These figures include the 4x buffer on the port. The timing models and the integration SDCs
+leave the clock ports undriven, under which the ``core_clk`` mean is about 31 ps earlier at SS and
+13 ps earlier at FF. The chip's tree must clock the neighbours' registers at the block's mean
+register arrival, since every port budget counts from it. The timing models also give each clock pin's minimum and maximum
 insertion delay as clock tree paths.
 
 Resets

@@ -212,3 +212,12 @@ row or a failing test.
      - 0 (drc passes)
      - 11,405
      - Hand-off models against flat timing
+   * - Clock tree at one depth, build of e712ff1 (two clones byte-equal)
+     - sign-off (SIGNOFF FAIL, clock slew at TT)
+     - +2.0
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 11,073
+     - Clock tree at one depth

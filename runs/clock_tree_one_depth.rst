@@ -1,0 +1,556 @@
+=========================
+Clock tree at one depth
+=========================
+
+Release 1.1 signed off in its own build, but a clean rebuild of it ended ``SIGNOFF FAIL`` on
+``rebuilt``, and its ``core_clk`` tree reached the registers 294 to 397 ps after the port at SS
+(102.2 ps of skew) with 3,693 hold buffers in the final database. This record finds why the flow
+did not repeat, measures where the hold buffers come from, and replaces the tree with one in which
+every register sits one leaf driver below the builder's tree. It ends with the builds of the new tree.
+
+Repeatability
+=============
+
+Route and ECO were first run again, at eight threads, from the release 1.1 build's own
+``5_cts.odb`` and ``6_route.odb``. Both wrote byte-equal databases (``6_global.odb``,
+``6_route.odb``, ``6_eco.odb``), so those stages repeat from equal inputs. Two clean clones of one
+commit, at different paths and with empty home folders, then built side by side. Synthesis,
+floorplan, power grid and placement came out byte-equal to each other and to the release 1.1 build.
+The clock tree stage did not: the tree session's database was equal, but after the repair session
+the two logs part at one line,
+
+::
+
+    [INFO DPL-0020] Mirrored 21291 instances
+    [INFO DPL-0021] HPWL before          537207.3 u
+    [INFO DPL-0022] HPWL after           531513.7 u      (clone A)
+    [INFO DPL-0022] HPWL after           531514.1 u      (clone B)
+
+``optimize_mirroring`` after the repair's legalisation mirrored different cells in the two
+builds at eight threads, and every later stage parted from there. That fits the rebuild of
+release 1.1, whose figures matched through global routing while its databases need not have. The
+repair session no longer mirrors cells. Two more things made files differ that no stage
+compared: the SPEF's ``*DATE`` line and the GDS's timestamps. ``flow/finish.tcl`` now writes
+both from the commit's time (``SOURCE_DATE_EPOCH``, which make sets from git), and lists the
+cell GDS files in sorted order.
+
+Where the hold buffers came from
+================================
+
+``flow/hold_causes.tcl`` (``make hold-causes``) traces each hold buffer of a database to the pins
+it feeds and classes it by the first of them in this order: staging write data, other SRAM
+inputs, scan inputs, clock gate enables, gated bank data, ungated register data, other. Most
+buffers sit ahead of a logic gate, so a second count follows those through the logic to the
+first register, macro or gate. It then lists the worst 20 hold endpoints of each class at FF
+and at SS with their launch and capture clock arrivals, the data path's minimum delay and the
+hold requirement (library hold plus the 8 ps uncertainty), on the tree before hold repair.
+The full reports of release 1.1 are ``runs/hold_causes_release_1_1_tree.txt`` and
+``runs/hold_causes_release_1_1_final.txt``.
+
+.. list-table:: Release 1.1: hold buffers in the final database, and the tree before repair
+   :header-rows: 1
+
+   * - Class
+     - Buffers (first pin)
+     - Buffers (through logic)
+     - Violators FF / SS
+     - Median skew FF / SS
+     - Cause
+   * - Staging write data
+     - 644
+     - 1,740
+     - 607 / 427
+     - 48.7 / 108.7 ps
+     - 50 ps library hold with the macro clocked late
+   * - Other SRAM inputs
+     - 31
+     - 578
+     - 130 / 0
+     - 66.4 ps / --
+     - skew, with the 50 ps hold close behind
+   * - Scan inputs
+     - 473
+     - 473
+     - 31 / 12
+     - 43.0 / 86.2 ps
+     - skew
+   * - Clock gate enables
+     - 0
+     - 4
+     - 0 / 0
+     - --
+     - none
+   * - Gated bank data
+     - 264
+     - 885
+     - 316 / 79
+     - 39.3 / 111.2 ps
+     - skew
+   * - Ungated register data
+     - 3
+     - 13
+     - 6 / 2
+     - 31.3 / 29.1 ps
+     - skew
+   * - Other (ahead of logic)
+     - 2,278
+     - --
+     - --
+     - --
+     - counted through logic above
+
+The skew is the capture clock's arrival less the launch's, net of reconvergence. The worst
+staging endpoint shows the pattern: ``gen_lane[0].u_lane.u_staging.u_macro/wd_in[248]`` from
+``u_packer.g_buffer[1].value[248]`` at FF has its launch at 177.9 ps, its capture at 238.3 ps,
+49.0 ps of data path against a 58.0 ps requirement, -59.1 ps of slack. The SRAM clocks of
+release 1.1 hung on a register tree tap chosen to land near the median, but with the tap, the
+buffer, the gate and the macro's 25 fF pin they landed 0 to 55 ps after the median at SS. So
+the staging buffers' write data, launched at the median, needed the macro's whole 50 ps hold
+and the lateness on top. Every other class is skew between neighbouring branches.
+
+Tree design
+===========
+
+The specification (Clock tree) gives the structure and its sizes: a leaf driver for every 32
+registers or 30 um of half perimeter (a copy of the bank's gate, or a BUFx2 and BUFx4f pair for
+ungated registers), the builder's clusters of 24 leaf drivers within 80 um on SLVT BUFx12f and
+BUFx16f, three buffers on every path, a trim of the leaf drivers toward the median, and each
+SRAM clock gate hung on the tree net that lands its macro at an offset derived from the macros'
+slack. The hand-made steps of the old tree, delay stages ahead of early gates and leaf splits,
+are gone: no gate needs padding, and no leaf needed splitting for slew once the leaves were
+sized.
+
+Trials
+======
+
+Every trial ran the clock tree stage and its repair on the release 1.1 placement, judged at the
+stage (placement parasitics): ``core_clk`` arrivals at SS over all 14,760 registers, setup slack
+after repair, and hold buffers after repair, counted in the database (the repair's own
+``RSZ-0032`` line undercounted some trials several times over).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - SS min / median / max (ps)
+     - Skew (ps)
+     - Setup (ps)
+     - Hold buffers
+   * - Release 1.1
+     - builder's tree under gates, padding
+     - 295 / 342 / 403
+     - 108
+     - +1.6
+     - 3,196
+   * - A
+     - leaf drivers, LVT BUFx4 to BUFx12, RVT gates
+     - 275 / 323 / 346
+     - 71
+     - +3.9
+     - 3,722
+   * - C
+     - LVT gates, stronger, clusters of 30
+     - 287 / 326 / 375
+     - 88
+     - +2.9
+     - 5,125
+   * - D
+     - SLVT BUFx12f and BUFx16f
+     - 196 / 244 / 280
+     - 84
+     - +2.3
+     - 3,939
+   * - E
+     - as D with LVT buffers
+     - 223 / 273 / 310
+     - 87
+     - +1.2
+     - 4,064
+   * - H
+     - buffer pair for ungated leaves, trim, SRAM offsets
+     - 194 / 252 / 280
+     - 86
+     - +5.5
+     - 3,468
+   * - I
+     - as H, gates sized by count
+     - 204 / 258 / 286
+     - 82
+     - +3.2
+     - 2,888
+   * - M
+     - as I, clusters within 40 um
+     - 185 / 250 / 283
+     - 98
+     - +0.4
+     - 3,937
+   * - O
+     - as M, no leaf under eight registers cut for span
+     - 202 / 250 / 283
+     - 81
+     - -0.2
+     - 3,203
+   * - Q
+     - as I, trim updated each round, size floor, slew pass, enable repair
+     - 204 / 257 / 296
+     - 92
+     - +2.7
+     - 3,518
+
+The structural gain is the insertion delay: about 80 ps less at the median, mostly from the
+SLVT tree (D against E: 29 ps) and from dropping the padding and the levels below the gates.
+The hold buffer count moved by over 1,000 between trials that differ in small ways, so no trial
+beat release 1.1's clock tree repair by a clear margin, and the skew stayed at 81 to 98 ps at
+the stage. Trial I was built first and routed: at TT 335 clock pins of its routed database saw
+more than 60 ps of slew, behind leaf gates that its trim had taken down to ICGx1 on 11
+registers, and its trim had run one round only. Trial Q fixes both (0 pins over 60 ps at TT at
+the stage, 49.3 ps worst) and is the release tree.
+
+Builds of e712ff1
+=================
+
+Two clean clones of commit e712ff1 built every stage side by side at eight threads, each with
+an empty home folder (``make finish views THREADS=8``). Every stage database, the final DEF, SPEF
+and GDS, and all 23 views came out byte-equal. The first 16 hex digits of each file's SHA-256:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Clone A
+     - Clone B
+   * - ``synth/dolina_rfl.v``
+     - ``44bab801184542ee``
+     - ``44bab801184542ee``
+   * - ``pnr/2_floorplan.odb``
+     - ``1ddef306acc529c5``
+     - ``1ddef306acc529c5``
+   * - ``pnr/3_pdn.odb``
+     - ``182cb08201879f70``
+     - ``182cb08201879f70``
+   * - ``pnr/4_place.odb``
+     - ``0b22a37359c4f207``
+     - ``0b22a37359c4f207``
+   * - ``pnr/5_cts_tree.odb``
+     - ``943d075e5ae657f4``
+     - ``943d075e5ae657f4``
+   * - ``pnr/5_cts.odb``
+     - ``0539e36846bf8f23``
+     - ``0539e36846bf8f23``
+   * - ``pnr/6_global.odb``
+     - ``8b9d9e462f4b3132``
+     - ``8b9d9e462f4b3132``
+   * - ``pnr/6_route.odb``
+     - ``2e4be79f8772622b``
+     - ``2e4be79f8772622b``
+   * - ``pnr/6_eco.odb``
+     - ``3315159b43315f48``
+     - ``3315159b43315f48``
+   * - ``pnr/6_eco_drc.odb``
+     - ``c771f45c6f6b5433``
+     - ``c771f45c6f6b5433``
+   * - ``pnr/6_eco2.odb``
+     - ``8412c8a5bd64f70c``
+     - ``8412c8a5bd64f70c``
+   * - ``pnr/6_eco2_drc.odb``
+     - ``8412c8a5bd64f70c``
+     - ``8412c8a5bd64f70c``
+   * - ``pnr/6_final.odb``
+     - ``8412c8a5bd64f70c``
+     - ``8412c8a5bd64f70c``
+   * - ``pnr/6_final.def``
+     - ``6ec7821257ea49ff``
+     - ``6ec7821257ea49ff``
+   * - ``pnr/6_final.spef``
+     - ``6131b618b670de52``
+     - ``6131b618b670de52``
+   * - ``pnr/6_final.gds``
+     - ``0dfb3c14343bb3b6``
+     - ``0dfb3c14343bb3b6``
+   * - ``views/dolina_rfl.gds``
+     - ``0dfb3c14343bb3b6``
+     - ``0dfb3c14343bb3b6``
+   * - ``views/dolina_rfl.lef``
+     - ``34c53fdecad9df69``
+     - ``34c53fdecad9df69``
+   * - ``views/dolina_rfl.v``
+     - ``c93272a8238b2689``
+     - ``c93272a8238b2689``
+   * - ``views/dolina_rfl_ff.lib``
+     - ``4d90c9bdcdadd929``
+     - ``4d90c9bdcdadd929``
+   * - ``views/dolina_rfl_ff.spef``
+     - ``6131b618b670de52``
+     - ``6131b618b670de52``
+   * - ``views/dolina_rfl_ff_early.lib``
+     - ``c2a9661504d90f47``
+     - ``c2a9661504d90f47``
+   * - ``views/dolina_rfl_func_ff.sdc``
+     - ``0337650a0c8b4885``
+     - ``0337650a0c8b4885``
+   * - ``views/dolina_rfl_func_ss.sdc``
+     - ``756fabf38db101f2``
+     - ``756fabf38db101f2``
+   * - ``views/dolina_rfl_func_tt.sdc``
+     - ``783dba44f330d09f``
+     - ``783dba44f330d09f``
+   * - ``views/dolina_rfl_pins_east.txt``
+     - ``fe903b908d78a03d``
+     - ``fe903b908d78a03d``
+   * - ``views/dolina_rfl_pins_north.txt``
+     - ``0bc49ecdd93f2709``
+     - ``0bc49ecdd93f2709``
+   * - ``views/dolina_rfl_pins_south.txt``
+     - ``96e6291bfe8e6129``
+     - ``96e6291bfe8e6129``
+   * - ``views/dolina_rfl_pins_west.txt``
+     - ``1466ac15a0f9a0d9``
+     - ``1466ac15a0f9a0d9``
+   * - ``views/dolina_rfl_power.v``
+     - ``3bcedceff7b75148``
+     - ``3bcedceff7b75148``
+   * - ``views/dolina_rfl_scan_shift_ff.sdc``
+     - ``7b3f09849fc7251f``
+     - ``7b3f09849fc7251f``
+   * - ``views/dolina_rfl_scan_shift_ss.sdc``
+     - ``cdccf3b4655da09b``
+     - ``cdccf3b4655da09b``
+   * - ``views/dolina_rfl_scan_shift_tt.sdc``
+     - ``d17765c496b03979``
+     - ``d17765c496b03979``
+   * - ``views/dolina_rfl_ss.lib``
+     - ``4582f627f9feef17``
+     - ``4582f627f9feef17``
+   * - ``views/dolina_rfl_ss.spef``
+     - ``6131b618b670de52``
+     - ``6131b618b670de52``
+   * - ``views/dolina_rfl_ss_early.lib``
+     - ``b5241e9a6c45cdc0``
+     - ``b5241e9a6c45cdc0``
+   * - ``views/dolina_rfl_tt.lib``
+     - ``e0f0eff8079ae7d8``
+     - ``e0f0eff8079ae7d8``
+   * - ``views/dolina_rfl_tt_early.lib``
+     - ``b515d06308863872``
+     - ``b515d06308863872``
+   * - ``views/views.hash``
+     - ``16c8be6e4b8a633c``
+     - ``16c8be6e4b8a633c``
+
+Before and after
+================
+
+Release 1.1 figures are from its release run. The others are from ``signoff run`` in clone A
+of e712ff1 (``make signoff THREADS=8``, which ended ``SIGNOFF FAIL`` on clocks) and from
+``make hold-causes`` on its final database; the median and the SRAM arrivals are from the
+timer on the same database with its extracted parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - e712ff1
+     - Aim
+   * - Two clean builds of one commit
+     - differ after global routing
+     - byte-equal through the views
+     - byte-equal final DEF and views
+   * - core_clk skew at SS, all registers (sign-off)
+     - 102.2 ps (own clock report)
+     - 106.1 ps
+     - under 60 ps
+   * - core_clk mean insertion delay at SS (sign-off)
+     - 344.1 ps
+     - 249.0 ps
+     - under 250 ps (median)
+   * - core_clk median insertion delay at SS
+     - 338 ps
+     - 247.6 ps
+     - under 250 ps
+   * - Hold buffers in the final database
+     - 3,693
+     - 4,505
+     - under 1,500
+   * - Setup slack at SS, worst mode
+     - +5.4 ps
+     - +2.0 ps
+     - positive
+   * - Hold slack, worst corner (FF)
+     - +6.1 ps
+     - +8.4 ps
+     - positive
+   * - Clock slew at TT
+     - 50.7 ps
+     - 71.3 ps on 24 pins (fails)
+     - at most 60 ps
+   * - Port register skew
+     - 16.8 ps
+     - 49.6 ps
+     - at most 55.6 ps
+   * - Clock power at TT, workload
+     - 5.38 mW
+     - 3.61 mW
+     - lower
+   * - Total power at TT, workload
+     - 64.07 mW
+     - 62.45 mW
+     - lower
+   * - Cell area
+     - 11,404.5 um2
+     - 11,072.8 um2
+     - lower
+   * - Static IR drop on VDD
+     - 1.30%
+     - 1.37%
+     - 2%
+
+The hold buffers rose. By class in the final database (first pin fed, and through logic):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Release 1.1
+     - e712ff1
+   * - Staging write data
+     - 1,740
+     - 552
+   * - Other SRAM inputs
+     - 578
+     - 907
+   * - Scan inputs
+     - 473
+     - 2,033
+   * - Clock gate enables
+     - 4
+     - 5
+   * - Gated bank data
+     - 885
+     - 961
+   * - Ungated register data
+     - 13
+     - 47
+   * - Total
+     - 3,693
+     - 4,505
+
+The staging buffers' write data, the one class with an isolated cause, fell from 1,740 to
+552 buffers: those macros now take their edge before the registers that write them. Scan
+inputs rose from 473 to 2,033. The chains were ordered by clock-gate branch and location before
+the tree, and with the gates copied per leaf, 2,955 of 14,986 chain links cross from one leaf
+to another, where the shift path has no logic to absorb the skew (review row 28). Gated bank
+data and other SRAM inputs rose as well, both by skew between neighbouring leaves, and two of the
+five offset windows of lanes 0 and 1 landed 45 to 80 ps later than their offset (review row 25):
+
+.. list-table:: SRAM clock arrival against the register median, by the timer on the final database
+   :header-rows: 1
+
+   * - Macro
+     - SS
+     - FF
+     - Target at SS
+   * - ``gen_lane[0].u_lane.u_leaf`` (fakeregfile_128x64)
+     - +24.4 ps
+     - +32.0 ps
+     - -40 ps
+   * - ``gen_lane[0].u_lane.u_offset0`` (fakeram7_256x34)
+     - +27.8 ps
+     - +35.4 ps
+     - -40 ps
+   * - ``gen_lane[0].u_lane.u_offset1`` (fakeram7_256x34)
+     - +26.8 ps
+     - +34.5 ps
+     - -40 ps
+   * - ``gen_lane[0].u_lane.u_offset2`` (fakeram7_256x34)
+     - +24.8 ps
+     - +32.4 ps
+     - -40 ps
+   * - ``gen_lane[0].u_lane.u_staging`` (fakeram7_64x256)
+     - -7.9 ps
+     - -2.7 ps
+     - -90 ps
+   * - ``gen_lane[1].u_lane.u_leaf`` (fakeregfile_128x64)
+     - +8.4 ps
+     - +16.0 ps
+     - -40 ps
+   * - ``gen_lane[1].u_lane.u_offset0`` (fakeram7_256x34)
+     - +48.0 ps
+     - +41.6 ps
+     - -40 ps
+   * - ``gen_lane[1].u_lane.u_offset1`` (fakeram7_256x34)
+     - +47.1 ps
+     - +40.9 ps
+     - -40 ps
+   * - ``gen_lane[1].u_lane.u_offset2`` (fakeram7_256x34)
+     - +11.8 ps
+     - +19.4 ps
+     - -40 ps
+   * - ``gen_lane[1].u_lane.u_staging`` (fakeram7_64x256)
+     - -9.3 ps
+     - -3.8 ps
+     - -90 ps
+   * - ``gen_lane[2].u_lane.u_leaf`` (fakeregfile_128x64)
+     - -37.3 ps
+     - -30.5 ps
+     - -40 ps
+   * - ``gen_lane[2].u_lane.u_offset0`` (fakeram7_256x34)
+     - -40.2 ps
+     - -33.4 ps
+     - -40 ps
+   * - ``gen_lane[2].u_lane.u_offset1`` (fakeram7_256x34)
+     - -40.7 ps
+     - -33.8 ps
+     - -40 ps
+   * - ``gen_lane[2].u_lane.u_offset2`` (fakeram7_256x34)
+     - -36.9 ps
+     - -30.0 ps
+     - -40 ps
+   * - ``gen_lane[2].u_lane.u_staging`` (fakeram7_64x256)
+     - -97.7 ps
+     - -76.7 ps
+     - -90 ps
+
+The tools' own lines
+====================
+
+The builder, on the tree stage of the release build::
+
+    [INFO CTS-0010]  Clock net "core_clk" has 811 sinks.
+    [INFO CTS-0010]  Clock net "ref_clk" has 3 sinks.
+    [INFO CTS-0010]  Clock net "ring_clk" has 13 sinks.
+    [INFO CTS-0019]  Total number of sinks after clustering: 35.
+    [INFO CTS-0018]     Created 40 clock buffers.
+    [INFO CTS-0012]     Minimum number of buffers in the clock path: 3.
+    [INFO CTS-0013]     Maximum number of buffers in the clock path: 3.
+    [INFO CTS-0016]     Fanout distribution for the current clock = 7:1, 8:1, 9:2, 10:1, 11:1, 24:33..
+
+Sign-off's clocks check on the build of e712ff1, the one check that failed::
+
+    FAIL  clocks       14 of 16 items passed, 887 s
+            fail slew/func/TT: 71.295 ps (at most 60), gen_lane[2].u_lane.u_packer.head[188]/CLK; 24 of 14997 pins over
+            fail slew/scan_shift/TT: 71.295 ps (at most 60), gen_lane[2].u_lane.u_packer.head[188]/CLK; 24 of 14997 pins over
+
+The 24 pins sit behind two ICGx5 leaves of the packers' head registers (71.3 and 63.0 ps at
+TT, 89.2 and 82.3 ps at SS), which the tree's slew pass had passed on placement wires. The ECO
+stage now moves any leaf driver over 70 ps of clock slew at SS up a size, ICGx5 to ICGx6p67DC or
+ICGx8DC, before its repair (commit b69c902). On the routed database of e712ff1 that resized 28
+leaf drivers in the first pass. Because ``make signoff`` stopped at the failed check, the own
+checks and the clock report did not run on that build.
+
+The picture is the routed block of clone A:
+
+.. image:: route.png
+
+What was not run
+================
+
+No tree was routed but trial I (first build) and trial Q (the release). The trials' hold
+buffer counts come from the stage's placement parasitics and moved by over 1,000 between small
+changes, so they rank trees only coarsely. The chains were not ordered by leaf, which the scan
+input class points to. The SRAM landing was not measured at the gate after a trial connection.
+The skew and hold buffer aims stay open in ``signoff/pending``, with three different
+structures tried (the builder's tree under the gates in release 1.1 and its three trials in the
+record "Scan chains by clock-gate branch", leaf drivers on LVT buffers, and leaf drivers on SLVT
+buffers with the trim and SRAM offsets).

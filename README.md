@@ -20,6 +20,17 @@ own check passing. Release 1.1 replaces release 1.0 (commit 38d3e11), whose timi
 to 8.6 ps optimistic at SS. The release note is `doc/release.rst`. The records "Outline, power grid
 and SRAM clock gates" and "Hand-off models against flat timing" tell how the block got there.
 
+Release 1.2 is being built. The flow now repeats: two clean clones of commit e712ff1 built every
+stage, the final DEF, SPEF and GDS and all 23 views byte-equal, once cell mirroring after the
+clock tree's repair (which mirrored different cells in two builds) was dropped and the SPEF and
+GDS took the commit's time. The clock tree is new: every register sits one leaf driver below
+the builder's tree, with a gate copy per leaf cluster, so the median `core_clk` insertion delay
+at SS fell from 338 to 248 ps, clock power from 5.38 to 3.61 mW and cell area from 11,404.5 to
+11,072.8 um2. Sign-off of that build failed on one item, 71.3 ps of clock slew at TT on 24 pins
+behind two ICGx5 leaves (limit 60 ps), and the ECO of commit b69c902 upsizes such leaves. The
+record "Clock tree at one depth" has the figures; the tables below are still those of release
+1.1.
+
 The RTL is frozen at commit 1b8aa09 ("Serve the arbiter's lane from the last-picked register"),
 with one change since, for a reason from the power report: a clock gate in front of every SRAM
 clock.
@@ -103,8 +114,8 @@ scan targets), the check that `signoff/power_sources.toml` matches the power gri
 `signoff run --early` on the placed database, and the clock report and the floorplan check on
 their bad inputs. CI took 11.3 minutes from a clean clone of a182613.
 
-`make finish` adds the clock tree (with the leaf splits and gate delay stages that
-`flow/cts.tcl` explains), global and detailed routing (which stops on a global-route overflow,
+`make finish` adds the clock tree (leaf drivers, the builder's tree over them, the trim and the
+SRAM clock gates, as `flow/cts.tcl` and the specification's Clock tree explain), global and detailed routing (which stops on a global-route overflow,
 on timing far from closure, or on an M7 shape on a top-level track), the ECO against extracted
 parasitics, a reroute of the nets at the router's last markers, the same two steps again on the
 rerouted database (`eco2`, `eco2-drc`), and finish (database, DEF, SPEF, GDS). `make views`
@@ -118,7 +129,8 @@ the scan shift simulation of the final netlist, the droop alarm stall on the RTL
 netlist (`tests/alarm_stall.sh`, record "Droop alarm stall in simulation"), and the clock report
 (`tests/clock_report.tcl`: insertion delay and skew of each clock at both corners, and the port
 registers against 5% of the period). `tests/record_runs.py` then writes `runs/signoff_checks.txt`
-and `runs/flow_figures.txt`. `make alarm-stall` repeats the alarm stall alone, on another netlist
+and `runs/flow_figures.txt`. `make hold-causes` classes the hold buffers of the final database and the hold endpoints
+of the tree before repair (`flow/hold_causes.tcl`). `make alarm-stall` repeats the alarm stall alone, on another netlist
 with `NETLIST=...`.
 
 Stages keep a content hash of their inputs, so a stage runs again only when those change.
@@ -149,11 +161,19 @@ two hours on 15 cores.
   edge as the chip delivers it at the port. With the block SDC's own `BUFx4f` on the clock ports,
   flat timing reads up to 7.8 ps less input hold slack at SS than the models, so the integration
   notes ask a chip that drives its clock ports that weakly to keep 8 ps of margin at the inputs.
-- Hold buffers: 3,693 against the aim of 1,500 (row `hold_buffers`). The staging buffers' write
-  data took 618 of them. The cause is not isolated; the record "Outline, power grid and SRAM clock
-  gates" gives the likely one.
-- core_clk skew: 102.2 ps at SS over all registers (own clock report) against the aim of 60 ps
-  (row `core_clk_skew`). Sign-off's port register skew passes at 16.8 ps.
+- A clean rebuild of release 1.1 fails `rebuilt`: its timing models differ in about 96 entries
+  each and its integration SDCs in the reference register's arrival (339.3 against 336.1 ps late),
+  since its clock tree stage mirrored cells differently from build to build. The flow of main
+  repeats byte for byte; release 1.2 will replace release 1.1.
+- Clock slew at TT: 71.3 ps on 24 pins in the build of e712ff1 (pending row
+  `dolina_rfl:clocks:slew*`); the ECO of b69c902 upsizes the leaves and has not yet been signed
+  off.
+- Hold buffers: 4,505 in the build of e712ff1 against the aim of 1,500, up from 3,693 (row
+  `hold_buffers`). The staging write data fell from 1,740 to 552, but the scan chains were
+  ordered before the leaves existed and 2,033 buffers sit on shift paths that cross leaves.
+- core_clk skew: 106.1 ps at SS over all registers at sign-off against the aim of 60 ps (row
+  `core_clk_skew`), after three tree structures. Port register skew passes at 49.6 ps against
+  55.6 ps.
 - The bench holds `scan_en` at 0. The scan shift simulation covers shift alone, through every chain
   of the final netlist, and no simulation covers capture (row `bench_scan_shift`).
 - One mutant survives in all draws: the sensor interface's toggle reset value
@@ -164,7 +184,9 @@ two hours on 15 cores.
 - Paths through the SRAMs rest on their typical-only views, so those figures are estimates.
 - The flow's constraint check allows one named OpenSTA warning (the sensor's asynchronous alarm
   pin has no arc), since sign-off times that bound from the pin.
-- Global routing's hold repair gave 204 buffers in the builds of both releases and 168 in an
-  earlier build of the same inputs, so two builds can differ after routing although the thread
-  count is pinned.
+- In shift mode the timer passes no clock edge through a clock gate whose test enable is held
+  at 1, so the flow's own shift timing sees only the ungated registers. Sign-off times the gated
+  registers in shift mode itself (review row 23).
+- The SRAM clock gates land 45 to 80 ps later than their offset in lanes 0 and 1, since the net
+  choice leaves out the new wire to the gate (review row 25).
 
