@@ -23,37 +23,37 @@ set_timing_derate -late 1.0500
 # Mode
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
-# Inputs on core_clk, 450 ps budget, reference register at 245.8 ps late and 204.7 ps early
-set_input_delay -clock core_clk -max 695.7929 [get_ports {s_axis_tdata[*] s_axis_tdest[*] s_axis_tuser[*] s_axis_tvalid}]
-set_input_delay -clock core_clk -min 204.6830 [get_ports {s_axis_tdata[*] s_axis_tdest[*] s_axis_tuser[*] s_axis_tvalid}]
+# Inputs on core_clk, 450 ps budget, reference register at 247.0 ps late and 203.4 ps early
+set_input_delay -clock core_clk -max 697.0487 [get_ports {s_axis_tdata[*] s_axis_tdest[*] s_axis_tuser[*] s_axis_tvalid}]
+set_input_delay -clock core_clk -min 203.4022 [get_ports {s_axis_tdata[*] s_axis_tdest[*] s_axis_tuser[*] s_axis_tvalid}]
 
-# Inputs on core_clk, 555 ps budget, reference register at 245.8 ps late and 204.7 ps early
-set_input_delay -clock core_clk -max 800.7929 [get_ports {scan_in[*]}]
-set_input_delay -clock core_clk -min 204.6830 [get_ports {scan_in[*]}]
+# Inputs on core_clk, 555 ps budget, reference register at 247.0 ps late and 203.4 ps early
+set_input_delay -clock core_clk -max 802.0487 [get_ports {scan_in[*]}]
+set_input_delay -clock core_clk -min 203.4022 [get_ports {scan_in[*]}]
 
-# Inputs on core_clk, 560 ps budget, reference register at 245.8 ps late and 204.7 ps early
-set_input_delay -clock core_clk -max 805.7929 [get_ports {m_axis_tready}]
-set_input_delay -clock core_clk -min 204.6830 [get_ports {m_axis_tready}]
+# Inputs on core_clk, 560 ps budget, reference register at 247.0 ps late and 203.4 ps early
+set_input_delay -clock core_clk -max 807.0487 [get_ports {m_axis_tready}]
+set_input_delay -clock core_clk -min 203.4022 [get_ports {m_axis_tready}]
 
-# Inputs on ring_clk, 3600 ps budget, reference register at 124.9 ps late and 103.3 ps early
-set_input_delay -clock ring_clk -max 3724.8894 [get_ports {ring_in_data[*] ring_in_start ring_in_valid}]
-set_input_delay -clock ring_clk -min 103.3340 [get_ports {ring_in_data[*] ring_in_start ring_in_valid}]
+# Inputs on ring_clk, 3600 ps budget, reference register at 125.5 ps late and 103.9 ps early
+set_input_delay -clock ring_clk -max 3725.5250 [get_ports {ring_in_data[*] ring_in_start ring_in_valid}]
+set_input_delay -clock ring_clk -min 103.9474 [get_ports {ring_in_data[*] ring_in_start ring_in_valid}]
 
-# Outputs on core_clk, 450 ps budget, reference register at 245.8 ps late and 204.7 ps early
-set_output_delay -clock core_clk -max 204.2071 [get_ports {s_axis_credit_lane[*] s_axis_credit_valid s_axis_credit_window[*] s_axis_tready}]
-set_output_delay -clock core_clk -min -204.6830 [get_ports {s_axis_credit_lane[*] s_axis_credit_valid s_axis_credit_window[*] s_axis_tready}]
+# Outputs on core_clk, 450 ps budget, reference register at 247.0 ps late and 203.4 ps early
+set_output_delay -clock core_clk -max 202.9513 [get_ports {s_axis_credit_lane[*] s_axis_credit_valid s_axis_credit_window[*] s_axis_tready}]
+set_output_delay -clock core_clk -min -203.4022 [get_ports {s_axis_credit_lane[*] s_axis_credit_valid s_axis_credit_window[*] s_axis_tready}]
 
-# Outputs on core_clk, 555 ps budget, reference register at 245.8 ps late and 204.7 ps early
-set_output_delay -clock core_clk -max 309.2071 [get_ports {scan_out[*]}]
-set_output_delay -clock core_clk -min -204.6830 [get_ports {scan_out[*]}]
+# Outputs on core_clk, 555 ps budget, reference register at 247.0 ps late and 203.4 ps early
+set_output_delay -clock core_clk -max 307.9513 [get_ports {scan_out[*]}]
+set_output_delay -clock core_clk -min -203.4022 [get_ports {scan_out[*]}]
 
-# Outputs on core_clk, 560 ps budget, reference register at 245.8 ps late and 204.7 ps early
-set_output_delay -clock core_clk -max 314.2071 [get_ports {m_axis_tdata[*] m_axis_tid[*] m_axis_tkeep[*] m_axis_tlast m_axis_tuser[*] m_axis_tvalid}]
-set_output_delay -clock core_clk -min -204.6830 [get_ports {m_axis_tdata[*] m_axis_tid[*] m_axis_tkeep[*] m_axis_tlast m_axis_tuser[*] m_axis_tvalid}]
+# Outputs on core_clk, 560 ps budget, reference register at 247.0 ps late and 203.4 ps early
+set_output_delay -clock core_clk -max 312.9513 [get_ports {m_axis_tdata[*] m_axis_tid[*] m_axis_tkeep[*] m_axis_tlast m_axis_tuser[*] m_axis_tvalid}]
+set_output_delay -clock core_clk -min -203.4022 [get_ports {m_axis_tdata[*] m_axis_tid[*] m_axis_tkeep[*] m_axis_tlast m_axis_tuser[*] m_axis_tvalid}]
 
-# Outputs on ring_clk, 3600 ps budget, reference register at 124.9 ps late and 103.3 ps early
-set_output_delay -clock ring_clk -max 3475.1106 [get_ports {ring_out_data[*] ring_out_start ring_out_valid}]
-set_output_delay -clock ring_clk -min -103.3340 [get_ports {ring_out_data[*] ring_out_start ring_out_valid}]
+# Outputs on ring_clk, 3600 ps budget, reference register at 125.5 ps late and 103.9 ps early
+set_output_delay -clock ring_clk -max 3474.4750 [get_ports {ring_out_data[*] ring_out_start ring_out_valid}]
+set_output_delay -clock ring_clk -min -103.9474 [get_ports {ring_out_data[*] ring_out_start ring_out_valid}]
 
 # Asynchronous reset pins
 set_false_path -from [get_ports {core_rst_n ref_rst_n ring_rst_n}]
