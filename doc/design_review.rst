@@ -227,7 +227,7 @@ requirements and the clock design, with its cases worked on a trial database of 
      - High
      - The trim stops at one unit for five registers, and a last pass upsizes any leaf over 65 ps at SS.
      - ``clock`` at sign-off (slew at TT), clock tree stage's trim report
-     - see the record "Clock tree at one depth"
+     - pass: clock slew at TT 56.4 ps at sign-off, build of b69c902, after the ECO also resized 35 leaves on the routed wires
    * - 25
      - The SRAM gate's tree net is chosen from the net's arrival at its driver, without the wire to the
        gate. 10 of 15 macros landed 45 to 78 ps later than the report said, and 8 of 15 failed input
@@ -250,7 +250,7 @@ requirements and the clock design, with its cases worked on a trial database of 
      - Medium
      - Timing is updated at the start of every round.
      - trim report (resizes in rounds 1 and 2)
-     - see the record "Clock tree at one depth"
+     - fixed: the build of e712ff1 resized 155, 40 and 19 leaves in rounds 0, 1 and 2 (trim report)
    * - 28
      - The chains were ordered before the leaves existed: 2,955 of 14,986 chain links cross from one leaf
        to another (2,564 between copies of one gate), and 1,683 of the trial's 2,247 hold buffers after
@@ -267,7 +267,7 @@ requirements and the clock design, with its cases worked on a trial database of 
      - Medium
      - The repair after the tree runs ``repair_design`` before timing repair.
      - clock tree stage report, ``timing`` at sign-off
-     - see the record "Clock tree at one depth"
+     - pass: setup +5.2 ps at sign-off, build of b69c902
    * - 30
      - The integration notes' insertion delays include the 4x buffer that the block's SDC puts on the
        clock ports, about 31 ps at SS and 13 ps at FF on the ``core_clk`` mean, while the timing models

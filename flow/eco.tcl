@@ -78,7 +78,8 @@ global_route -start_incremental
 # A leaf driver whose registers see more than 70 ps of clock slew at SS, about 56 ps at TT,
 # moves up a size. Once routed, the widest leaves of the packers' head registers reached 71 ps
 # at TT on an ICGx5, above the 60 ps limit, though the tree's own pass had them within bounds
-# on placement wires.
+# on placement wires. This runs in the first pass only: resized in the second, seven leaves
+# moved clock edges after the last hold repair and left a scan input 3.5 ps short at FF.
 set leaf_sizes {
     ICGx2 ICGx3 ICGx4 ICGx5 ICGx6p67DC ICGx8DC
     BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12
@@ -100,6 +101,9 @@ foreach pin [sta::all_registers -clock_pins] {
     if {![dict exists $slow_leaves $name] || [dict get $slow_leaves $name] < $slew} {
         dict set slow_leaves $name $slew
     }
+}
+if {$pass ne "eco"} {
+    set slow_leaves [dict create]
 }
 dict for {name slew} $slow_leaves {
     set inst [$block findInst $name]

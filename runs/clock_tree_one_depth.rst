@@ -212,7 +212,7 @@ Builds of e712ff1
 
 Two clean clones of commit e712ff1 built every stage side by side at eight threads, each with
 an empty home folder (``make finish views THREADS=8``). Every stage database, the final DEF, SPEF
-and GDS, and all 23 views came out byte-equal. The first 16 hex digits of each file's SHA-256:
+and GDS, and all 22 view files came out byte-equal. The first 16 hex digits of each file's SHA-256:
 
 .. list-table::
    :header-rows: 1
@@ -542,6 +542,89 @@ checks and the clock report did not run on that build.
 The picture is the routed block of clone A:
 
 .. image:: route.png
+
+Build of b69c902
+================
+
+The ECO's leaf resize was built in both clones from the routed database of e712ff1 (the stages
+before the ECO were up to date). Its first pass resized 28 leaf drivers and its second pass
+seven more. Again every database, the final DEF, SPEF and GDS and all 22 view files came out
+byte-equal between the clones (``runs/stage_hashes.txt`` lists both builds). ``make signoff
+THREADS=8`` in clone A then passed the clock slew at TT (56.4 ps worst) and every check but one
+hold endpoint at FF:
+
+::
+
+    FAIL  slack        34 of 36 items passed, 193 s
+            fail hold/func/FF: -0.003469 ns (at least 0), gen_lane[1].u_lane.u_walker.item_head[45]/QN
+                to gen_lane[0].u_lane.u_packer.open_addr[0]/SI; 1 of 32136 endpoints miss
+    SIGNOFF FAIL dolina_rfl (not signed off): 27 passed; failed: slack, clocks
+
+The endpoint is a scan link from lane 1's walker to lane 0's packer. The second ECO pass
+resized its seven leaves before its hold repair but after the first pass's, and the repair met
+its 10 ps margin on estimated wires; once rerouted and extracted the link was 3.5 ps short
+(``eco2_after``: hold -3.5 ps). The clocks check failed only because its pending row had
+nothing left to hold. ``flow/eco.tcl`` now resizes leaves in the first pass only, so that the
+second pass's hold repair is the last change to clock edges; that change is not yet built. The
+own checks on this build were run by hand after the failed sign-off run: the floorplan check,
+the scan shift simulation, the alarm stall, the clock report, the run records and the hand-off
+check (@OWNCHECKS@).
+
+.. list-table:: Release 1.1 against the build of b69c902
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - b69c902
+     - Aim
+   * - Two clean builds of one commit
+     - differ after global routing
+     - byte-equal through the views
+     - byte-equal final DEF and views
+   * - core_clk skew at SS, all registers (sign-off)
+     - 102.2 ps (own clock report)
+     - 97.7 ps
+     - under 60 ps
+   * - core_clk mean insertion delay at SS (sign-off)
+     - 344.1 ps
+     - 248.9 ps
+     - under 250 ps (median)
+   * - Hold buffers in the final database
+     - 3,693
+     - 4,678
+     - under 1,500
+   * - Setup slack at SS, worst mode
+     - +5.4 ps
+     - +5.2 ps
+     - positive
+   * - Hold slack, worst corner (FF)
+     - +6.1 ps
+     - -3.5 ps at one endpoint
+     - positive
+   * - Clock slew at TT
+     - 50.7 ps
+     - 56.4 ps
+     - at most 60 ps
+   * - Port register skew
+     - 16.8 ps
+     - 47.4 ps
+     - at most 55.6 ps
+   * - Clock power at TT, workload
+     - 5.38 mW
+     - 3.70 mW
+     - lower
+   * - Total power at TT, workload
+     - 64.07 mW
+     - 62.54 mW
+     - lower
+   * - Cell area
+     - 11,404.5 um2
+     - 11,101.3 um2
+     - lower
+   * - Static IR drop on VDD
+     - 1.30%
+     - 1.50%
+     - 2%
 
 What was not run
 ================

@@ -221,3 +221,12 @@ row or a failing test.
      - 0
      - 11,073
      - Clock tree at one depth
+   * - Clock tree at one depth, build of b69c902 with the ECO's leaf resize (two clones byte-equal)
+     - sign-off (SIGNOFF FAIL, one hold endpoint at FF)
+     - +5.2
+     - 0
+     - -3.5
+     - 0
+     - 0 (drc passes)
+     - 11,101
+     - Clock tree at one depth

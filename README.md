@@ -20,16 +20,17 @@ own check passing. Release 1.1 replaces release 1.0 (commit 38d3e11), whose timi
 to 8.6 ps optimistic at SS. The release note is `doc/release.rst`. The records "Outline, power grid
 and SRAM clock gates" and "Hand-off models against flat timing" tell how the block got there.
 
-Release 1.2 is being built. The flow now repeats: two clean clones of commit e712ff1 built every
-stage, the final DEF, SPEF and GDS and all 23 views byte-equal, once cell mirroring after the
-clock tree's repair (which mirrored different cells in two builds) was dropped and the SPEF and
-GDS took the commit's time. The clock tree is new: every register sits one leaf driver below
-the builder's tree, with a gate copy per leaf cluster, so the median `core_clk` insertion delay
-at SS fell from 338 to 248 ps, clock power from 5.38 to 3.61 mW and cell area from 11,404.5 to
-11,072.8 um2. Sign-off of that build failed on one item, 71.3 ps of clock slew at TT on 24 pins
-behind two ICGx5 leaves (limit 60 ps), and the ECO of commit b69c902 upsizes such leaves. The
-record "Clock tree at one depth" has the figures; the tables below are still those of release
-1.1.
+Release 1.2 is not signed off yet. The flow now repeats: two clean clones of one commit build
+every stage, the final DEF, SPEF and GDS and all 22 view files byte-equal, once cell mirroring
+after the clock tree's repair (which mirrored different cells in two builds) was dropped and the
+SPEF and GDS took the commit's time. The clock tree is new: every register sits one leaf driver
+below the builder's tree, with a gate copy per leaf cluster, so the mean `core_clk` insertion
+delay at SS fell from 344 to 249 ps, clock power from 5.38 to 3.70 mW and cell area from
+11,404.5 to 11,101.3 um2. Sign-off of the build of b69c902 failed on one hold endpoint at FF
+(-3.5 ps on a scan link), left by clock leaves that its second ECO pass resized after its hold
+repair; `flow/eco.tcl` now resizes them in the first pass only, which is not yet built. The
+record "Clock tree at one depth" has the figures. The tables below are still those of release
+1.1, which signed off in its own build but fails `rebuilt` when rebuilt.
 
 The RTL is frozen at commit 1b8aa09 ("Serve the arbiter's lane from the last-picked register"),
 with one change since, for a reason from the power report: a clock gate in front of every SRAM
@@ -165,14 +166,14 @@ two hours on 15 cores.
   each and its integration SDCs in the reference register's arrival (339.3 against 336.1 ps late),
   since its clock tree stage mirrored cells differently from build to build. The flow of main
   repeats byte for byte; release 1.2 will replace release 1.1.
-- Clock slew at TT: 71.3 ps on 24 pins in the build of e712ff1 (pending row
-  `dolina_rfl:clocks:slew*`); the ECO of b69c902 upsizes the leaves and has not yet been signed
-  off.
-- Hold buffers: 4,505 in the build of e712ff1 against the aim of 1,500, up from 3,693 (row
-  `hold_buffers`). The staging write data fell from 1,740 to 552, but the scan chains were
-  ordered before the leaves existed and 2,033 buffers sit on shift paths that cross leaves.
-- core_clk skew: 106.1 ps at SS over all registers at sign-off against the aim of 60 ps (row
-  `core_clk_skew`), after three tree structures. Port register skew passes at 49.6 ps against
+- Hold at FF: -3.5 ps at one of 32,136 endpoints in the build of b69c902 (pending row
+  `dolina_rfl:slack:hold/*`); the fix in `flow/eco.tcl` is not yet built.
+- Hold buffers: 4,678 in the build of b69c902 against the aim of 1,500, up from 3,693 (row
+  `hold_buffers`). The staging write data fell from 1,740 to 552 (build of e712ff1), but the scan
+  chains were ordered before the leaves existed, and about 2,000 buffers sit on shift paths that
+  cross leaves.
+- core_clk skew: 97.7 ps at SS over all registers at sign-off against the aim of 60 ps (row
+  `core_clk_skew`), after three tree structures. Port register skew passes at 47.4 ps against
   55.6 ps.
 - The bench holds `scan_en` at 0. The scan shift simulation covers shift alone, through every chain
   of the final netlist, and no simulation covers capture (row `bench_scan_shift`).
