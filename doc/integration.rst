@@ -143,7 +143,9 @@ Clocks
 ``core_clk``, ``ring_clk`` and ``ref_clk`` are asynchronous to each other, and the block makes its
 own crossings. The reference clock must be routed to the block for the sensor. Each port drives the
 block's own tree. The insertion delays below are those of the clock report (``tests/clock_report.tcl``)
-on the release database, with the port driven by a 4x buffer as in the block's SDC.
+on the final database of the build of b69c902 with the clock tree at one depth, with the port
+driven by a 4x buffer as in the block's SDC. That build is not signed off (one hold endpoint at
+FF, see the README), and release 1.1's tree reached its registers about 95 ps later.
 
 .. list-table::
    :header-rows: 1
@@ -155,16 +157,16 @@ on the release database, with the port driven by a 4x buffer as in the block's S
      - FF min, mean, max
    * - ``core_clk``
      - 1.111 ns
-     - 294.3, 344.1, 396.6 ps
-     - 173.7, 199.2, 228.9 ps
+     - 198.8, 248.9, 296.4 ps
+     - 128.7, 166.3, 204.2 ps
    * - ``ring_clk``
      - 8 ns
-     - 178.1, 189.3, 204.0 ps
-     - 105.2, 112.3, 119.4 ps
+     - 116.4, 133.8, 151.6 ps
+     - 72.2, 82.7, 93.7 ps
    * - ``ref_clk``
      - 10 ns
-     - 180.2, 181.9, 192.6 ps
-     - 104.9, 106.1, 110.8 ps
+     - 112.6, 124.3, 133.5 ps
+     - 68.4, 75.3, 80.7 ps
 
 These figures include the 4x buffer on the port. The timing models and the integration SDCs
 leave the clock ports undriven, under which the ``core_clk`` mean is about 31 ps earlier at SS and
@@ -311,18 +313,19 @@ reads less slack than the models. The table gives the model's slack less that fl
      - Output setup
      - Output hold
    * - SS
-     - +3.3 to +3.6 ps
-     - +3.3 to +7.8 ps
-     - -0.1 to +4.3 ps
-     - -3.7 to +0.1 ps
-   * - FF
-     - +1.1 to +1.4 ps
-     - +1.1 to +1.6 ps
-     - 0.0 to +0.2 ps
+     - +2.2 to +2.9 ps
+     - +2.2 to +2.7 ps
      - -0.2 to 0.0 ps
+     - 0.0 to +0.2 ps
+   * - FF
+     - +0.8 to +1.2 ps
+     - +0.8 to +1.1 ps
+     - 0.0 ps
+     - 0.0 ps
 
-A chip that drives a clock port as weakly as that should keep 8 ps of margin at the inputs at SS
-and 2 ps at FF.
+A chip that drives a clock port as weakly as that should keep 3 ps of margin at the inputs at SS
+and 1.2 ps at FF. These figures are from the views of the build of b69c902; release 1.1's views
+read up to 7.8 ps at SS.
 
 Sensor views
 ============

@@ -539,7 +539,16 @@ ICGx8DC, before its repair (commit b69c902). On the routed database of e712ff1 t
 leaf drivers in the first pass. Because ``make signoff`` stopped at the failed check, the own
 checks and the clock report did not run on that build.
 
-The picture is the routed block of clone A:
+The own clock report of the b69c902 build (extracted parasitics, ``tests/clock_report.tcl``)::
+
+    clock     corner   regs   min_ps  mean_ps   max_ps  skew_ps  ports  port_ps limit_ps
+    core_clk  slow   14760    198.8    248.9    296.4     97.7   2183     47.6     55.6
+    core_clk  fast   14760    128.7    166.3    204.2     75.5   2183     36.5     55.6
+    ref_clk   slow      43    112.6    124.3    133.5     20.9      3      8.2    500.0
+    ring_clk  slow     194    116.4    133.8    151.6     35.2     69     17.4    400.0
+    CLOCK REPORT PASS
+
+The picture is the routed block of clone A (build of e712ff1):
 
 .. image:: route.png
 
@@ -568,7 +577,7 @@ nothing left to hold. ``flow/eco.tcl`` now resizes leaves in the first pass only
 second pass's hold repair is the last change to clock edges; that change is not yet built. The
 own checks on this build were run by hand after the failed sign-off run: the floorplan check,
 the scan shift simulation, the alarm stall, the clock report, the run records and the hand-off
-check (@OWNCHECKS@).
+check. All six passed: the floorplan check, SCAN PASS on every chain, ALARM PASS (last window write at core edge 2 against the limit of 6), CLOCK REPORT PASS and HANDOFF CHECK PASS (every port of the models within 0.1 ps of flat timing at SS and FF).
 
 .. list-table:: Release 1.1 against the build of b69c902
    :header-rows: 1

@@ -38,11 +38,15 @@ clock.
 
 ## Targets and results
 
-Figures come from the release run: `make signoff THREADS=8` in a clean clone of commit b464fc6,
+The table is release 1.1's, the last build that signed off. `runs/signoff_checks.txt`,
+`runs/signoff.csv` and `runs/flow_figures.txt` now hold the sign-off run of the build of
+b69c902 (commit 39347d0 for the hand-off copies), whose figures the record "Clock tree at one
+depth" compares with these.
+
+Figures come from release 1.1's run: `make signoff THREADS=8` in a clean clone of commit b464fc6,
 which built every stage from the committed files, then moved to 44af647 for the views and to
-9d3ae85 for the committed models, whose changes touch no stage before the views
-(`runs/signoff_checks.txt`, `runs/signoff.csv`, `runs/flow_figures.txt`), except where the last
-column names a record. The clone then moved to c03f8ba, which changes only documents, records
+9d3ae85 for the committed models, whose changes touch no stage before the views, except where the
+last column names a record. The clone then moved to c03f8ba, which changes only documents, records
 and the pending list, for `signoff run --release`. This build gave the same hold buffer counts at
 every stage as release 1.0's and the same abstract, integration SDCs and pin tables. Paths through
 the SRAMs rest on their typical-only views and are estimates. The block is one flat level, so flat
