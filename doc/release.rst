@@ -10,6 +10,15 @@ check passing, the check of the hand-off views included. The commits after b464f
 views, documents and records, and no stage before the views. The block passes sign-off and its
 views are complete.
 
+A clean rebuild of release 1.1 fails ``rebuilt``. ``make signoff THREADS=8`` in a clean clone of
+44e16ec ended ``SIGNOFF FAIL`` on that check alone: the abstract LEF and the pin tables were equal,
+but all six timing models differed in about 96 entries each (``m_axis_tdata[249]`` capacitance
+0.6804 committed against 0.5949 fF built, ``ring_in_valid`` setup at SS -32.06 against -32.65 ps)
+and all six integration SDCs in the reference register's arrival (339.3 against 336.1 ps late,
+293.6 against 296.4 ps early). The clock tree stage of that flow mirrored different cells from
+build to build (record "Clock tree at one depth"). The flow now repeats byte for byte, and
+release 1.2, not yet signed off, will replace this release.
+
 Release 1.1 replaces release 1.0 (commit 38d3e11). The layout, abstract, integration SDCs and pin
 tables are the same. The timing models are new: those of release 1.0 read up to 8.6 ps more slack
 than flat timing at SS, and the new ones agree with it to within 0.1 ps at SS and FF (record
