@@ -117,7 +117,7 @@ placement (which stops on an unconstrained endpoint, a constraint that matches n
 illegal macro or an unconnected supply, and then holds the placed design to the floorplan and
 scan targets), the check that `signoff/power_sources.toml` matches the power grid,
 `signoff run --early` on the placed database, and the clock report and the floorplan check on
-their bad inputs. CI took 11.3 minutes from a clean clone of a182613.
+their bad inputs. CI took about 10 minutes from a clean clone of 829ee63.
 
 `make finish` adds the clock tree (leaf drivers, the builder's tree over them, the trim and the
 SRAM clock gates, as `flow/cts.tcl` and the specification's Clock tree explain), global and detailed routing (which stops on a global-route overflow,
