@@ -108,7 +108,10 @@ unset_case_analysis [get_ports scan_en]
 # gated bank and a buffer for the ungated registers. A bank wider than one leaf cluster
 # gets a copy of its gate for each cluster, with the same enable and test enable, placed
 # at the cluster's centre. The builder then sees only leaf drivers, all one cell above
-# their registers, and needs no delay padding.
+# their registers, and needs no delay padding. A cluster is a run of consecutive places on
+# a scan chain, so a shift path crosses from one leaf to another only where a run ends: with
+# clusters cut by location, 2,955 of 14,986 chain links crossed leaves and drew most of the
+# scan hold buffers.
 set leaf_size 32
 set leaf_span [ord::microns_to_dbu 30]
 set leaf_buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_$vt_primary]
@@ -131,6 +134,103 @@ proc leaf_clusters {sinks size span} {
     return [concat \
         [leaf_clusters [lrange $sorted 0 [expr {$cut - 1}]] $size $span] \
         [leaf_clusters [lrange $sorted $cut end] $size $span]]
+}
+
+# Scan chain position of every register and lockup latch: chain index times 100,000 plus
+# the place along the chain, walked from each scan_in port through SI (a flop) or D (a lockup
+# latch) and out through QN or Q, past any buffer that placement put on the way.
+proc chain_positions {} {
+    set block [ord::get_db_block]
+    set positions [dict create]
+    for {set chain 0} {1} {incr chain} {
+        set port [$block findBTerm "scan_in\[$chain\]"]
+        if {$port eq "NULL"} {
+            break
+        }
+        set net [$port getNet]
+        set place 0
+        while {$net ne "NULL"} {
+            set next NULL
+            set frontier [list $net]
+            for {set depth 0} {$depth < 4 && $next eq "NULL" && [llength $frontier]} {incr depth} {
+                set deeper {}
+                foreach candidate $frontier {
+                    foreach iterm [$candidate getITerms] {
+                        if {![$iterm isInputSignal]} {
+                            continue
+                        }
+                        set inst [$iterm getInst]
+                        set pin [[$iterm getMTerm] getName]
+                        set master [[$inst getMaster] getName]
+                        if {$pin eq "SI" || ($pin eq "D" && [string match scan_lockup_* [$inst getName]])} {
+                            set next $iterm
+                            break
+                        }
+                        if {[string match BUF* $master] || [string match HB* $master]} {
+                            lappend deeper [[$inst findITerm Y] getNet]
+                        }
+                    }
+                    if {$next ne "NULL"} {
+                        break
+                    }
+                }
+                set frontier $deeper
+            }
+            if {$next eq "NULL"} {
+                break
+            }
+            set inst [$next getInst]
+            if {[dict exists $positions [$inst getName]]} {
+                utl::error FLW 403 "scan chain $chain loops at [$inst getName]"
+            }
+            dict set positions [$inst getName] [expr {$chain * 100000 + $place}]
+            incr place
+            set out [$inst findITerm QN]
+            if {$out eq "NULL"} {
+                set out [$inst findITerm Q]
+            }
+            set net [$out getNet]
+        }
+    }
+    return $positions
+}
+
+# Runs of consecutive chain places, cut at the size or the span, so that a chain leaves a
+# leaf only where a run ends. Sinks off every chain are cut by location.
+proc chain_clusters {sinks size span} {
+    set placed {}
+    set loose {}
+    foreach item $sinks {
+        set name [[[lindex $item 0] getInst] getName]
+        if {[dict exists $::chain_position $name]} {
+            lappend placed [list {*}$item [dict get $::chain_position $name]]
+        } else {
+            lappend loose $item
+        }
+    }
+    set clusters {}
+    set current {}
+    foreach item [lsort -integer -index 3 $placed] {
+        if {[llength $current]} {
+            set trial [concat $current [list $item]]
+            set xs [lmap entry $trial {lindex $entry 1}]
+            set ys [lmap entry $trial {lindex $entry 2}]
+            set extent [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+            if {[llength $current] >= $size || $extent > $span} {
+                lappend clusters [lmap entry $current {lrange $entry 0 2}]
+                set current {}
+            }
+        }
+        lappend current $item
+    }
+    if {[llength $current]} {
+        lappend clusters [lmap entry $current {lrange $entry 0 2}]
+    }
+    if {[llength $loose]} {
+        lappend clusters {*}[leaf_clusters $loose $size $span]
+    }
+    return $clusters
 }
 
 proc cluster_centre {cluster} {
@@ -171,11 +271,28 @@ proc net_sinks {net} {
     return $sinks
 }
 
+set ::chain_position [chain_positions]
+set scan_flop_count 0
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        incr scan_flop_count
+    }
+}
+set chain_flop_count 0
+dict for {name place} $::chain_position {
+    if {[string match SDFH* [[[$block findInst $name] getMaster] getName]]} {
+        incr chain_flop_count
+    }
+}
+if {$chain_flop_count != $scan_flop_count} {
+    utl::error FLW 404 "the chain walk found $chain_flop_count of $scan_flop_count scan flops"
+}
 set root_nets {}
 set sram_gate_list {}
 set leaf_report $reports/cts_leaf_drivers.txt
 set handle [open $leaf_report w]
-puts $handle "Leaf drivers: clusters of at most $leaf_size registers within [ord::dbu_to_microns $leaf_span] um (half perimeter)"
+puts $handle "Leaf drivers: runs along the scan chains of at most $leaf_size registers within [ord::dbu_to_microns $leaf_span] um (half perimeter)"
+puts $handle "Chain places: [dict size $::chain_position] ($chain_flop_count scan flops of $scan_flop_count, and lockup latches)"
 foreach port {core_clk ring_clk ref_clk} {
     set root [[$block findBTerm $port] getNet]
     lappend root_nets $root
@@ -198,7 +315,7 @@ foreach port {core_clk ring_clk ref_clk} {
     set index 0
     # A buffer alone is about 20 ps faster than a loaded clock gate, so a small buffer
     # ahead of it makes up the difference.
-    foreach cluster [leaf_clusters $ungated $leaf_size $leaf_span] {
+    foreach cluster [chain_clusters $ungated $leaf_size $leaf_span] {
         lassign [cluster_centre $cluster] x y
         set feed $root
         if {$leaf_delay_master ne "NULL"} {
@@ -257,7 +374,7 @@ foreach port {core_clk ring_clk ref_clk} {
             continue
         }
 
-        set clusters [leaf_clusters $sinks $leaf_size $leaf_span]
+        set clusters [chain_clusters $sinks $leaf_size $leaf_span]
         set copy 0
         foreach cluster $clusters {
             set master [leaf_gate_master $cluster]
