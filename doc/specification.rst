@@ -376,21 +376,29 @@ The leaf size comes from the register density of the placed design. In 10 um squ
 a median of 57 registers per 100 um2, 73 in the middle band, 51 in the south band and 39 in the north
 band. A leaf holds at most 32 registers within a half perimeter of 30 um. In the middle band 32
 registers cover about 45 um2, so a full leaf net is about 15 fF of clock pins (0.46 fF each) and 20
-um of wire. Many banks are spread along a lane, though, so the span limit binds more often than the
-count: the gated banks make about 740 leaves where the count alone would give about 530, and 187
-leaves hold eight registers or fewer. A gate copy gets one strength unit for every six registers,
-rounded down, from ICGx2 to ICGx5, so that the leaves' delays stay close. An ungated leaf is a BUFx2
-ahead of a BUFx4f, because a buffer alone is about 20 ps faster than a loaded gate.
+um of wire.
 
-With three lanes this gives 811 leaf drivers on ``core_clk`` (57 ungated leaves, 179 banks with 557
-gate copies added, and the 18 SRAM gates), about two per 100 um2. A gate's copies share its enable
-net, which then spans the bank (29 enable pins over 49 x 64 um for the widest), so the nets are
-repaired for slew before timing. The builder groups them in clusters
-of at most 24 within 80 um, so one leaf buffer drives 24 gate clock pins and about 150 um of wire,
-near 70 fF, which a BUFx16f can drive. The 35 clusters need the root buffer, one level of the
-builder's tree and its leaf buffer, three buffers on every path. They are SLVT (BUFx12f and BUFx16f),
-40 cells in all. ``-balance_levels`` is obsolete in this version of the builder and is not set, and
-dummy loads are not used.
+A leaf is a run of consecutive places on one scan chain within one bank (or among the ungated
+registers of one clock), cut where it reaches 32 registers or 30 um of half perimeter. The chains
+run through each bank as a serpentine in 10 um bands (record "Scan chains by clock-gate branch"), so
+a run covers a strip of one or two bands, and a shift path crosses from one leaf to another only
+where a run ends. Leaves cut by location instead, by halving across the longer side, split the
+serpentine at 2,955 of 14,986 chain links, where about 2,000 hold buffers stood in the routed block
+(record "Clock tree at one depth"). In the placed design the runs give 702 leaves over 14,883
+registers of the three clocks, with a median of 25 registers and 18 um of half perimeter, 310 full
+leaves and 164 of eight registers or fewer; the cuts by location gave 799 leaves, a median of 17, 140
+full and 230 small. A gate copy gets one strength unit for every six registers, rounded down, from
+ICGx2 to ICGx5, so that the leaves' delays stay close. An ungated leaf is a BUFx2 ahead of a BUFx4f,
+because a buffer alone is about 20 ps faster than a loaded gate.
+
+With three lanes this gives 714 leaf drivers on ``core_clk`` (39 ungated leaves, 179 banks with 478
+gate copies added, and the 18 SRAM gates), about 1.9 per 100 um2. A gate's copies share its enable
+net, which then spans the bank, so the nets are repaired for slew before timing. The builder groups
+the leaf drivers in clusters of at most 24 within 80 um, so one leaf buffer drives 24 gate clock pins
+and about 150 um of wire, near 70 fF, which a BUFx16f can drive. The 31 clusters need the root
+buffer, one level of the builder's tree and its leaf buffer, three buffers on every path. They are
+SLVT (BUFx12f and BUFx16f), 36 cells in all. ``-balance_levels`` is obsolete in this version of the
+builder and is not set, and dummy loads are not used.
 
 The expected insertion delay at SS is the sum of five stages: about 50 ps from the port through the
 neighbour's driver to the root buffer, 35 ps in the root buffer, 45 ps in the tree's level, 60 to 100

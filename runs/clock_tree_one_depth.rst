@@ -197,6 +197,12 @@ after repair, and hold buffers after repair, counted in the database (the repair
      - 92
      - +2.7
      - 3,518
+   * - R
+     - as Q, leaves as runs along the scan chains
+     - 213 / 260 / 300
+     - 87
+     - +3.9
+     - 2,062
 
 The structural gain is the insertion delay: about 80 ps less at the median, mostly from the
 SLVT tree (D against E: 29 ps) and from dropping the padding and the levels below the gates.
@@ -205,7 +211,18 @@ beat release 1.1's clock tree repair by a clear margin, and the skew stayed at 8
 the stage. Trial I was built first and routed: at TT 335 clock pins of its routed database saw
 more than 60 ps of slew, behind leaf gates that its trim had taken down to ICGx1 on 11
 registers, and its trim had run one round only. Trial Q fixes both (0 pins over 60 ps at TT at
-the stage, 49.3 ps worst) and is the release tree.
+the stage, 49.3 ps worst) and was built twice (below).
+
+The scan input class of the two builds of trial Q pointed at the leaves, not the tree: the
+chains had been stitched through each bank as a serpentine before the leaves existed, and the
+leaves, cut by location, split the serpentine at 2,955 of 14,986 chain links. Trial R keeps
+every setting of Q and forms each leaf as a run of consecutive places on one chain, cut at 32
+registers or 30 um of half perimeter (specification, Clock tree). It gave 702 leaves against
+799, with a median of 25 registers against 17, and the repair at the stage put in 2,062 hold
+buffers against 3,518, with setup +3.9 ps against +2.7 and the same spread of arrivals. At
+global routing its repair inserted 107 hold buffers against 661 for Q, with setup -0.1 ps
+against +2.4 ps and hold +8.2 ps against +6.9 ps after that stage's repair. Trial R is the
+release tree.
 
 Builds of e712ff1
 =================
