@@ -64,7 +64,7 @@ report_worst_slack -max -digits 1 > $reports/${pass}_before.txt
 report_worst_slack -min -digits 1 >> $reports/${pass}_before.txt
 
 # Repair
-# Only new and resized cells move: every other instance is locked around the
+# Only new, resized and moved cells move: every other instance is locked around the
 # legalisation.
 set block [ord::get_db_block]
 remove_fillers
@@ -80,13 +80,22 @@ global_route -start_incremental
 # at TT on an ICGx5, above the 60 ps limit, though the tree's own pass had them within bounds
 # on placement wires. This runs in the first pass only: resized in the second, seven leaves
 # moved clock edges after the last hold repair and left a scan input 3.5 ps short at FF.
+#
+# Where the wire itself adds more than 25 ps of slew between the driver's output and its
+# farthest register, a larger driver does not help: a leaf of the arbiter's head registers,
+# resized to ICGx6p67DC, still gave 63.3 ps at TT at its far end with 32.8 ps at the gate's
+# output. Such a leaf gate is split instead: its registers are cut in two across the longer
+# side of their box, and a copy of the gate, with the same clock, enable and test enable,
+# drives the half farther from it. Both gates stand at their half's centre. The nets of both
+# halves are rerouted.
 set leaf_sizes {
     ICGx2 ICGx3 ICGx4 ICGx5 ICGx6p67DC ICGx8DC
     BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12
 }
+set wire_slew_limit 25.0
 set leaf_report $reports/${pass}_clock_leaves.txt
 set handle [open $leaf_report w]
-puts $handle "Leaf drivers over 70 ps of clock slew at SS, resized"
+puts $handle "Leaf drivers over 70 ps of clock slew at SS: resized, or split where the wire adds over $wire_slew_limit ps"
 set slow_leaves [dict create]
 foreach pin [sta::all_registers -clock_pins] {
     set slew [get_property $pin slew_max]
@@ -98,14 +107,16 @@ foreach pin [sta::all_registers -clock_pins] {
         continue
     }
     set name [get_full_name [get_cells -of_objects $driver]]
-    if {![dict exists $slow_leaves $name] || [dict get $slow_leaves $name] < $slew} {
-        dict set slow_leaves $name $slew
+    if {![dict exists $slow_leaves $name] || [lindex [dict get $slow_leaves $name] 0] < $slew} {
+        dict set slow_leaves $name [list $slew [get_property $driver slew_max]]
     }
 }
 if {$pass ne "eco"} {
     set slow_leaves [dict create]
 }
-dict for {name slew} $slow_leaves {
+set split_nets {}
+dict for {name slews} $slow_leaves {
+    lassign $slews slew driver_slew
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
         set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
@@ -114,18 +125,71 @@ dict for {name slew} $slow_leaves {
         error "eco: leaf driver $name not found in the database"
     }
     set master [[$inst getMaster] getName]
+    set figures [format "%-64s %5.1f ps (%5.1f ps at the driver)" $name $slew $driver_slew]
+    if {[string match ICG* $master] && $slew - $driver_slew > $wire_slew_limit} {
+        set gclk [[$inst findITerm GCLK] getNet]
+        set sinks {}
+        foreach iterm [$gclk getITerms] {
+            if {[$iterm isInputSignal]} {
+                lassign [$iterm getAvgXY] found x y
+                lappend sinks [list $iterm [expr {round($x)}] [expr {round($y)}]]
+            }
+        }
+        set xs [lmap item $sinks {lindex $item 1}]
+        set ys [lmap item $sinks {lindex $item 2}]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+            >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+        set sorted [lsort -integer -index $axis $sinks]
+        set cut [expr {[llength $sorted] / 2}]
+        set halves [list [lrange $sorted 0 [expr {$cut - 1}]] [lrange $sorted $cut end]]
+        set centres {}
+        foreach half $halves {
+            set cx 0.0
+            set cy 0.0
+            foreach item $half {
+                set cx [expr {$cx + [lindex $item 1] / double([llength $half])}]
+                set cy [expr {$cy + [lindex $item 2] / double([llength $half])}]
+            }
+            lappend centres [list [expr {round($cx)}] [expr {round($cy)}]]
+        }
+        # The original gate keeps the half nearer to it
+        lassign [$inst getLocation] gx gy
+        set far 1
+        if {abs([lindex $centres 0 0] - $gx) + abs([lindex $centres 0 1] - $gy)
+                > abs([lindex $centres 1 0] - $gx) + abs([lindex $centres 1 1] - $gy)} {
+            set far 0
+        }
+        set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_split"]
+        set net [odb::dbNet_create $block "[$gclk getName]_split"]
+        $net setSigType CLOCK
+        foreach pin_name {CLK ENA SE} {
+            [$copy findITerm $pin_name] connect [[$inst findITerm $pin_name] getNet]
+        }
+        [$copy findITerm GCLK] connect $net
+        foreach item [lindex $halves $far] {
+            set iterm [lindex $item 0]
+            $iterm disconnect
+            $iterm connect $net
+        }
+        $copy setLocation {*}[lindex $centres $far]
+        $copy setPlacementStatus PLACED
+        $inst setLocation {*}[lindex $centres [expr {1 - $far}]]
+        lappend split_nets $gclk $net
+        puts $handle "$figures  $master split, [llength [lindex $halves $far]] of [llength $sinks] registers to [$copy getName]"
+        continue
+    }
     if {![regexp {^([A-Za-z0-9]+)_(ASAP7_75t_.*)$} $master -> size suffix]} {
         continue
     }
     set position [lsearch -exact $leaf_sizes $size]
     set next [lindex $leaf_sizes [expr {$position + 1}]]
     if {$position < 0 || $next eq "" || [string range $next 0 2] ne [string range $size 0 2]} {
-        puts $handle [format "%-64s %5.1f ps  %s, no larger size" $name $slew $master]
+        puts $handle "$figures  $master, no larger size"
         continue
     }
     set new_master ${next}_$suffix
     $inst swapMaster [[ord::get_db] findMaster $new_master]
-    puts $handle [format "%-64s %5.1f ps  %s -> %s" $name $slew $master $new_master]
+    puts $handle "$figures  $master -> $new_master"
 }
 close $handle
 
@@ -138,7 +202,7 @@ set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-        && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+        && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -166,6 +230,10 @@ foreach inst [$block getInsts] {
             dict set touched [$net getName] $net
         }
     }
+}
+# The split leaves' clock nets lost or gained registers that did not move
+foreach net $split_nets {
+    dict set touched [$net getName] $net
 }
 dict for {name net} $touched {
     set wire [$net getWire]
