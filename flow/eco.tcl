@@ -81,18 +81,20 @@ global_route -start_incremental
 # on placement wires. This runs in the first pass only: resized in the second, seven leaves
 # moved clock edges after the last hold repair and left a scan input 3.5 ps short at FF.
 #
-# Where the wire itself adds more than 25 ps of slew between the driver's output and its
-# farthest register, a larger driver does not help: a leaf of the arbiter's head registers,
-# resized to ICGx6p67DC, still gave 63.3 ps at TT at its far end with 32.8 ps at the gate's
-# output. Such a leaf gate is split instead: its registers are cut in two across the longer
-# side of their box, and a copy of the gate, with the same clock, enable and test enable,
-# drives the half farther from it. Both gates stand at their half's centre. The nets of both
-# halves are rerouted.
+# A leaf whose wire adds over 8 ps of slew between the gate's output and its farthest register
+# is split instead of resized. Wire slew does not scale down from SS to TT as a driver's does,
+# and a reroute can lengthen it: a leaf of the arbiter's head registers read 73.8 ps at SS
+# with 65.1 ps at the gate before the ECO, was resized to ICGx6p67DC and rerouted, and then
+# gave 72.0 ps at SS and 63.3 ps at TT at its far end, against the 60 ps limit, with 32.8 ps
+# at the gate. A split leaf's registers are cut in two across the longer side of their box,
+# and a copy of the gate, with the same clock, enable and test enable, drives the half
+# farther from it. Both gates stand at their half's centre, and the nets of both halves are
+# rerouted. The second pass only lists the leaves that it would have changed.
 set leaf_sizes {
     ICGx2 ICGx3 ICGx4 ICGx5 ICGx6p67DC ICGx8DC
     BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12
 }
-set wire_slew_limit 25.0
+set wire_slew_limit 8.0
 set leaf_report $reports/${pass}_clock_leaves.txt
 set handle [open $leaf_report w]
 puts $handle "Leaf drivers over 70 ps of clock slew at SS: resized, or split where the wire adds over $wire_slew_limit ps"
@@ -112,6 +114,9 @@ foreach pin [sta::all_registers -clock_pins] {
     }
 }
 if {$pass ne "eco"} {
+    dict for {name slews} $slow_leaves {
+        puts $handle [format "%-64s %5.1f ps (%5.1f ps at the driver)  not changed in this pass" $name {*}$slews]
+    }
     set slow_leaves [dict create]
 }
 set split_nets {}
