@@ -256,10 +256,11 @@ requirements and the clock design, with its cases worked on a trial database of 
        to another (2,564 between copies of one gate), and 1,683 of the trial's 2,247 hold buffers after
        the tree sit on those shift paths.
      - Medium
-     - None this release. Ordering the chains by leaf driver needs the leaves to be formed before the
-       stitch, in the placement stage.
+     - The leaves follow the chains instead: each leaf is a run of consecutive chain places, so a chain
+       leaves a leaf only where a run ends (specification, Clock tree).
      - hold causes by class (``make hold-causes``), scan inputs row
-     - open: listed in signoff/pending under hold_buffers
+     - fixed: 466 hold buffers on scan inputs in the build of b465cca, against about 2,000 in that of
+       b69c902; the hold buffer aim as a whole stays open in signoff/pending under hold_buffers
    * - 29
      - The gate copies' enable nets span their banks with no repair before timing, so the clock tree stage
        carried 249 slew violations, and the ingest lane 0 gates' enables were the block's worst setup

@@ -143,9 +143,10 @@ Clocks
 ``core_clk``, ``ring_clk`` and ``ref_clk`` are asynchronous to each other, and the block makes its
 own crossings. The reference clock must be routed to the block for the sensor. Each port drives the
 block's own tree. The insertion delays below are those of the clock report (``tests/clock_report.tcl``)
-on the final database of the build of b69c902 with the clock tree at one depth, with the port
-driven by a 4x buffer as in the block's SDC. That build is not signed off (one hold endpoint at
-FF, see the README), and release 1.1's tree reached its registers about 95 ps later.
+on the final database of the build of b465cca, whose clock leaves run along the scan chains, with
+the port driven by a 4x buffer as in the block's SDC. That build is not signed off (clock slew at TT
+on six pins of one leaf, see the README), and release 1.1's tree reached its registers about 92 ps
+later.
 
 .. list-table::
    :header-rows: 1
@@ -157,20 +158,20 @@ FF, see the README), and release 1.1's tree reached its registers about 95 ps la
      - FF min, mean, max
    * - ``core_clk``
      - 1.111 ns
-     - 198.8, 248.9, 296.4 ps
-     - 128.7, 166.3, 204.2 ps
+     - 203.7, 252.2, 291.4 ps
+     - 129.6, 168.9, 199.0 ps
    * - ``ring_clk``
      - 8 ns
-     - 116.4, 133.8, 151.6 ps
-     - 72.2, 82.7, 93.7 ps
+     - 117.8, 137.7, 156.5 ps
+     - 74.1, 85.4, 97.1 ps
    * - ``ref_clk``
      - 10 ns
-     - 112.6, 124.3, 133.5 ps
-     - 68.4, 75.3, 80.7 ps
+     - 113.7, 125.5, 134.8 ps
+     - 68.8, 75.8, 81.1 ps
 
 These figures include the 4x buffer on the port. The timing models and the integration SDCs
 leave the clock ports undriven, under which the ``core_clk`` mean is about 31 ps earlier at SS and
-13 ps earlier at FF. The chip's tree must clock the neighbours' registers at the block's mean
+13 ps earlier at FF (measured on the build of b69c902, whose root is the same). The chip's tree must clock the neighbours' registers at the block's mean
 register arrival, since every port budget counts from it. The timing models also give each clock pin's minimum and maximum
 insertion delay as clock tree paths.
 
@@ -313,19 +314,20 @@ reads less slack than the models. The table gives the model's slack less that fl
      - Output setup
      - Output hold
    * - SS
-     - +2.2 to +2.9 ps
-     - +2.2 to +2.7 ps
-     - -0.2 to 0.0 ps
-     - 0.0 to +0.2 ps
+     - +2.5 to +2.7 ps
+     - +2.5 to +2.8 ps
+     - 0.0 to +0.1 ps
+     - -0.1 to 0.0 ps
    * - FF
-     - +0.8 to +1.2 ps
-     - +0.8 to +1.1 ps
+     - +1.0 to +1.1 ps
+     - +1.0 to +1.1 ps
      - 0.0 ps
      - 0.0 ps
 
 A chip that drives a clock port as weakly as that should keep 3 ps of margin at the inputs at SS
-and 1.2 ps at FF. These figures are from the views of the build of b69c902; release 1.1's views
-read up to 7.8 ps at SS.
+and 1.2 ps at FF. These figures are from the own hand-off check (``tests/check_handoff.sh``, which
+passed) on the views of the build of b465cca, which ``handoff/`` holds; release 1.1's views read up
+to 7.8 ps at SS.
 
 Sensor views
 ============

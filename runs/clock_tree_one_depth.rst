@@ -652,14 +652,132 @@ check. All six passed: the floorplan check, SCAN PASS on every chain, ALARM PASS
      - 1.50%
      - 2%
 
+Build of b465cca
+================
+
+Commit b465cca forms the leaves as runs along the scan chains (trial R). Two clean clones of it
+built every stage from empty, side by side at eight threads, and every stage database, the final
+DEF, SPEF and GDS and all 22 view files came out byte-equal (``runs/stage_hashes.txt``). The stages
+through placement equal those of the builds of e712ff1. ``make signoff THREADS=8`` in clone A then
+passed every check but one:
+
+::
+
+    FAIL  clocks       14 of 16 items passed, 548 s
+            fail slew/func/TT: 63.347 ps (at most 60), u_arbiter.head_beat_q[114]/CLK; 6 of 14997 pins over
+            fail slew/scan_shift/TT: 63.347 ps (at most 60), u_arbiter.head_beat_q[114]/CLK; 6 of 14997 pins over
+    SIGNOFF FAIL dolina_rfl (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, levels, faults, record
+
+Setup closed at +9.0 ps and hold at +10.1 ps, both the best of any build of the new tree, and the
+hold endpoint that the build of b69c902 missed passes. The six pins sit at the far end of one leaf
+of the arbiter's head registers, ``u_arbiter.u_head_gate.u_icg_leaf5``. Before the ECO its far end
+read 73.8 ps at SS with 65.1 ps at the gate's output; the ECO's first pass resized the gate to
+ICGx6p67DC and rerouted its net, after which the far end read 72.0 ps at SS and 63.3 ps at TT with
+32.8 ps at the gate, so the new wire adds about 30 ps. The ECO's rule of 70 ps at SS for about 56
+ps at TT holds for a leaf whose slew is the driver's, not for one whose slew is the wire's, which
+does not fall from SS to TT. Eleven other leaves read 69.3 to 71.6 ps at SS in the final database and
+pass at TT. The own checks were run by hand on this build after the failed sign-off run, before
+the next build replaced it: the clock report passed (``CLOCK REPORT PASS``) and ``make
+hold-causes`` classed the hold buffers; the hand-off check is described in the README. The scan
+shift simulation and the alarm stall were not run on this build.
+
+``flow/eco.tcl`` now splits a leaf whose wire adds over 8 ps of slew at SS between its gate and its
+farthest register: a copy of the gate drives the far half of the registers, cut across the longer
+side of their box, and both gates stand at their half's centre. A first version (5068f0e) split
+above 25 ps of wire slew and would have split nothing in this build, since the leaf showed only 8.7
+ps before the ECO; it was stopped once its first pass's report showed that. The split at 8 ps
+(a4da33c) is not yet built.
+
+.. list-table:: Release 1.1 against the builds of b69c902 and b465cca
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - b69c902
+     - b465cca
+     - Aim
+   * - Two clean builds of one commit
+     - differ after global routing
+     - byte-equal through the views
+     - byte-equal through the views
+     - byte-equal final DEF and views
+   * - core_clk skew at SS, all registers (own clock report)
+     - 102.2 ps
+     - 97.7 ps
+     - 87.8 ps
+     - under 60 ps
+   * - core_clk mean insertion delay at SS (own clock report)
+     - 344.1 ps
+     - 248.9 ps
+     - 252.2 ps
+     - under 250 ps (median)
+   * - Hold buffers in the final database
+     - 3,693
+     - 4,678
+     - 2,758
+     - under 1,500
+   * - Hold buffers on scan inputs
+     - not classed
+     - about 2,000
+     - 466
+     - none set
+   * - Setup slack at SS, worst mode
+     - +5.4 ps
+     - +5.2 ps
+     - +9.0 ps
+     - positive
+   * - Hold slack, worst corner (FF)
+     - +6.1 ps
+     - -3.5 ps at one endpoint
+     - +10.1 ps
+     - positive
+   * - Clock slew at TT
+     - 50.7 ps
+     - 56.4 ps
+     - 63.3 ps on 6 pins
+     - at most 60 ps
+   * - Port register skew at SS (sign-off)
+     - 16.8 ps
+     - 47.4 ps
+     - 32.4 ps
+     - at most 55.6 ps
+   * - Clock power at TT, workload
+     - 5.38 mW
+     - 3.70 mW
+     - 3.43 mW
+     - lower
+   * - Total power at TT, workload
+     - 64.07 mW
+     - 62.54 mW
+     - 62.20 mW
+     - lower
+   * - Cell area
+     - 11,404.5 um2
+     - 11,101.3 um2
+     - 10,885 um2
+     - lower
+   * - Static IR drop on VDD and VSS
+     - 1.30%, 1.15%
+     - 1.50% (VDD)
+     - 1.11%, 1.40%
+     - 2%
+
+The hold buffers of the build of b465cca by class (``make hold-causes`` on its final database):
+staging write data 134, other SRAM inputs 32, scan inputs 466, clock gate enables 0, gated bank
+data 578, ungated register data 13, other 1,535, in all 2,758. The scan input class fell from about
+2,000 to 466 once a chain left a leaf only where a run ends. The class "other" (buffers ahead of
+logic gates, 403 on AOI21x1 A2 pins and 324 on INVx1 inputs first) is now the largest, and its
+cause is clock skew at SS by the class summary; it was not traced further.
+
 What was not run
 ================
 
-No tree was routed but trial I (first build) and trial Q (the release). The trials' hold
-buffer counts come from the stage's placement parasitics and moved by over 1,000 between small
-changes, so they rank trees only coarsely. The chains were not ordered by leaf, which the scan
-input class points to. The SRAM landing was not measured at the gate after a trial connection.
-The skew and hold buffer aims stay open in ``signoff/pending``, with three different
-structures tried (the builder's tree under the gates in release 1.1 and its three trials in the
-record "Scan chains by clock-gate branch", leaf drivers on LVT buffers, and leaf drivers on SLVT
-buffers with the trim and SRAM offsets).
+No tree was routed but trial I (first build), trial Q (builds of e712ff1 and b69c902) and
+trial R (build of b465cca). The trials' hold buffer counts come from the stage's placement
+parasitics and moved by over 1,000 between small changes, so they rank trees only coarsely. The
+SRAM landing was not measured at the gate after a trial connection. The ECO's leaf split
+(a4da33c) is not built, so no build of the current flow has been signed off. The skew and hold
+buffer aims stay open in ``signoff/pending``, with four different structures tried (the
+builder's tree under the gates in release 1.1 and its three trials in the record "Scan chains by
+clock-gate branch", leaf drivers on LVT buffers, leaf drivers on SLVT buffers with the trim and
+SRAM offsets, and those leaves formed along the scan chains).

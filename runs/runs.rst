@@ -230,3 +230,21 @@ row or a failing test.
      - 0 (drc passes)
      - 11,101
      - Clock tree at one depth
+   * - Clock tree at one depth, trial R at the clock tree stage (leaves along the scan chains)
+     - clock tree stage, placement parasitics
+     - +3.9
+     - 0
+     - +9.9
+     - 0
+     - not routed
+     - not read
+     - Clock tree at one depth
+   * - Clock tree at one depth, build of b465cca, leaves along the scan chains (two clones byte-equal)
+     - sign-off (SIGNOFF FAIL, clock slew at TT on six pins)
+     - +9.0
+     - 0
+     - +10.1
+     - 0
+     - 0 (drc passes)
+     - 10,885
+     - Clock tree at one depth

@@ -9,9 +9,9 @@ sensor at 100 MHz. The chip places the block eight times.
 
 ![Routed dolina_rfl](runs/route.png)
 
-The picture is the routed block of the release run: offset and leaf windows at the west end of
-the north and south bands, paired face to face, staging buffers at the east end, and the sensor
-with its own supply in the middle band.
+The picture is the routed block of the build of b465cca (`flow/picture.tcl`): offset and leaf
+windows at the west end of the north and south bands, paired face to face, staging buffers at the
+east end, and the sensor with its own supply in the middle band.
 
 The block passes sign-off, and its hand-off views pass their own check. Release 1.1 is commit
 c03f8ba: on it `signoff run signoff/dolina_rfl.toml --release` gave SIGNOFF PASS (30 checks
@@ -20,17 +20,20 @@ own check passing. Release 1.1 replaces release 1.0 (commit 38d3e11), whose timi
 to 8.6 ps optimistic at SS. The release note is `doc/release.rst`. The records "Outline, power grid
 and SRAM clock gates" and "Hand-off models against flat timing" tell how the block got there.
 
-Release 1.2 is not signed off yet. The flow now repeats: two clean clones of one commit build
-every stage, the final DEF, SPEF and GDS and all 22 view files byte-equal, once cell mirroring
-after the clock tree's repair (which mirrored different cells in two builds) was dropped and the
-SPEF and GDS took the commit's time. The clock tree is new: every register sits one leaf driver
-below the builder's tree, with a gate copy per leaf cluster, so the mean `core_clk` insertion
-delay at SS fell from 344 to 249 ps, clock power from 5.38 to 3.70 mW and cell area from
-11,404.5 to 11,101.3 um2. Sign-off of the build of b69c902 failed on one hold endpoint at FF
-(-3.5 ps on a scan link), left by clock leaves that its second ECO pass resized after its hold
-repair; `flow/eco.tcl` now resizes them in the first pass only, which is not yet built. The
-record "Clock tree at one depth" has the figures. The tables below are still those of release
-1.1, which signed off in its own build but fails `rebuilt` when rebuilt.
+Release 1.2 is not signed off yet. The flow repeats: two clean clones of one commit build every
+stage, the final DEF, SPEF and GDS and all 22 view files byte-equal, shown for three commits
+(e712ff1, b69c902, b465cca; `runs/stage_hashes.txt`). The clock tree is new: every register sits
+one leaf driver below the builder's tree, with a gate copy per leaf, and each leaf is a run of
+consecutive places on one scan chain. The build of b465cca against release 1.1: mean `core_clk`
+insertion delay at SS 252.2 ps (344.1), skew 87.8 ps (102.2), hold buffers 2,758 (3,693), setup
++9.0 ps (+5.4), hold +10.1 ps (+6.1), clock power 3.43 mW (5.38), total power 62.20 mW (64.07),
+cell area 10,885 um2 (11,404.5). Its `make signoff THREADS=8` ended SIGNOFF FAIL on one check:
+clock slew at TT was 63.3 ps against 60 on six pins at the far end of one leaf, whose net the ECO
+had resized and rerouted. `flow/eco.tcl` (a4da33c) now splits such a leaf in two instead; that is
+not yet built, so no build of the current flow is signed off, and `handoff/` holds the views of
+the build of b465cca, which a build of the current flow will not reproduce. The record "Clock tree
+at one depth" has the figures. The tables below are still those of release 1.1, which signed off
+in its own build but fails `rebuilt` when rebuilt.
 
 The RTL is frozen at commit 1b8aa09 ("Serve the arbiter's lane from the last-picked register"),
 with one change since, for a reason from the power report: a clock gate in front of every SRAM
@@ -39,9 +42,10 @@ clock.
 ## Targets and results
 
 The table is release 1.1's, the last build that signed off. `runs/signoff_checks.txt`,
-`runs/signoff.csv` and `runs/flow_figures.txt` now hold the sign-off run of the build of
-b69c902 (commit 39347d0 for the hand-off copies), whose figures the record "Clock tree at one
-depth" compares with these.
+`runs/signoff.csv` and `runs/flow_figures.txt` hold the sign-off run of the build of b69c902; the
+run of the build of b465cca is quoted in the record "Clock tree at one depth": `make signoff` stops
+at a failed sign-off run, before `tests/record_runs.py`, and the `runs/signoff.csv` that the run
+wrote was not kept.
 
 Figures come from release 1.1's run: `make signoff THREADS=8` in a clean clone of commit b464fc6,
 which built every stage from the committed files, then moved to 44af647 for the views and to
@@ -170,15 +174,17 @@ two hours on 15 cores.
   each and its integration SDCs in the reference register's arrival (339.3 against 336.1 ps late),
   since its clock tree stage mirrored cells differently from build to build. The flow of main
   repeats byte for byte; release 1.2 will replace release 1.1.
-- Hold at FF: -3.5 ps at one of 32,136 endpoints in the build of b69c902 (pending row
-  `dolina_rfl:slack:hold/*`); the fix in `flow/eco.tcl` is not yet built.
-- Hold buffers: 4,678 in the build of b69c902 against the aim of 1,500, up from 3,693 (row
-  `hold_buffers`). The staging write data fell from 1,740 to 552 (build of e712ff1), but the scan
-  chains were ordered before the leaves existed, and about 2,000 buffers sit on shift paths that
-  cross leaves.
-- core_clk skew: 97.7 ps at SS over all registers at sign-off against the aim of 60 ps (row
-  `core_clk_skew`), after three tree structures. Port register skew passes at 47.4 ps against
-  55.6 ps.
+- Clock slew at TT: 63.3 ps against 60 on six pins of one leaf in the build of b465cca (pending
+  row `dolina_rfl:clocks:slew*`); the ECO's leaf split (a4da33c) is not yet built, and release 1.2
+  is not cut until a build of the current flow passes sign-off.
+- Hold buffers: 2,758 in the build of b465cca against the aim of 1,500 (3,693 in release 1.1;
+  row `hold_buffers`). The scan input class fell from about 2,000 to 466 with the leaves along the
+  chains; the largest class is now buffers ahead of logic gates (1,535), not traced further.
+- core_clk skew: 87.8 ps at SS over all registers in the own clock report against the aim of
+  60 ps (row `core_clk_skew`), after four tree structures. Port register skew passes at 32.4 ps
+  against 55.6 ps.
+- The build of b465cca had the clock report, the hold causes and the hand-off check run by hand
+  (all pass); its floorplan check, scan shift simulation and alarm stall were not run.
 - The bench holds `scan_en` at 0. The scan shift simulation covers shift alone, through every chain
   of the final netlist, and no simulation covers capture (row `bench_scan_shift`).
 - One mutant survives in all draws: the sensor interface's toggle reset value
