@@ -183,8 +183,9 @@ two hours on 15 cores.
 - core_clk skew: 87.8 ps at SS over all registers in the own clock report against the aim of
   60 ps (row `core_clk_skew`), after four tree structures. Port register skew passes at 32.4 ps
   against 55.6 ps.
-- The build of b465cca had the clock report, the hold causes and the hand-off check run by hand
-  (all pass); its floorplan check, scan shift simulation and alarm stall were not run.
+- The own checks of the build of b465cca were run by hand after its failed sign-off run, and all
+  pass: floorplan check, scan shift simulation (SCAN PASS on all 8 chains), alarm stall (ALARM
+  PASS), clock report and hand-off check.
 - The bench holds `scan_en` at 0. The scan shift simulation covers shift alone, through every chain
   of the final netlist, and no simulation covers capture (row `bench_scan_shift`).
 - One mutant survives in all draws: the sensor interface's toggle reset value
