@@ -688,7 +688,12 @@ farthest register: a copy of the gate drives the far half of the registers, cut 
 side of their box, and both gates stand at their half's centre. A first version (5068f0e) split
 above 25 ps of wire slew and would have split nothing in this build, since the leaf showed only 8.7
 ps before the ECO; it was stopped once its first pass's report showed that. The split at 8 ps
-(a4da33c) is not yet built.
+(a4da33c) is not yet built to the end. In its build, from the routed database of b465cca in both
+clones, the ECO's first pass split seven leaves (the arbiter leaf among them, and leaves whose
+wire added 8.6 to 21.0 ps at SS) and resized 39; its own extraction after the pass read setup
++3.1 ps and hold -5.5 ps, which the second pass repairs, and both clones wrote byte-equal
+``6_eco.odb``. The later stages were still running when this record was written, so no figure of
+that build is signed off.
 
 .. list-table:: Release 1.1 against the builds of b69c902 and b465cca
    :header-rows: 1

@@ -175,8 +175,9 @@ two hours on 15 cores.
   since its clock tree stage mirrored cells differently from build to build. The flow of main
   repeats byte for byte; release 1.2 will replace release 1.1.
 - Clock slew at TT: 63.3 ps against 60 on six pins of one leaf in the build of b465cca (pending
-  row `dolina_rfl:clocks:slew*`); the ECO's leaf split (a4da33c) is not yet built, and release 1.2
-  is not cut until a build of the current flow passes sign-off.
+  row `dolina_rfl:clocks:slew*`); the ECO's leaf split (a4da33c) is not yet built to the end (its
+  first ECO pass split seven leaves, byte-equal in two clones), and release 1.2 is not cut until
+  a build of the current flow passes sign-off.
 - Hold buffers: 2,758 in the build of b465cca against the aim of 1,500 (3,693 in release 1.1;
   row `hold_buffers`). The scan input class fell from about 2,000 to 466 with the leaves along the
   chains; the largest class is now buffers ahead of logic gates (1,535), not traced further.
