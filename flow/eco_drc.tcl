@@ -72,9 +72,10 @@ for {set round 1} {$round <= 3 && $count > 0} {incr round} {
         } message]} {
             break
         }
-        set handle [open $route_log r]
-        set text [read $handle]
-        close $handle
+        # The summary's channel stays in $handle, so the router's log is read through another
+        set log_handle [open $route_log r]
+        set text [read $log_handle]
+        close $log_handle
         if {$attempt >= 5 || ![regexp {Pin (\S+)/\S+ does not have access point} $text -> inst_name]} {
             error "eco_drc: detailed routing stopped: $message"
         }

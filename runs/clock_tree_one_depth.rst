@@ -692,8 +692,12 @@ ps before the ECO; it was stopped once its first pass's report showed that. The 
 clones, the ECO's first pass split seven leaves (the arbiter leaf among them, and leaves whose
 wire added 8.6 to 21.0 ps at SS) and resized 39; its own extraction after the pass read setup
 +3.1 ps and hold -5.5 ps, which the second pass repairs, and both clones wrote byte-equal
-``6_eco.odb``. The later stages were still running when this record was written, so no figure of
-that build is signed off.
+``6_eco.odb``. Its reroute of the nets at the router's markers (``eco_drc``) met a pin without an
+access point (DRT-1231), rerouted that cell's nets as the stage provides, and then stopped in both
+clones on a fault of the stage's script: the retry read the router's log through the channel
+variable of the stage's summary, and the next summary line found it closed (``can not find
+channel named "file5"``). That path had not run before. The script now reads the log through a
+channel of its own; the stage has not been run again, so no figure of that build is signed off.
 
 .. list-table:: Release 1.1 against the builds of b69c902 and b465cca
    :header-rows: 1

@@ -176,7 +176,8 @@ two hours on 15 cores.
   repeats byte for byte; release 1.2 will replace release 1.1.
 - Clock slew at TT: 63.3 ps against 60 on six pins of one leaf in the build of b465cca (pending
   row `dolina_rfl:clocks:slew*`); the ECO's leaf split (a4da33c) is not yet built to the end (its
-  first ECO pass split seven leaves, byte-equal in two clones), and release 1.2 is not cut until
+  first ECO pass split seven leaves, byte-equal in two clones, and its marker reroute then stopped
+  on a fault of `flow/eco_drc.tcl` in a retry path that had not run before, now fixed), and release 1.2 is not cut until
   a build of the current flow passes sign-off.
 - Hold buffers: 2,758 in the build of b465cca against the aim of 1,500 (3,693 in release 1.1;
   row `hold_buffers`). The scan input class fell from about 2,000 to 466 with the leaves along the
