@@ -93,23 +93,23 @@ route: cts
 # Last-violation fixes on the routed database, against its extracted parasitics
 eco: route
 	$(call stage,eco,$(PNR)/6_eco.odb,flow/eco.tcl,\
-		$(SETUP) flow/eco.tcl $(SDCS) $(PNR)/6_route.odb)
+		$(SETUP) flow/eco.tcl flow/detail_route.tcl flow/route_session.tcl $(SDCS) $(PNR)/6_route.odb)
 
 # Reroute of the nets at the router's last markers after the ECO
 eco-drc: eco
 	$(call stage,eco_drc,$(PNR)/6_eco_drc.odb,flow/eco_drc.tcl,\
-		$(SETUP) flow/eco_drc.tcl $(SDCS) $(PNR)/6_eco.odb)
+		$(SETUP) flow/eco_drc.tcl flow/detail_route.tcl flow/route_session.tcl $(SDCS) $(PNR)/6_eco.odb)
 
 # A second pass on the rerouted database, since the reroute moves slews and hold slack again
 eco2: private export ECO_PASS = eco2
 eco2: eco-drc
 	$(call stage,eco2,$(PNR)/6_eco2.odb,flow/eco.tcl,\
-		$(SETUP) flow/eco.tcl $(SDCS) $(PNR)/6_eco_drc.odb)
+		$(SETUP) flow/eco.tcl flow/detail_route.tcl flow/route_session.tcl $(SDCS) $(PNR)/6_eco_drc.odb)
 
 eco2-drc: private export ECO_PASS = eco2
 eco2-drc: eco2
 	$(call stage,eco2_drc,$(PNR)/6_eco2_drc.odb,flow/eco_drc.tcl,\
-		$(SETUP) flow/eco_drc.tcl $(SDCS) $(PNR)/6_eco2.odb)
+		$(SETUP) flow/eco_drc.tcl flow/detail_route.tcl flow/route_session.tcl $(SDCS) $(PNR)/6_eco2.odb)
 
 finish: eco2-drc
 	$(call stage,finish,$(PNR)/6_final.odb,flow/finish.tcl,\

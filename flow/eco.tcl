@@ -1,6 +1,7 @@
 # Last-violation fixes on the routed database of dolina_rfl
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] route_session.tcl]
 
 set sdc_func [file normalize [env_or SDC_FUNC $project_root/constraints/func.sdc]]
 set spef [env_or ECO_SPEF ""]
@@ -259,44 +260,12 @@ foreach vt [concat $vt_flavours R] {
 }
 filler_placement $fill_cells
 global_connect
-# The router can stop on a pin without an access point (DRT-1231) next to a new cell, on a
-# net that was not touched: the first trial stopped so at a scan input beside a new hold
-# buffer. The wires of every net at that pin's cell are then removed too and the router
-# runs again, at most five times; any other error stops the stage.
-for {set attempt 1} {1} {incr attempt} {
-    set route_log $reports/${pass}_route_$attempt.log
-    if {![catch {
-        tee -file $route_log [list detailed_route \
-            -output_drc $reports/${pass}_drc.rpt \
-            -droute_end_iter 64 \
-            -verbose 1]
-    } message]} {
-        break
-    }
-    set handle [open $route_log r]
-    set text [read $handle]
-    close $handle
-    if {$attempt >= 5 || ![regexp {Pin (\S+)/\S+ does not have access point} $text -> inst_name]} {
-        error "eco: detailed routing stopped: $message"
-    }
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\\ {}} $inst_name]]
-    }
-    if {$inst eq "NULL"} {
-        error "eco: no instance $inst_name after: $message"
-    }
-    puts "eco: DRT-1231 at $inst_name, rerouting every net of the cell (attempt $attempt)"
-    global_route -start_incremental
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    global_route -end_incremental
-}
-save_stage 6_$pass
+# The router runs in a session of its own on the saved database (flow/detail_route.tcl),
+# which also handles a pin without an access point (DRT-1231) next to a new cell.
+save_stage 6_${pass}_unrouted
+route_in_session [pnr_dir]/6_${pass}_unrouted.odb [pnr_dir]/6_$pass.odb $reports/${pass}_drc.rpt \
+    $reports/${pass}_route
+file delete [pnr_dir]/6_${pass}_unrouted.odb
 
 # Figures after the repair, from a fresh extraction of the saved database
 set after_spef [pnr_dir]/6_${pass}_after.spef
