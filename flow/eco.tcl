@@ -12,11 +12,13 @@ set eco_script [file normalize [info script]]
 set pass [env_or ECO_PASS eco]
 set source_db [dict get {eco 6_route eco2 6_eco_drc} $pass]
 
+set step [env_or ECO_STEP run]
+
 # Extraction, in a session of its own
 # extract_parasitics drops the router's patches from the database that it reads, and a
 # router started on such a database found over a million violations. So the routed
 # database is extracted in a separate session, which writes the SPEF and nothing else.
-if {[env_or ECO_STEP repair] eq "extract"} {
+if {$step eq "extract"} {
     read_kit
     read_db $::env(ECO_DB)
     define_process_corner -ext_model_index 0 X
@@ -25,12 +27,38 @@ if {[env_or ECO_STEP repair] eq "extract"} {
     exit
 }
 
+proc run_step {step} {
+    set ::env(ECO_STEP) $step
+    exec openroad -no_init -exit -threads $::threads $::eco_script >@ stdout 2>@ stderr
+    set ::env(ECO_STEP) run
+}
+
 proc extract_to {db spef} {
-    set ::env(ECO_STEP) extract
     set ::env(ECO_DB) $db
     set ::env(ECO_SPEF_OUT) $spef
-    exec openroad -no_init -exit -threads $::threads $::eco_script >@ stdout 2>@ stderr
-    set ::env(ECO_STEP) repair
+    run_step extract
+}
+
+# Steps
+# Extraction, repair, routing and the figures after it each run in a session of their own,
+# and this one holds no design.
+if {$step eq "run"} {
+    if {$spef eq ""} {
+        set spef [pnr_dir]/6_${pass}_before.spef
+        extract_to [pnr_dir]/$source_db.odb $spef
+    }
+    set ::env(ECO_SPEF) $spef
+    run_step repair
+    route_in_session [pnr_dir]/6_${pass}_unrouted.odb [pnr_dir]/6_$pass.odb $reports/${pass}_drc.rpt \
+        $reports/${pass}_route
+    file delete [pnr_dir]/6_${pass}_unrouted.odb
+
+    # Figures after the repair, from a fresh extraction of the saved database
+    set after_spef [pnr_dir]/6_${pass}_after.spef
+    extract_to [pnr_dir]/6_$pass.odb $after_spef
+    set ::env(ECO_SPEF) $after_spef
+    run_step report
+    exit
 }
 
 # Sign-off's own SPEF serves instead when one is given; each corner reads it.
@@ -40,16 +68,11 @@ proc load_parasitics {spef} {
     }
 }
 
-if {$spef eq ""} {
-    set spef [pnr_dir]/6_${pass}_before.spef
-    extract_to [pnr_dir]/$source_db.odb $spef
-}
-
 # The parasitics go in before the SDC, as in sign-off's timing, because the port budgets count
 # from a register that the SDC picks by its clock arrival. Read the other way round, the first
 # run picked another register and hid a 1.8 ps hold miss at scan_in[3] that sign-off found.
 read_kit
-read_db [pnr_dir]/$source_db.odb
+read_db [pnr_dir]/[expr {$step eq "report" ? "6_$pass" : $source_db}].odb
 set_parasitics_model
 load_parasitics $spef
 set ::clock_tree_built 1
@@ -60,6 +83,12 @@ mark_dont_use
 # Scan enable stays free, as in placement
 unset_case_analysis [get_ports scan_en]
 set_routing_layers -signal M2-M7 -clock M4-M7
+
+if {$step eq "report"} {
+    report_worst_slack -max -digits 1 > $reports/${pass}_after.txt
+    report_worst_slack -min -digits 1 >> $reports/${pass}_after.txt
+    exit
+}
 
 report_worst_slack -max -digits 1 > $reports/${pass}_before.txt
 report_worst_slack -min -digits 1 >> $reports/${pass}_before.txt
@@ -249,7 +278,7 @@ dict for {name net} $touched {
 }
 global_route -end_incremental
 
-# Fill, then reroute of the changed nets
+# Fill
 # Fill goes in before the router, as in the main flow, because the decaps' M1
 # obstructions must be seen by it.
 set fill_cells {}
@@ -260,16 +289,4 @@ foreach vt [concat $vt_flavours R] {
 }
 filler_placement $fill_cells
 global_connect
-# The router runs in a session of its own on the saved database (flow/detail_route.tcl),
-# which also handles a pin without an access point (DRT-1231) next to a new cell.
 save_stage 6_${pass}_unrouted
-route_in_session [pnr_dir]/6_${pass}_unrouted.odb [pnr_dir]/6_$pass.odb $reports/${pass}_drc.rpt \
-    $reports/${pass}_route
-file delete [pnr_dir]/6_${pass}_unrouted.odb
-
-# Figures after the repair, from a fresh extraction of the saved database
-set after_spef [pnr_dir]/6_${pass}_after.spef
-extract_to [pnr_dir]/6_$pass.odb $after_spef
-load_parasitics $after_spef
-report_worst_slack -max -digits 1 > $reports/${pass}_after.txt
-report_worst_slack -min -digits 1 >> $reports/${pass}_after.txt

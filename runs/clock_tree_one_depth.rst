@@ -699,6 +699,27 @@ variable of the stage's summary, and the next summary line found it closed (``ca
 channel named "file5"``). That path had not run before. The script now reads the log through a
 channel of its own; the stage has not been run again, so no figure of that build is signed off.
 
+The build of 96c264e went on from the same ``6_eco.odb`` in both clones and showed what the
+retry had done. The ECO's router had stopped in pin access on ``gen_lane[2].u_lane.u_packer.open_addr[2]/SE``
+(DRT-1231), and its second attempt, in the same session, ended on 837 markers (522 shorts, 236
+end-of-line keep-outs) that its last iterations did not move. The ECO routes of earlier builds
+ended on 111 to 240 markers, and one reroute round cleared them all. The reroute stage then
+stopped on another scan enable pin, and its second attempt, again in the same session, started
+from 72 violations, rose to 23,371 in its first iteration and came back to the same 72, which
+rounds 2 and 3 did not move either::
+
+    [ERROR DRT-1231] Pin gen_lane\[2\].u_lane.u_packer.g_buffer\[1\].value\[198\]/SE does not have access point
+    eco_drc: DRT-1231 at gen_lane\[2\].u_lane.u_packer.g_buffer\[1\].value\[198\], rerouting every net of the cell (attempt 1)
+        Completing 10% with 72 violations.
+    [INFO DRT-0199]   Number of violations = 23371.
+    [INFO DRT-0199]   Number of violations = 72.
+
+A router that has stopped keeps its state, and the next call in that session starts from it. The
+ECO and the reroute now write their database and route it in a new session
+(``flow/detail_route.tcl``), and a DRT-1231 stop starts another session on the same input, with
+the wires of every net of each cell named so far removed first. Each reroute round also runs in
+its own session. The build of 96c264e was stopped in its third round.
+
 .. list-table:: Release 1.1 against the builds of b69c902 and b465cca
    :header-rows: 1
 
@@ -777,8 +798,57 @@ The hold buffers of the build of b465cca by class (``make hold-causes`` on its f
 staging write data 134, other SRAM inputs 32, scan inputs 466, clock gate enables 0, gated bank
 data 578, ungated register data 13, other 1,535, in all 2,758. The scan input class fell from about
 2,000 to 466 once a chain left a leaf only where a run ends. The class "other" (buffers ahead of
-logic gates, 403 on AOI21x1 A2 pins and 324 on INVx1 inputs first) is now the largest, and its
-cause is clock skew at SS by the class summary; it was not traced further.
+logic gates, 403 on AOI21x1 A2 pins and 324 on INVx1 inputs first) is now the largest. Followed
+through the logic to the endpoints it feeds, 449 of its buffers serve staging write data, 364 other
+SRAM inputs, 678 gated bank data, 33 ungated register data and 11 clock gate enables. So 979 of the
+2,758 hold buffers pad SRAM inputs, and the SRAMs of lanes 0 and 1 land well after their offsets.
+Read by the timer on the final database with its SPEF, under the block SDC's derates, against the
+median late arrival of the 14,998 register clock pins (272.6 ps at SS, 191.4 ps at FF):
+
+.. list-table:: SRAM clock arrival against the register median, build of b465cca
+   :header-rows: 1
+
+   * - Macros
+     - SS
+     - FF
+     - Target at SS
+   * - Lane 0 leaf window and offset windows
+     - -11.1 to -15.9 ps
+     - -0.2 to -4.9 ps
+     - -40 ps
+   * - Lane 1 leaf window and offset windows
+     - +24.3 to +28.9 ps
+     - +17.7 to +22.3 ps
+     - -40 ps
+   * - Lane 2 leaf window and offset window 2
+     - -38.9 to -40.4 ps
+     - -26.1 to -27.6 ps
+     - -40 ps
+   * - Lane 2 offset windows 0 and 1
+     - -11.1 and -11.6 ps
+     - -0.9 and -1.3 ps
+     - -40 ps
+   * - Staging buffers of lanes 0 and 1
+     - -21.1 and -20.6 ps
+     - -10.7 and -10.1 ps
+     - -90 ps
+   * - Staging buffer of lane 2
+     - -111.2 ps
+     - -85.0 ps
+     - -90 ps
+
+The tree stage's report had put most of these macros 30 to 50 ps earlier, because it estimates a
+candidate net's landing from the arrival at its driver and leaves out the wire to the gate. A
+trial of the tree stage (trial S, not landed) timed each candidate instead, connected in turn,
+up to six a gate. For the four macros of lane 2 that it reached before it was stopped, the nets
+within 60 um landed at -74 ps (the root net, staging buffer only), -52 to +4 ps (second level)
+and -9 to +28 ps (leaf nets) on placement parasitics. It kept the second-level net that lands
+-23 to -28 ps for the three offset windows, where the stage of b465cca had put two of them on a
+net that lands near 0 ps, and the root net for the staging buffer. Each candidate cost about a
+minute of timing update, about 1.5 hours for the 18 gates, so the trial was stopped after four.
+The tree's levels near the macros are 25 to 50 ps apart, so a choice of net alone lands a macro
+within about 15 ps of its offset at best. A delay cell ahead of a gate tapped at the level above
+would come closer; that is not built.
 
 What was not run
 ================
