@@ -53,7 +53,7 @@ for {set round 1} {$round <= 3 && $count > 0} {incr round} {
     puts $handle "round $round: $rerouted nets rerouted, $count markers left"
     close $handle
 }
-if {$db eq [pnr_dir]/6_$pass.odb} {
+if {$db eq "[pnr_dir]/6_$pass.odb"} {
     file copy -force $db [pnr_dir]/6_${pass}_drc.odb
 } else {
     file rename -force $db [pnr_dir]/6_${pass}_drc.odb

@@ -718,7 +718,11 @@ A router that has stopped keeps its state, and the next call in that session sta
 ECO and the reroute now write their database and route it in a new session
 (``flow/detail_route.tcl``), and a DRT-1231 stop starts another session on the same input, with
 the wires of every net of each cell named so far removed first. Each reroute round also runs in
-its own session. The build of 96c264e was stopped in its third round.
+its own session. The build of 96c264e was stopped in its third round. A first version (3612f4c)
+started the retry from the stopped session, which kept about 16 GB while the new router grew to
+13 GB, and the kernel ended both clones' ECO stages for lack of memory. In 2967dc1 the ECO stage
+and the reroute stage are drivers that hold no design: extraction, repair, each routing attempt
+and the figures after it run in sessions of their own.
 
 .. list-table:: Release 1.1 against the builds of b69c902 and b465cca
    :header-rows: 1
