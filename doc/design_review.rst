@@ -227,7 +227,7 @@ requirements and the clock design, with its cases worked on a trial database of 
      - High
      - The trim stops at one unit for five registers, and a last pass upsizes any leaf over 65 ps at SS.
      - ``clock`` at sign-off (slew at TT), clock tree stage's trim report
-     - pass: clock slew at TT 56.4 ps at sign-off, build of b69c902, after the ECO also resized 35 leaves on the routed wires
+     - pass: clock slew at TT 54.4 ps at sign-off in release 1.2, after the ECO resized 39 leaves and split seven on the routed wires
    * - 25
      - The SRAM gate's tree net is chosen from the net's arrival at its driver, without the wire to the
        gate. 10 of 15 macros landed 45 to 78 ps later than the report said, and 8 of 15 failed input
@@ -236,7 +236,8 @@ requirements and the clock design, with its cases worked on a trial database of 
      - None this release: hold repair covers the macros' inputs and write setup keeps at least 136 ps at
        SS. The record lists where each macro landed by the timer.
      - ``hold`` at sign-off, hold causes of the final database (``make hold-causes``)
-     - open: landing estimate without the new wire
+     - open: landing estimate without the new wire; a timed choice (trial S) found the tree's levels
+       near the macros 25 to 50 ps apart, so lanes 0 and 1 still land 25 to 70 ps late in release 1.2
    * - 26
      - The offsets were scaled from SS to FF by 0.6, where the trial gives 0.6 to 0.8, and the table
        rests on the typical-only SRAM views without saying so.

@@ -143,10 +143,9 @@ Clocks
 ``core_clk``, ``ring_clk`` and ``ref_clk`` are asynchronous to each other, and the block makes its
 own crossings. The reference clock must be routed to the block for the sensor. Each port drives the
 block's own tree. The insertion delays below are those of the clock report (``tests/clock_report.tcl``)
-on the final database of the build of b465cca, whose clock leaves run along the scan chains, with
-the port driven by a 4x buffer as in the block's SDC. That build is not signed off (clock slew at TT
-on six pins of one leaf, see the README), and release 1.1's tree reached its registers about 92 ps
-later.
+on the final database of release 1.2 (build of e5b8534), whose clock leaves run along the scan
+chains, with the port driven by a 4x buffer as in the block's SDC. Release 1.1's tree reached its
+registers about 92 ps later.
 
 .. list-table::
    :header-rows: 1
@@ -158,16 +157,16 @@ later.
      - FF min, mean, max
    * - ``core_clk``
      - 1.111 ns
-     - 203.7, 252.2, 291.4 ps
-     - 129.6, 168.9, 199.0 ps
+     - 201.6, 251.8, 288.2 ps
+     - 127.7, 168.5, 198.8 ps
    * - ``ring_clk``
      - 8 ns
-     - 117.8, 137.7, 156.5 ps
-     - 74.1, 85.4, 97.1 ps
+     - 118.1, 138.4, 157.4 ps
+     - 74.3, 85.7, 97.7 ps
    * - ``ref_clk``
      - 10 ns
-     - 113.7, 125.5, 134.8 ps
-     - 68.8, 75.8, 81.1 ps
+     - 114.6, 126.4, 135.3 ps
+     - 69.4, 76.3, 81.4 ps
 
 These figures include the 4x buffer on the port. The timing models and the integration SDCs
 leave the clock ports undriven, under which the ``core_clk`` mean is about 31 ps earlier at SS and
@@ -314,7 +313,7 @@ reads less slack than the models. The table gives the model's slack less that fl
      - Output setup
      - Output hold
    * - SS
-     - +2.5 to +2.7 ps
+     - +2.5 to +2.8 ps
      - +2.5 to +2.8 ps
      - 0.0 to +0.1 ps
      - -0.1 to 0.0 ps
@@ -326,8 +325,8 @@ reads less slack than the models. The table gives the model's slack less that fl
 
 A chip that drives a clock port as weakly as that should keep 3 ps of margin at the inputs at SS
 and 1.2 ps at FF. These figures are from the own hand-off check (``tests/check_handoff.sh``, which
-passed) on the views of the build of b465cca, which ``handoff/`` holds; release 1.1's views read up
-to 7.8 ps at SS.
+passed) on the views of release 1.2, which ``handoff/`` holds; release 1.1's views read up to 7.8
+ps at SS.
 
 Sensor views
 ============

@@ -1,29 +1,24 @@
 ==========================
-Dolina-RFL release 1.1
+Dolina-RFL release 1.2
 ==========================
 
-Release 1.1 of ``dolina_rfl`` is commit c03f8ba. On it ``signoff run signoff/dolina_rfl.toml
---release`` gave SIGNOFF PASS, with 30 checks passed and four not applicable (frozen, antenna,
-levels, faults). Before it, ``make signoff THREADS=8`` in a clean clone, whose stages were built
-from commit b464fc6 and whose views from 44af647, gave SIGNOFF PASS at 9d3ae85 with every own
-check passing, the check of the hand-off views included. The commits after b464fc6 change the
-views, documents and records, and no stage before the views. The block passes sign-off and its
-views are complete.
+Release 1.2 of ``dolina_rfl`` is the build of commit e5b8534, whose views were committed in
+97fddc7. Two clean clones built it side by side at eight threads, and every stage database, the
+final DEF, SPEF and GDS and all 22 view files came out byte-equal (``runs/stage_hashes.txt``). In
+clone A, ``make signoff THREADS=8`` at 97fddc7 gave SIGNOFF PASS (29 checks passed, five not
+applicable: frozen, antenna, levels, faults, record), and every own check passed after it: the
+floorplan check, the scan shift simulation, the alarm stall, the clock report and the check of the
+hand-off views. The commits after 97fddc7 change documents, records and the pending list, and no
+stage or view. The release run on the release commit is recorded in ``runs/runs.rst``.
 
-A clean rebuild of release 1.1 fails ``rebuilt``. ``make signoff THREADS=8`` in a clean clone of
-44e16ec ended ``SIGNOFF FAIL`` on that check alone: the abstract LEF and the pin tables were equal,
-but all six timing models differed in about 96 entries each (``m_axis_tdata[249]`` capacitance
-0.6804 committed against 0.5949 fF built, ``ring_in_valid`` setup at SS -32.06 against -32.65 ps)
-and all six integration SDCs in the reference register's arrival (339.3 against 336.1 ps late,
-293.6 against 296.4 ps early). The clock tree stage of that flow mirrored different cells from
-build to build (record "Clock tree at one depth"). The flow now repeats byte for byte, and
-release 1.2, not yet signed off, will replace this release.
-
-Release 1.1 replaces release 1.0 (commit 38d3e11). The layout, abstract, integration SDCs and pin
-tables are the same. The timing models are new: those of release 1.0 read up to 8.6 ps more slack
-than flat timing at SS, and the new ones agree with it to within 0.1 ps at SS and FF (record
-"Hand-off models against flat timing"). The record "Outline, power grid and SRAM clock gates"
-describes the layout and the run that led to it.
+Release 1.2 replaces release 1.1 (commit c03f8ba), whose clean rebuild fails ``rebuilt``: its timing
+models differed in about 96 entries each and its integration SDCs in the reference register's
+arrival (339.3 against 336.1 ps late), because its clock tree stage mirrored different cells from
+build to build. The RTL, outline, power grid and pins are the same as in release 1.1. The clock tree
+is new: every register sits one leaf driver below the builder's tree, and each leaf is a run of
+consecutive places on one scan chain (specification, Clock tree; record "Clock tree at one depth").
+The abstract LEF and the pin tables are equal to release 1.1's; the timing models and the
+integration SDCs are new.
 
 Views
 =====
@@ -52,39 +47,61 @@ into ``handoff/``. The integration notes give their content and the figures behi
 Figures
 =======
 
-From the release run (``runs/signoff_checks.txt``, ``runs/signoff.csv``).
+From the sign-off run of the release build (``runs/signoff_checks.txt``, ``runs/signoff.csv``) and
+its clock report (``runs/flow_figures.txt``).
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Value
+     - Release 1.2
+     - Release 1.1
    * - Setup slack at SS, worst of both modes
-     - +5.4 ps at 1.111 ns
+     - +2.5 ps at 1.111 ns
+     - +5.4 ps
    * - Hold slack, worst corner (FF)
+     - +9.6 ps
      - +6.1 ps
+   * - Clock slew at TT
+     - 54.4 ps (60 allowed)
+     - 50.7 ps
+   * - Port register skew at SS
+     - 30.7 ps (55.6 allowed)
+     - 16.8 ps
    * - Static IR drop
-     - 1.30% VDD, 1.15% VSS, 0.47% VDDS (2% allowed)
+     - 1.11% VDD, 1.40% VSS, 0.47% VDDS (2% allowed)
+     - 1.30%, 1.15%, 0.47%
    * - Power at TT on the workload
+     - 62.19 mW
      - 64.07 mW
+   * - Cell area
+     - 10,883.1 um2
+     - 11,404.5 um2
    * - Die
      - 231.336 x 165.24 um, 38,226 um2
-   * - Placed cells
-     - 73,614 (63,845 after synthesis)
+     - the same
    * - Workload throughput
      - 804 output beats per 1000 cycles
+     - the same
    * - core_clk insertion delay at SS and FF (mean)
+     - 251.8 ps and 168.5 ps
      - 344.1 ps and 199.2 ps
+   * - core_clk skew at SS, all registers
+     - 86.6 ps
+     - 102.2 ps
+   * - Hold buffers
+     - 2,742
+     - 3,693
 
 Open items
 ==========
 
-* The timing models hold at the port budgets' drivers and loads, with each clock edge as the chip
-  delivers it at the port. With the block SDC's own weak driver on the clock ports, flat timing
-  reads up to 7.8 ps less input hold slack at SS than the models. A chip that drives its clock
-  ports that weakly should keep 8 ps of margin at the inputs.
-* Hold buffers: 3,693 against an aim of 1,500.
-* core_clk skew at SS: 102.2 ps against an aim of 60 ps. Sign-off's port register skew passes.
+* Hold buffers: 2,742 against an aim of 1,500. About 994 pad SRAM inputs, since the SRAM clocks of
+  lanes 0 and 1 land 25 to 70 ps later than their offsets, and about 1,211 pad gated bank data.
+* core_clk skew at SS: 86.6 ps against an aim of 60 ps, and the median insertion delay at SS
+  stays above the aim of 250 ps. Sign-off's port register skew passes.
+* The timing models hold at the port budgets' drivers and loads. With the block SDC's own weak
+  driver on the clock ports, flat timing reads up to 2.8 ps less input slack at SS than the models.
 * Scan capture is not simulated. The shift simulation covers every chain of the final netlist.
 * The sensor interface's toggle reset value has a surviving mutant, which no port shows from a
   legal power-up state.

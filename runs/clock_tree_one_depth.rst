@@ -854,15 +854,138 @@ The tree's levels near the macros are 25 to 50 ps apart, so a choice of net alon
 within about 15 ps of its offset at best. A delay cell ahead of a gate tapped at the level above
 would come closer; that is not built.
 
+Release 1.2: build of e5b8534
+=============================
+
+Both clones then built the ECO stages of e5b8534 (the sessions of 2967dc1 with a quoting fix in
+the reroute stage). The stages through ``6_route.odb`` are those of the build of b465cca, whose
+inputs did not change. The ECO's first pass split the same seven leaves and resized the same 39
+as in the build of a4da33c. Its first routing session stopped in pin access as before, and the
+second, on the same input with the five nets of that flop cleared, routed clean::
+
+    [ERROR DRT-1231] Pin gen_lane\[2\].u_lane.u_packer.open_addr\[2\]/SE does not have access point
+    detail_route: DRT-1231 at gen_lane\[2\].u_lane.u_packer.open_addr\[2\]
+    detail_route: 5 nets rerouted
+    [INFO DRT-0199]   Number of violations = 2604.
+    [INFO DRT-0199]   Number of violations = 292.
+    [INFO DRT-0199]   Number of violations = 199.
+    [INFO DRT-0199]   Number of violations = 49.
+    [INFO DRT-0199]   Number of violations = 0.
+
+So the reroute stage found no marker, after either pass. The first pass left setup +2.5 ps and
+hold -7.2 ps on its own extraction, the second pass's hold repair brought hold to +9.6 ps, and
+its leaf step listed two leaves at 70.2 and 70.6 ps at SS that it leaves alone. Every stage
+database, the final DEF, SPEF and GDS and all 22 view files are byte-equal in the two clones
+(``tests/compare_builds.sh``, which writes ``runs/stage_hashes.txt`` and exits 1 on a differing or
+missing file, as it did on a test folder with one stage file changed).
+
+``make signoff THREADS=8`` in clone A, at 97fddc7 (these views committed), passed::
+
+    PASS  clocks       16 of 16 items passed, 929 s
+    PASS  routing      6 of 6 items passed, 1137 s
+    PASS  drc          3 of 3 items passed, 1207 s
+    SIGNOFF PASS dolina_rfl: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+and so did every own check after it: the floorplan check (0 failed), the scan shift simulation of
+the final netlist (``SCAN PASS``), the alarm stall on the RTL and the final netlist (``ALARM
+PASS``), the clock report (``CLOCK REPORT PASS``) and the hand-off check (``check_handoff: PASS``,
+every port within 0.1 ps of flat timing at SS and FF). This build is release 1.2.
+
+.. list-table:: Release 1.1, the build of b465cca and release 1.2
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - b465cca
+     - Release 1.2
+     - Aim
+   * - Two clean builds of one commit
+     - differ after global routing
+     - byte-equal through the views
+     - byte-equal through the views
+     - byte-equal final DEF and views
+   * - core_clk skew at SS, all registers (own clock report)
+     - 102.2 ps
+     - 87.8 ps
+     - 86.6 ps
+     - under 60 ps
+   * - core_clk mean insertion delay at SS (own clock report)
+     - 344.1 ps
+     - 252.2 ps
+     - 251.8 ps
+     - none set
+   * - core_clk median insertion delay at SS
+     - 338 ps (tree stage)
+     - not read
+     - 260 ps (tree stage), 258.8 ps (final)
+     - under 250 ps
+   * - Hold buffers in the final database
+     - 3,693
+     - 2,758
+     - 2,742
+     - under 1,500
+   * - Setup slack at SS, worst mode (sign-off)
+     - +5.4 ps
+     - +9.0 ps
+     - +2.5 ps
+     - positive
+   * - Hold slack, worst corner (FF)
+     - +6.1 ps
+     - +10.1 ps
+     - +9.6 ps
+     - positive
+   * - Clock slew at TT (sign-off)
+     - 50.7 ps
+     - 63.3 ps on 6 pins
+     - 54.4 ps
+     - at most 60 ps
+   * - Port register skew at SS (sign-off)
+     - 16.8 ps
+     - 32.4 ps
+     - 30.7 ps
+     - at most 55.6 ps
+   * - Clock power at TT, workload
+     - 5.38 mW
+     - 3.43 mW
+     - 3.42 mW
+     - lower
+   * - Total power at TT, workload
+     - 64.07 mW
+     - 62.20 mW
+     - 62.19 mW
+     - lower
+   * - Cell area
+     - 11,404.5 um2
+     - 10,885 um2
+     - 10,883.1 um2
+     - lower
+   * - Static IR drop on VDD, VSS and VDDS
+     - 1.30%, 1.15%, 0.47%
+     - 1.11%, 1.40%, 0.47%
+     - 1.11%, 1.40%, 0.47%
+     - 2%
+
+Clock power is the sum over the clock gates and the tree's buffers in sign-off's power report of
+each cell. Setup fell from +9.0 to +2.5 ps, on a path from
+``u_ingest.skid_count_q[1]`` to a parity register of lane 0's ingest entry. The hold buffers by
+class (``runs/hold_causes_release_1_2_final.txt``): staging write data 137, other SRAM inputs 31,
+scan inputs 484, gated bank data 574, ungated register data 13, other 1,503, of which 485 lead on to
+staging write data, 341 to other SRAM inputs, 637 to gated bank data, 29 to ungated register data
+and 11 to clock gate enables. So 994 pad SRAM inputs and 1,211 gated bank data. The SRAMs land
+within 1.5 ps of the build of b465cca's table above. The final median insertion is the median late
+arrival of the 14,998 register clock pins at SS on the final database with its SPEF, without the
+SDC's derates; the specification derived 240 to 280 ps for this tree. The skew, median insertion
+and hold buffer aims stay open in ``signoff/pending``.
+
 What was not run
 ================
 
 No tree was routed but trial I (first build), trial Q (builds of e712ff1 and b69c902) and
-trial R (build of b465cca). The trials' hold buffer counts come from the stage's placement
-parasitics and moved by over 1,000 between small changes, so they rank trees only coarsely. The
-SRAM landing was not measured at the gate after a trial connection. The ECO's leaf split
-(a4da33c) is not built, so no build of the current flow has been signed off. The skew and hold
-buffer aims stay open in ``signoff/pending``, with four different structures tried (the
-builder's tree under the gates in release 1.1 and its three trials in the record "Scan chains by
-clock-gate branch", leaf drivers on LVT buffers, leaf drivers on SLVT buffers with the trim and
-SRAM offsets, and those leaves formed along the scan chains).
+trial R (builds of b465cca and e5b8534). The trials' hold buffer counts come from the stage's
+placement parasitics and moved by over 1,000 between small changes, so they rank trees only
+coarsely. The SRAM landing was timed with the candidate connected for four macros of lane 2 only
+(trial S, stopped), and no delay cell ahead of an SRAM gate was tried. Trial S was not routed. The
+skew, median insertion and hold buffer aims stay open in ``signoff/pending``, with four
+different structures tried (the builder's tree under the gates in release 1.1 and its three
+trials in the record "Scan chains by clock-gate branch", leaf drivers on LVT buffers, leaf drivers
+on SLVT buffers with the trim and SRAM offsets, and those leaves formed along the scan chains).

@@ -248,3 +248,30 @@ row or a failing test.
      - 0 (drc passes)
      - 10,885
      - Clock tree at one depth
+   * - Clock tree at one depth, build of 96c264e (ECO router retried in the stopped session)
+     - ECO reroute, stopped in its third round
+     - +2.5 (ECO's extraction)
+     - 0
+     - -7.2
+     - 0
+     - 837 markers after the ECO, 72 after each reroute round
+     - not read
+     - Clock tree at one depth
+   * - Trial S, SRAM landing timed with each candidate connected
+     - clock tree stage, stopped after four of 18 gates
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - not read
+     - Clock tree at one depth
+   * - Release 1.2, build of e5b8534 (two clones byte-equal)
+     - sign-off (SIGNOFF PASS), every own check passes
+     - +2.5
+     - 0
+     - +9.6
+     - 0
+     - 0 (drc passes)
+     - 10,883.1
+     - Clock tree at one depth
