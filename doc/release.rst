@@ -9,7 +9,9 @@ clone A, ``make signoff THREADS=8`` at 97fddc7 gave SIGNOFF PASS (29 checks pass
 applicable: frozen, antenna, levels, faults, record), and every own check passed after it: the
 floorplan check, the scan shift simulation, the alarm stall, the clock report and the check of the
 hand-off views. The commits after 97fddc7 change documents, records and the pending list, and no
-stage or view. The release run on the release commit is recorded in ``runs/runs.rst``.
+stage or view. On commit 5213066, ``signoff run signoff/dolina_rfl.toml --release`` in that clone
+gave SIGNOFF PASS, with 30 checks passed (the record check among them) and four not applicable
+(frozen, antenna, levels, faults).
 
 Release 1.2 replaces release 1.1 (commit c03f8ba), whose clean rebuild fails ``rebuilt``: its timing
 models differed in about 96 entries each and its integration SDCs in the reference register's

@@ -889,7 +889,11 @@ missing file, as it did on a test folder with one stage file changed).
 and so did every own check after it: the floorplan check (0 failed), the scan shift simulation of
 the final netlist (``SCAN PASS``), the alarm stall on the RTL and the final netlist (``ALARM
 PASS``), the clock report (``CLOCK REPORT PASS``) and the hand-off check (``check_handoff: PASS``,
-every port within 0.1 ps of flat timing at SS and FF). This build is release 1.2.
+every port within 0.1 ps of flat timing at SS and FF). This build is release 1.2. On the release
+commit 5213066, which adds only documents, records and the pending list, the release run passed::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS dolina_rfl: 30 passed; not applicable: frozen, antenna, levels, faults
 
 .. list-table:: Release 1.1, the build of b465cca and release 1.2
    :header-rows: 1

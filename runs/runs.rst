@@ -275,3 +275,12 @@ row or a failing test.
      - 0 (drc passes)
      - 10,883.1
      - Clock tree at one depth
+   * - Release 1.2, ``signoff run --release`` on 5213066 (build of e5b8534)
+     - sign-off (SIGNOFF PASS, 30 passed)
+     - +2.5
+     - 0
+     - +9.6
+     - 0
+     - 0 (drc passes)
+     - 10,883.1
+     - Clock tree at one depth

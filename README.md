@@ -17,7 +17,9 @@ The block passes sign-off, and its hand-off views pass their own check. Release 
 commit e5b8534, whose views were committed in 97fddc7. Two clean clones built it side by side, and
 every stage database, the final DEF, SPEF and GDS and all 22 view files came out byte-equal
 (`runs/stage_hashes.txt`, written by `tests/compare_builds.sh`). `make signoff THREADS=8` in one of
-them gave SIGNOFF PASS (29 checks passed, five not applicable), and every own check passed. The
+them gave SIGNOFF PASS (29 checks passed, five not applicable), and every own check passed. On
+commit 5213066, `signoff run signoff/dolina_rfl.toml --release` gave SIGNOFF PASS (30 passed, four
+not applicable). The
 release note is `doc/release.rst`, and the record "Clock tree at one depth" tells how the block got
 there. Release 1.2 replaces release 1.1 (commit c03f8ba), which signed off in its own build but
 fails `rebuilt` when rebuilt from a clean checkout.
@@ -107,7 +109,7 @@ placement (which stops on an unconstrained endpoint, a constraint that matches n
 illegal macro or an unconnected supply, and then holds the placed design to the floorplan and
 scan targets), the check that `signoff/power_sources.toml` matches the power grid,
 `signoff run --early` on the placed database, and the clock report and the floorplan check on
-their bad inputs. CI took about 10 minutes from a clean clone of 829ee63.
+their bad inputs. CI took about 18 minutes from a clean clone of 5213066, beside a sign-off run.
 
 `make finish` adds the clock tree (leaf drivers, the builder's tree over them, the trim and the
 SRAM clock gates, as `flow/cts.tcl` and the specification's Clock tree explain), global and detailed routing (which stops on a global-route overflow,
