@@ -19,17 +19,16 @@ every stage database, the final DEF, SPEF and GDS and all 22 view files came out
 (`runs/stage_hashes.txt`, written by `tests/compare_builds.sh`). `make signoff THREADS=8` in one of
 them gave SIGNOFF PASS (29 checks passed, five not applicable), and every own check passed. On
 commit 5213066, `signoff run signoff/dolina_rfl.toml --release` gave SIGNOFF PASS (30 passed, four
-not applicable). The
-release note is `doc/release.rst`, and the record "Clock tree at one depth" tells how the block got
-there. Release 1.2 replaces release 1.1 (commit c03f8ba), which signed off in its own build but
+not applicable). The release note is `doc/release.rst`, and the record "Clock tree at one depth"
+tells how the block got there. Release 1.2 replaces release 1.1 (commit c03f8ba), which signed off in its own build but
 fails `rebuilt` when rebuilt from a clean checkout.
 
 Against release 1.1, the clock tree is new: every register sits one leaf driver below the
 builder's tree, with a gate copy per leaf, and each leaf is a run of consecutive places on one scan
 chain. The mean `core_clk` insertion delay at SS fell from 344.1 to 251.8 ps, skew from 102.2 to
 86.6 ps, hold buffers from 3,693 to 2,742, clock power from 5.38 to 3.42 mW and total power from
-64.07 to 62.19 mW. The aims of release 1.2's job for skew (60 ps), median insertion delay (250 ps)
-and hold buffers (1,500) are not met and stay in `signoff/pending` with their figures.
+64.07 to 62.19 mW. Release 1.2's aims for skew (60 ps), median insertion delay (250 ps) and hold
+buffers (1,500) are not met and stay in `signoff/pending` with their figures.
 
 The RTL is frozen at commit 1b8aa09 ("Serve the arbiter's lane from the last-picked register"),
 with one change since, for a reason from the power report: a clock gate in front of every SRAM
