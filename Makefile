@@ -1,8 +1,17 @@
-# dolina_rfl: synthesis, place and route, hand-off views and sign-off
+# dolina_rfl and its four-lane derivative dolina_rfl4 (make DESIGN=dolina_rfl4): synthesis,
+# place and route, hand-off views and sign-off
 
-DESIGN   := dolina_rfl
+DESIGN   ?= dolina_rfl
 THREADS  ?= 8
+ifeq ($(DESIGN),dolina_rfl)
 BUILD    ?= build
+POWER_SOURCES := signoff/power_sources.toml
+else ifeq ($(DESIGN),dolina_rfl4)
+BUILD    ?= build/dolina_rfl4
+POWER_SOURCES := signoff/dolina_rfl4_power_sources.toml
+else
+$(error DESIGN is dolina_rfl or dolina_rfl4)
+endif
 SYNTH    := $(BUILD)/synth
 PNR      := $(BUILD)/pnr
 VIEWS    := $(BUILD)/views
@@ -12,7 +21,7 @@ NETLIST  ?= $(SYNTH)/$(DESIGN).v
 OPENROAD := openroad -no_init -exit -threads $(THREADS)
 YOSYS    := yosys
 
-export THREADS NETLIST
+export DESIGN THREADS NETLIST
 export SOURCE_DATE_EPOCH ?= $(shell git log -1 --format=%ct 2>/dev/null || echo 0)
 export BUILD_DIR := $(abspath $(BUILD))
 export SDC_FUNC ?= constraints/func.sdc
@@ -139,7 +148,7 @@ signoff: finish views power-sources
 	tests/alarm_stall.sh $(VIEWS)/$(DESIGN).v $(BUILD)/alarm_stall
 	CLOCK_DB=$(PNR)/6_final.odb $(OPENROAD) tests/clock_report.tcl > $(BUILD)/logs/clock_report.log 2>&1 \
 		|| { tail -20 $(BUILD)/logs/clock_report.log; exit 1; }
-	tests/record_runs.py $(SIGNOFF) $(BUILD)
+	tests/record_runs.py $(SIGNOFF) $(BUILD) $(DESIGN)
 	$(MAKE) check-handoff
 
 # Droop alarm stall on the RTL and on a netlist: the final one, or NETLIST=... given on the command line
@@ -152,8 +161,8 @@ alarm-stall:
 power-sources: pdn
 	@POWER_SOURCES=$(BUILD)/power_sources.toml $(OPENROAD) flow/power_sources.tcl > $(BUILD)/logs/power_sources.log 2>&1 \
 		|| { tail -5 $(BUILD)/logs/power_sources.log; exit 1; }
-	@diff -q $(BUILD)/power_sources.toml signoff/power_sources.toml \
-		|| { echo "signoff/power_sources.toml differs from the power grid: run flow/power_sources.tcl"; exit 1; }
+	@diff -q $(BUILD)/power_sources.toml $(POWER_SOURCES) \
+		|| { echo "$(POWER_SOURCES) differs from the power grid: run flow/power_sources.tcl"; exit 1; }
 
 clean-pnr:
 	rm -rf $(PNR)

@@ -1,4 +1,4 @@
-# Floorplan of dolina_rfl: outline, macro bands, sensor, keep-outs, taps and pins
+# Floorplan: outline, macro bands, sensor, keep-outs, taps and pins
 
 source [file join [file dirname [info script]] setup.tcl]
 
@@ -24,11 +24,11 @@ read_checked_sdc $sdc_func
 check_constraints func
 
 # Outline
-# The outline was fixed at RTL freeze in whole sites and rows: 4,204 sites by 596 rows
-# (227.016 x 160.92 um), which holds the cells, taps and macros of that netlist at 50% in a
-# die of 231.336 x 165.24 um, 1:1.4 to the grid. The share that the netlist's cells and
-# macros take is printed, and the floorplan check holds the starting utilization, taps
-# included, once the taps stand.
+# Each configuration's outline is fixed in whole sites and rows, and holds the cells, taps
+# and macros of its netlist at 50% in a die of 1:1.4 to the grid: the block's 4,204 sites by
+# 596 rows (227.016 x 160.92 um) since RTL freeze, the derivative's 4,806 by 682
+# (259.524 x 184.14 um). The share that the netlist's cells and macros take is printed, and
+# the floorplan check holds the starting utilization, taps included, once the taps stand.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -40,8 +40,7 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set sites 4204
-set rows 596
+lassign [dict get {dolina_rfl {4204 596} dolina_rfl4 {4806 682}} $design] sites rows
 set site_width 0.054
 set row_height 0.270
 set core_width [expr {$sites * $site_width}]
@@ -53,7 +52,7 @@ puts [format "Cells %.0f um2, macros %.0f um2, core %.0f um2, %.2f%% used" $cell
 proc lane_macro {lane unit} {
     foreach inst [[ord::get_db_block] getInsts] {
         set name [string map {\\ {}} [$inst getName]]
-        if {$name eq "gen_lane\[$lane\].u_lane.u_$unit.u_macro"} {
+        if {$name eq "${::block_prefix}gen_lane\[$lane\].u_lane.u_$unit.u_macro"} {
             return $inst
         }
     }
@@ -306,7 +305,7 @@ foreach inst [$block getInsts] {
     set sum_y [expr {$sum_y + $pins * [dbu [expr {([$box yMin] + [$box yMax]) / 2}]]}]
     incr sum_pins $pins
 }
-set sensor [$block findInst u_sensor]
+set sensor [$block findInst ${block_prefix}u_sensor]
 set sensor_size [dbu [[$sensor getMaster] getWidth]]
 set sensor_x [expr {$sum_x / $sum_pins - $sensor_size / 2.0}]
 set sensor_y [expr {$sum_y / $sum_pins - $sensor_size / 2.0}]
@@ -320,7 +319,7 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         continue
     }
-    if {[string match {gen_lane*u_lane.*} [string map {\\ {}} [$inst getName]]]} {
+    if {[string match "${block_prefix}gen_lane*u_lane.*" [string map {\\ {}} [$inst getName]]]} {
         set box [$inst getBBox]
         set lane_x [expr {$lane_x + [dbu [expr {([$box xMin] + [$box xMax]) / 2}]]}]
         set lane_y [expr {$lane_y + [dbu [expr {([$box yMin] + [$box yMax]) / 2}]]}]

@@ -1,16 +1,16 @@
-# Power grid of dolina_rfl: VDD and VSS mesh up to M9, and the sensor's own VDDS
+# Power grid: VDD and VSS mesh up to M9, and the sensor's own VDDS
 
 source [file join [file dirname [info script]] setup.tcl]
 
 read_kit
 read_db [pnr_dir]/2_floorplan.odb
 set block [ord::get_db_block]
-set sensor [$block findInst u_sensor]
+set sensor [$block findInst ${block_prefix}u_sensor]
 
 # Supply nets
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-add_global_connection -net VDDS -inst_pattern {^u_sensor$} -pin_pattern {^VDDS$} -power
+add_global_connection -net VDDS -inst_pattern "^[string map {. \\.} $block_prefix]u_sensor\$" -pin_pattern {^VDDS$} -power
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDDS
 

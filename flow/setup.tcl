@@ -1,6 +1,5 @@
 # Design, kit and corner settings, shared by Yosys and OpenROAD
 
-set design dolina_rfl
 set project_root [file normalize [file join [file dirname [info script]] ..]]
 
 proc env_or {name default} {
@@ -13,7 +12,13 @@ proc env_or {name default} {
 set build_dir [file normalize [env_or BUILD_DIR $project_root/build]]
 set views_dir [file normalize [env_or VIEWS_DIR $project_root/views]]
 set threads [env_or THREADS 4]
-set lanes [env_or LANES 3]
+
+# Configuration
+# The four-lane derivative holds the block as u_rfl, so its flat instance names carry
+# that prefix.
+set design [env_or DESIGN dolina_rfl]
+set lanes [dict get {dolina_rfl 3 dolina_rfl4 4} $design]
+set block_prefix [dict get {dolina_rfl {} dolina_rfl4 u_rfl.} $design]
 
 # Kit
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
@@ -173,8 +178,8 @@ set core_period_ps 1111
 # set_max_delay at the pin, and the synchroniser's first stage shows as unconstrained.
 # Sign-off times that bound from the pin. The names differ from the SDC's own variables,
 # which read_sdc sets at the top level.
-set unclocked_alarm_pin u_sensor/droop_alarm
-set unclocked_alarm_stage u_ingest.u_alarm_sync.meta/D
+set unclocked_alarm_pin ${block_prefix}u_sensor/droop_alarm
+set unclocked_alarm_stage ${block_prefix}u_ingest.u_alarm_sync.meta/D
 
 proc read_checked_sdc {file} {
     tee -variable messages -quiet [list read_sdc $file]

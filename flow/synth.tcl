@@ -1,4 +1,4 @@
-# Yosys synthesis of dolina_rfl at the slow corner
+# Yosys synthesis of the block or its four-lane derivative at the slow corner
 
 yosys -import
 source [file join [file dirname [info script]] setup.tcl]
@@ -15,7 +15,9 @@ foreach lib [corner_libs slow] {
 }
 
 # RTL
-read_slang --top $design -G LANES=$lanes --ignore-assertions {*}$rtl_files
+# The four-lane top sets the block's lane count itself
+set top_parameters [expr {$design eq "dolina_rfl" ? [list -G LANES=$lanes] : {}}]
+read_slang --top $design {*}$top_parameters --ignore-assertions {*}$rtl_files
 setattr -unset init
 hierarchy -check -top $design
 

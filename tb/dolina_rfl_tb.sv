@@ -1,13 +1,21 @@
 `timescale 1ns/1ps
 
-// Self-checking top-level testbench of dolina_rfl, one run per +test=NAME
+// Design top and lane count
+`ifndef RFL_TOP
+`define RFL_TOP dolina_rfl
+`endif
+`ifndef RFL_LANES
+`define RFL_LANES 3
+`endif
+
+// Self-checking top-level testbench of dolina_rfl and its four-lane build, one run per +test=NAME
 module dolina_rfl_tb;
   import rfl_model_pkg::*;
   import rfl_tb_pkg::*;
 
-  // Lane count of the design's default build, and its throughput floor (0.5 beats a cycle with three lanes)
-  localparam int Lanes = 3;
-  localparam int ThroughputLimit = 500;
+  // Throughput floor: 0.5 output beats a cycle with three lanes, 0.7 with four
+  localparam int Lanes = `RFL_LANES;
+  localparam int ThroughputLimit = (Lanes > 3) ? 700 : 500;
   localparam real RingPeriod = 8.0;
   localparam real RefPeriod = 10.0;
   localparam real ResetMinimum = 80.0;
@@ -62,7 +70,7 @@ module dolina_rfl_tb;
   wire ring_out_valid;
   wire ring_out_start;
 
-  dolina_rfl dut (
+  `RFL_TOP dut (
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
     .ring_clk(ring_clk),
@@ -238,6 +246,10 @@ module dolina_rfl_tb;
   initial begin
     failures = 0;
     configure();
+    if (Lanes < 3 || Lanes > 4) begin
+      fail($sformatf("bench: RFL_LANES is %0d, the bench drives three or four lanes", Lanes));
+      finish_run();
+    end
     rng = new(seed);
     for (int l = 0; l < Lanes; l++)
       agent[l] = new(l);
@@ -2081,7 +2093,7 @@ module dolina_rfl_tb;
           fail("bench: no schema write away from a core edge in six tries");
           continue;
         end
-        g = new(column, 7, column.level[0].base + 4 * (offset + 1), 4);
+        g = new(column, 7, column.level[0].base + longint'(4 * (offset + 1)), 4);
         g.race(later);
         agent[0].add_group(g);
         place_beat(agent[0].take_header(), access + offset);
@@ -2366,17 +2378,22 @@ module dolina_rfl_tb;
     for (int l = 0; l < Lanes; l++)
       errors_credit_turns(l, pair, 3);
 
-    // Data beats for a lane without a group
+    // Data beats for lane 3: a three-lane build drops them without a count, a four-lane build counts them. Its
+    // lane 3 first ends a group normally, since after the abandoned group above it would drop and credit them.
+    if (Lanes > 3) begin
+      column = new(flat, 0, 0, 0, 0);
+      column.fill_random(rng, 8, flat_shape(16));
+      g = new(column, 0, 0, 8);
+      agent[Lanes - 1].add_group(g);
+      wait_idle("lane 3 group");
+      protocol[Lanes - 1] += 2;
+    end
     b = new(KindLeaves, 0, {8{32'hBAD0_0001}});
     b.lane = 3;
     inject.push_back(b);
     b = new(KindOffsets, 0, {8{32'hBAD0_0002}});
     b.lane = 3;
     inject.push_back(b);
-
-    // A three-lane build drops lane 3 beats without a count
-    if (Lanes > 3)
-      protocol[Lanes - 1] += 2;
 
     // Over credit: leaves fill their region while the offsets are held back
     column = new(flat, 0, 0, 0, 0);

@@ -5,9 +5,23 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
+# Design top and lane count: RFL_TOP, else the make DESIGN, else dolina_rfl. A derivative top wraps
+# dolina_rfl as u_rfl and builds under build/TOP/.
+top=${RFL_TOP:-${DESIGN:-dolina_rfl}}
+case $top in
+    dolina_rfl4) lanes=${RFL_LANES:-4} ;;
+    *) lanes=${RFL_LANES:-3} ;;
+esac
+build=build
+defines="-DRFL_TOP=$top -DRFL_LANES=$lanes"
+if [ "$top" != dolina_rfl ]; then
+    build=build/$top
+    defines="$defines -DRFL_WRAPPED"
+fi
+
 # Arguments: [NETLIST] [OUT]
-netlist=${1:-build/views/dolina_rfl.v}
-work=${2:-build/alarm_stall}
+netlist=${1:-$build/views/$top.v}
+work=${2:-$build/alarm_stall}
 
 fail() {
     echo "ALARM FAIL: $*"
@@ -39,18 +53,19 @@ for file in "$models"/asap7sc7p5t_*_RVT_TT_*.v; do
     done
 done
 
-# Taps, fill and decaps have no ports and no model
-grep -oE '^ *(TAPCELL|FILLER|DECAP)[A-Za-z0-9_]*' "$netlist" | sort -u | while read -r cell; do
+# Taps, fill and decaps have no ports and no model. A synthesis netlist has none, and grep's status
+# would end the script under pipefail.
+{ grep -oE '^ *(TAPCELL|FILLER|DECAP)[A-Za-z0-9_]*' "$netlist" || true; } | sort -u | while read -r cell; do
     echo "module $cell (); endmodule"
 done > "$work/cells/physical_cells.v"
 
 macros="sim/fakeram7_256x34.sv sim/fakeregfile_128x64.sv sim/fakeram7_64x256.sv sim/thermal_droop_sensor.sv"
 
 # Constant part-selects in always_comb only draw a sensitivity note from Icarus
-iverilog -g2012 -gsupported-assertions -o "$work/rtl.vvp" -s alarm_stall_tb \
+iverilog -g2012 -gsupported-assertions $defines -o "$work/rtl.vvp" -s alarm_stall_tb \
     tests/scan_shift_pkg.sv sim/*.sv rtl/*.sv tests/alarm_stall_tb.sv > "$work/rtl_build.log" 2>&1 \
     || { grep -v "sorry: constant selects" "$work/rtl_build.log" | tail -20; fail "RTL build"; }
-iverilog -g2012 -DNETLIST -o "$work/netlist.vvp" -s alarm_stall_tb \
+iverilog -g2012 -DNETLIST $defines -o "$work/netlist.vvp" -s alarm_stall_tb \
     tests/scan_shift_pkg.sv $macros "$work"/cells/*.v "$netlist" tests/alarm_stall_tb.sv \
     > "$work/netlist_build.log" 2>&1 || { tail -20 "$work/netlist_build.log"; fail "netlist build"; }
 

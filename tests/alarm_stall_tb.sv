@@ -1,11 +1,24 @@
 `timescale 1ns/1ps
 
+// Design top and lane count. A top other than dolina_rfl wraps it as u_rfl (+define+RFL_WRAPPED).
+`ifndef RFL_TOP
+`define RFL_TOP dolina_rfl
+`endif
+`ifndef RFL_LANES
+`define RFL_LANES 3
+`endif
+`ifdef RFL_WRAPPED
+`define RFL_CORE dut.u_rfl
+`else
+`define RFL_CORE dut
+`endif
+
 // Droop alarm stall of dolina_rfl on the RTL, or on a netlist with +define+NETLIST: window writes and
 // s_axis_tready counted in core edges from the alarm's rise, against the six that are allowed
 module alarm_stall_tb;
     import rfl_tb_pkg::sensor_alarm;
 
-    localparam int Lanes = 3;
+    localparam int Lanes = `RFL_LANES;
     localparam int Windows = 4 * Lanes;
     localparam int Limit = 6;
     localparam int BeatsPerLane = 32;
@@ -48,7 +61,7 @@ module alarm_stall_tb;
     always #4 ring_clk = ~ring_clk;
     always #5 ref_clk = ~ref_clk;
 
-    dolina_rfl dut (
+    `RFL_TOP dut (
         .core_clk             (core_clk),
         .core_rst_n           (core_rst_n),
         .ring_clk             (ring_clk),
@@ -82,10 +95,32 @@ module alarm_stall_tb;
         .ring_out_start       (ring_out_start)
     );
 
-    // Window writes at the macro pins: three offset windows and the leaf window of each lane
+    // Window writes at the macro pins: three offset windows and the leaf window of each lane. The netlist
+    // is flattened, so its instance names are escaped and each lane is spelt out.
     logic [Windows-1:0] writes;
 
 `ifdef NETLIST
+`ifdef RFL_WRAPPED
+    assign writes[0]  = dut.\u_rfl.gen_lane[0].u_lane.u_offset0.u_macro .ce_in & dut.\u_rfl.gen_lane[0].u_lane.u_offset0.u_macro .we_in;
+    assign writes[1]  = dut.\u_rfl.gen_lane[0].u_lane.u_offset1.u_macro .ce_in & dut.\u_rfl.gen_lane[0].u_lane.u_offset1.u_macro .we_in;
+    assign writes[2]  = dut.\u_rfl.gen_lane[0].u_lane.u_offset2.u_macro .ce_in & dut.\u_rfl.gen_lane[0].u_lane.u_offset2.u_macro .we_in;
+    assign writes[3]  = dut.\u_rfl.gen_lane[0].u_lane.u_leaf.u_macro .wen_in;
+    assign writes[4]  = dut.\u_rfl.gen_lane[1].u_lane.u_offset0.u_macro .ce_in & dut.\u_rfl.gen_lane[1].u_lane.u_offset0.u_macro .we_in;
+    assign writes[5]  = dut.\u_rfl.gen_lane[1].u_lane.u_offset1.u_macro .ce_in & dut.\u_rfl.gen_lane[1].u_lane.u_offset1.u_macro .we_in;
+    assign writes[6]  = dut.\u_rfl.gen_lane[1].u_lane.u_offset2.u_macro .ce_in & dut.\u_rfl.gen_lane[1].u_lane.u_offset2.u_macro .we_in;
+    assign writes[7]  = dut.\u_rfl.gen_lane[1].u_lane.u_leaf.u_macro .wen_in;
+    assign writes[8]  = dut.\u_rfl.gen_lane[2].u_lane.u_offset0.u_macro .ce_in & dut.\u_rfl.gen_lane[2].u_lane.u_offset0.u_macro .we_in;
+    assign writes[9]  = dut.\u_rfl.gen_lane[2].u_lane.u_offset1.u_macro .ce_in & dut.\u_rfl.gen_lane[2].u_lane.u_offset1.u_macro .we_in;
+    assign writes[10] = dut.\u_rfl.gen_lane[2].u_lane.u_offset2.u_macro .ce_in & dut.\u_rfl.gen_lane[2].u_lane.u_offset2.u_macro .we_in;
+    assign writes[11] = dut.\u_rfl.gen_lane[2].u_lane.u_leaf.u_macro .wen_in;
+
+    if (Lanes > 3) begin : g_lane3
+        assign writes[12] = dut.\u_rfl.gen_lane[3].u_lane.u_offset0.u_macro .ce_in & dut.\u_rfl.gen_lane[3].u_lane.u_offset0.u_macro .we_in;
+        assign writes[13] = dut.\u_rfl.gen_lane[3].u_lane.u_offset1.u_macro .ce_in & dut.\u_rfl.gen_lane[3].u_lane.u_offset1.u_macro .we_in;
+        assign writes[14] = dut.\u_rfl.gen_lane[3].u_lane.u_offset2.u_macro .ce_in & dut.\u_rfl.gen_lane[3].u_lane.u_offset2.u_macro .we_in;
+        assign writes[15] = dut.\u_rfl.gen_lane[3].u_lane.u_leaf.u_macro .wen_in;
+    end
+`else
     assign writes[0]  = dut.\gen_lane[0].u_lane.u_offset0.u_macro .ce_in & dut.\gen_lane[0].u_lane.u_offset0.u_macro .we_in;
     assign writes[1]  = dut.\gen_lane[0].u_lane.u_offset1.u_macro .ce_in & dut.\gen_lane[0].u_lane.u_offset1.u_macro .we_in;
     assign writes[2]  = dut.\gen_lane[0].u_lane.u_offset2.u_macro .ce_in & dut.\gen_lane[0].u_lane.u_offset2.u_macro .we_in;
@@ -98,24 +133,23 @@ module alarm_stall_tb;
     assign writes[9]  = dut.\gen_lane[2].u_lane.u_offset1.u_macro .ce_in & dut.\gen_lane[2].u_lane.u_offset1.u_macro .we_in;
     assign writes[10] = dut.\gen_lane[2].u_lane.u_offset2.u_macro .ce_in & dut.\gen_lane[2].u_lane.u_offset2.u_macro .we_in;
     assign writes[11] = dut.\gen_lane[2].u_lane.u_leaf.u_macro .wen_in;
+`endif
 `else
-    assign writes[0]  = dut.gen_lane[0].u_lane.u_offset0.u_macro.ce_in & dut.gen_lane[0].u_lane.u_offset0.u_macro.we_in;
-    assign writes[1]  = dut.gen_lane[0].u_lane.u_offset1.u_macro.ce_in & dut.gen_lane[0].u_lane.u_offset1.u_macro.we_in;
-    assign writes[2]  = dut.gen_lane[0].u_lane.u_offset2.u_macro.ce_in & dut.gen_lane[0].u_lane.u_offset2.u_macro.we_in;
-    assign writes[3]  = dut.gen_lane[0].u_lane.u_leaf.u_macro.wen_in;
-    assign writes[4]  = dut.gen_lane[1].u_lane.u_offset0.u_macro.ce_in & dut.gen_lane[1].u_lane.u_offset0.u_macro.we_in;
-    assign writes[5]  = dut.gen_lane[1].u_lane.u_offset1.u_macro.ce_in & dut.gen_lane[1].u_lane.u_offset1.u_macro.we_in;
-    assign writes[6]  = dut.gen_lane[1].u_lane.u_offset2.u_macro.ce_in & dut.gen_lane[1].u_lane.u_offset2.u_macro.we_in;
-    assign writes[7]  = dut.gen_lane[1].u_lane.u_leaf.u_macro.wen_in;
-    assign writes[8]  = dut.gen_lane[2].u_lane.u_offset0.u_macro.ce_in & dut.gen_lane[2].u_lane.u_offset0.u_macro.we_in;
-    assign writes[9]  = dut.gen_lane[2].u_lane.u_offset1.u_macro.ce_in & dut.gen_lane[2].u_lane.u_offset1.u_macro.we_in;
-    assign writes[10] = dut.gen_lane[2].u_lane.u_offset2.u_macro.ce_in & dut.gen_lane[2].u_lane.u_offset2.u_macro.we_in;
-    assign writes[11] = dut.gen_lane[2].u_lane.u_leaf.u_macro.wen_in;
+    for (genvar l = 0; l < Lanes; l++) begin : g_window
+        assign writes[4*l]     = `RFL_CORE.gen_lane[l].u_lane.u_offset0.u_macro.ce_in & `RFL_CORE.gen_lane[l].u_lane.u_offset0.u_macro.we_in;
+        assign writes[4*l + 1] = `RFL_CORE.gen_lane[l].u_lane.u_offset1.u_macro.ce_in & `RFL_CORE.gen_lane[l].u_lane.u_offset1.u_macro.we_in;
+        assign writes[4*l + 2] = `RFL_CORE.gen_lane[l].u_lane.u_offset2.u_macro.ce_in & `RFL_CORE.gen_lane[l].u_lane.u_offset2.u_macro.we_in;
+        assign writes[4*l + 3] = `RFL_CORE.gen_lane[l].u_lane.u_leaf.u_macro.wen_in;
+    end
 `endif
 
     function automatic string window_name(int index);
         string names [4] = '{"u_offset0", "u_offset1", "u_offset2", "u_leaf"};
+`ifdef RFL_WRAPPED
+        return $sformatf("u_rfl.gen_lane[%0d].u_lane.%s.u_macro", index / 4, names[index % 4]);
+`else
         return $sformatf("gen_lane[%0d].u_lane.%s.u_macro", index / 4, names[index % 4]);
+`endif
     endfunction
 
     // Edge bookkeeping, with edge 1 the first core edge after the alarm rises and edge 0 the one before

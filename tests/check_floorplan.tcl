@@ -97,7 +97,9 @@ foreach inst [$block getInsts] {
     }
 }
 # Five SRAMs a lane: three offset windows, a leaf window and a staging buffer
-set lanes [setting LANES 3]
+set design [setting DESIGN dolina_rfl]
+set lanes [dict get {dolina_rfl 3 dolina_rfl4 4} $design]
+set block_prefix [dict get {dolina_rfl {} dolina_rfl4 u_rfl.} $design]
 set expected_macros [expr {5 * $lanes + 1}]
 result [expr {[llength $macros] == $expected_macros}] \
     "[llength $macros] macros ([expr {5 * $lanes}] SRAMs for $lanes lanes and the sensor)"
@@ -150,7 +152,7 @@ result [expr {$cells > 0 && $slvt_share <= 35.0}] \
     [format "SLVT share %.1f%% of %d cells, 35%% at most" $slvt_share $cells]
 
 # Sensor halo and position
-set sensor [$block findInst u_sensor]
+set sensor [$block findInst ${block_prefix}u_sensor]
 set sensor_box [$sensor getBBox]
 set halo [expr {round(3.0 * $dbu)}]
 set keep_out [list [expr {[$sensor_box xMin] - $halo}] [expr {[$sensor_box yMin] - $halo}] \
@@ -168,7 +170,7 @@ foreach inst [$block getInsts] {
         && [$box yMax] > [lindex $keep_out 1] && [$box yMin] < [lindex $keep_out 3]} {
         lappend intruders [$inst getName]
     }
-    if {![[$inst getMaster] isBlock] && [string match {gen_lane*u_lane.*} [string map {\\ {}} [$inst getName]]]} {
+    if {![[$inst getMaster] isBlock] && [string match "${block_prefix}gen_lane*u_lane.*" [string map {\\ {}} [$inst getName]]]} {
         set lane_x [expr {$lane_x + [um [expr {([$box xMin] + [$box xMax]) / 2.0}]]}]
         set lane_y [expr {$lane_y + [um [expr {([$box yMin] + [$box yMax]) / 2.0}]]}]
         incr lane_cells

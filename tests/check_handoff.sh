@@ -4,6 +4,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 build=${BUILD_DIR:-build}
 threads=${THREADS:-4}
+design=${DESIGN:-dolina_rfl}
 views=$build/views
 work=$build/handoff
 mkdir -p "$work"
@@ -31,8 +32,8 @@ for case in moved_pin:"pin layers and places" blocked_track:"no M7 obstruction w
     name=${case%%:*}
     expected=${case#*:}
     lef=$work/bad_$name.lef
-    sed -f "tests/cases/handoff_$name.sed" "$views/dolina_rfl.lef" > "$lef"
-    if cmp -s "$lef" "$views/dolina_rfl.lef"; then
+    sed -f "tests/cases/handoff_$name.sed" "$views/$design.lef" > "$lef"
+    if cmp -s "$lef" "$views/$design.lef"; then
         echo "FAIL  bad input $name: the sed script changed nothing"
         status=1
         continue
@@ -57,10 +58,10 @@ mkdir -p "$bad_views"
 for file in "$views"/*; do
     ln -s "$(cd "$(dirname "$file")" && pwd)/$(basename "$file")" "$bad_views/"
 done
-rm "$bad_views/dolina_rfl_ss.lib"
-awk -f tests/cases/handoff_loose_setup.awk "$views/dolina_rfl_ss.lib" > "$bad_views/dolina_rfl_ss.lib"
+rm "$bad_views/${design}_ss.lib"
+awk -f tests/cases/handoff_loose_setup.awk "$views/${design}_ss.lib" > "$bad_views/${design}_ss.lib"
 expected="slow: setup slack of every input"
-if cmp -s "$bad_views/dolina_rfl_ss.lib" "$views/dolina_rfl_ss.lib"; then
+if cmp -s "$bad_views/${design}_ss.lib" "$views/${design}_ss.lib"; then
     echo "FAIL  bad input loose_setup: the awk script changed nothing"
     status=1
 elif HANDOFF_STEP=model HANDOFF_CORNER=slow HANDOFF_VIEWS=$bad_views openroad_run > "$work/bad_loose_setup.log" 2>&1; then

@@ -1,4 +1,4 @@
-# Hand-off views of dolina_rfl held against the final netlist, DEF and flat timing
+# Hand-off views held against the final netlist, DEF and flat timing
 
 source [file join [file dirname [info script]] .. flow setup.tcl]
 source [file join [file dirname [info script]] .. flow reserved_tracks.tcl]

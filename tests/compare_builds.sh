@@ -1,16 +1,17 @@
 #!/bin/bash
 # Hashes of every stage database, the final DEF, SPEF and GDS and every view of two build
-# folders, in the form of runs/stage_hashes.txt; exits 1 when a file differs or is missing
+# folders of one design, in the form of runs/stage_hashes.txt; exits 1 when a file differs or is missing
 set -euo pipefail
 
-if [ $# -ne 2 ]; then
-    echo "usage: $0 BUILD_A BUILD_B" >&2
+if [ $# -lt 2 ] || [ $# -gt 3 ]; then
+    echo "usage: $0 BUILD_A BUILD_B [DESIGN]" >&2
     exit 2
 fi
 first=$1
 second=$2
+design=${3:-dolina_rfl}
 
-files=(synth/dolina_rfl.v)
+files=("synth/$design.v")
 for stage in 2_floorplan 3_pdn 4_place 5_cts_tree 5_cts 6_global 6_route 6_eco 6_eco_drc 6_eco2 \
         6_eco2_drc 6_final; do
     files+=("pnr/$stage.odb")

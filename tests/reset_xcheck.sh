@@ -3,13 +3,17 @@
 set -e
 
 cd "$(dirname "$0")/.."
+
+# Design top: RFL_TOP, else the make DESIGN, else dolina_rfl; a derivative builds under build/TOP/
+top=${RFL_TOP:-${DESIGN:-dolina_rfl}}
 out=build/xcheck
+[ "$top" = dolina_rfl ] || out=build/$top/xcheck
 mkdir -p "$out"
 
 command -v iverilog >/dev/null || { echo "XCHECK FAIL iverilog not installed"; exit 1; }
 
 # Constant part-selects in always_comb only draw a sensitivity note from Icarus
-iverilog -g2012 -gsupported-assertions -o "$out/xcheck.vvp" -s reset_xcheck_tb \
+iverilog -g2012 -gsupported-assertions -DRFL_TOP="$top" -o "$out/xcheck.vvp" -s reset_xcheck_tb \
     tests/reset_xcheck_pkg.sv sim/*.sv rtl/*.sv tests/reset_xcheck_tb.sv > "$out/build.log" 2>&1 \
     || { grep -v "sorry: constant selects" "$out/build.log"; echo "XCHECK FAIL build"; exit 1; }
 

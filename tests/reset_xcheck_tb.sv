@@ -1,5 +1,10 @@
 `timescale 1ns/1ps
 
+// Design top
+`ifndef RFL_TOP
+`define RFL_TOP dolina_rfl
+`endif
+
 // Four-state check that no control output of dolina_rfl is unknown once its resets have acted.
 // Every flop and memory starts at X in Icarus. With +no_reset the resets stay high, so the
 // check must fail; that is its test on a bad input.
@@ -33,7 +38,7 @@ module reset_xcheck_tb;
   always #4 ring_clk = ~ring_clk;
   always #5 ref_clk = ~ref_clk;
 
-  dolina_rfl dut (
+  `RFL_TOP dut (
       .core_clk             (core_clk),
       .core_rst_n           (core_rst_n),
       .ring_clk             (ring_clk),

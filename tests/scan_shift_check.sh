@@ -5,10 +5,15 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
+# Design top: RFL_TOP, else the make DESIGN, else dolina_rfl; a derivative builds under build/TOP/
+top=${RFL_TOP:-${DESIGN:-dolina_rfl}}
+build=build
+[ "$top" = dolina_rfl ] || build=build/$top
+
 # Arguments: [NETLIST] [CHAIN_REPORT] [--case SED_SCRIPT], where a case from tests/cases/
 # edits a copy of the netlist first
-netlist=build/pnr/scan.v
-report=build/reports/scan_chains.txt
+netlist=$build/pnr/scan.v
+report=$build/reports/scan_chains.txt
 case_script=""
 positional=()
 while [ $# -gt 0 ]; do
@@ -34,7 +39,7 @@ done
 models=$FLOW_HOME/platforms/asap7/verilog/stdcell
 [ -d "$models" ] || fail "no cell models in $models"
 
-work=build/scan_check
+work=$build/scan_check
 rm -rf $work
 mkdir -p $work
 
@@ -70,7 +75,7 @@ done > $work/physical_cells.v
 plusargs=$(awk '/^chain [0-9]+ +flops/ {printf "+length%d=%d ", $2, $4}' "$report")
 [ "$(echo $plusargs | wc -w)" -eq 8 ] || fail "chain report $report does not list 8 chains"
 
-iverilog -g2012 -o $work/scan_shift.vvp -s scan_shift_tb \
+iverilog -g2012 -DRFL_TOP="$top" -o $work/scan_shift.vvp -s scan_shift_tb \
     tests/scan_shift_pkg.sv sim/fakeram7_256x34.sv sim/fakeregfile_128x64.sv \
     sim/fakeram7_64x256.sv sim/thermal_droop_sensor.sv \
     $work/asap7sc7p5t_*.v $work/physical_cells.v $work/netlist.v tests/scan_shift_tb.sv \

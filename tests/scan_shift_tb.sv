@@ -1,5 +1,10 @@
 `timescale 1ns/10ps
 
+// Design top
+`ifndef RFL_TOP
+`define RFL_TOP dolina_rfl
+`endif
+
 // Scan shift through every chain of the stitched dolina_rfl netlist
 module scan_shift_tb;
 
@@ -27,7 +32,7 @@ module scan_shift_tb;
     logic         ring_out_start;
 
     // Shift mode: every clock in phase, resets released, functional inputs low
-    dolina_rfl dut (
+    `RFL_TOP dut (
         .core_clk             (clk),
         .core_rst_n           (1'b1),
         .ring_clk             (clk),
