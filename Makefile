@@ -148,6 +148,10 @@ signoff: finish views power-sources
 	tests/alarm_stall.sh $(VIEWS)/$(DESIGN).v $(BUILD)/alarm_stall
 	CLOCK_DB=$(PNR)/6_final.odb $(OPENROAD) tests/clock_report.tcl > $(BUILD)/logs/clock_report.log 2>&1 \
 		|| { tail -20 $(BUILD)/logs/clock_report.log; exit 1; }
+	@mkdir -p $(BUILD)/reports
+	CELLS_DB=$(PNR)/6_final.odb $(OPENROAD) tests/cell_counts.tcl > $(BUILD)/logs/cell_counts.log 2>&1 \
+		|| { tail -5 $(BUILD)/logs/cell_counts.log; exit 1; }
+	grep -E '^[a-z].* [0-9]+$$' $(BUILD)/logs/cell_counts.log > $(BUILD)/reports/cell_counts.txt
 	tests/record_runs.py $(SIGNOFF) $(BUILD) $(DESIGN)
 	$(MAKE) check-handoff
 

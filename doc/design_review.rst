@@ -11,7 +11,11 @@ output beats per thousand cycles. The revised floorplan, power grid, SRAM clock 
 kind of review, from the requirements and the revised design alone, and rows 17 onwards hold its
 cases. The clock tree at one depth (specification, Clock tree) was reviewed the same way, from the
 requirements and the clock design, with its cases worked on a trial database of the tree, and rows
-23 onwards hold them.
+23 onwards hold them. The four-lane derivative (specification, Four-lane derivative) was reviewed
+from the requirements and its part of the specification alone, with the outline, the pin counts
+along each edge, the sensor and the buses that pass it, the grid budget with 20 macros, the tree's
+levels and SRAM clock offsets on the larger die and CI time worked through, and rows 33 onwards hold
+its cases.
 
 .. list-table::
    :header-rows: 1
@@ -293,4 +297,64 @@ requirements and the clock design, with its cases worked on a trial database of 
      - Text corrected.
      - specification, Clock tree
      - fixed in the text
-
+   * - 33
+     - The derivative's north band has one VSS bump row, 32.8 um above the next, so the westmost VSS
+       bump feeds all four of lane 0's windows and part of lane 1's level 0 window, about 16 mA
+       against the block's worst 14 mA and the 17.5 mA that the bump-to-M8 allowance takes. With
+       every offset window clocked on every cycle it would be 27.8 mA and about 13.9 mV in all.
+     - Medium
+     - None in the plan: the grid is kept, and the static IR of the routed derivative decides.
+     - ``ir`` at sign-off of ``dolina_rfl4``
+     - PENDING_IR
+   * - 34
+     - The packer channel (41.7 um, sized from macro pins alone) also carries the 38 north and 20
+       south ports, which would need 43.2 and 42.5 um at 0.04 um a signal.
+     - Low
+     - None: the ports leave on M5 over the channel, 0.096 um or more apart, and global routing of the
+       placed derivative had no overflow.
+     - global route of the placed derivative and of the route stage
+     - pass: no overflow at either
+   * - 35
+     - The specification said the SRAM clock offsets clear the windows' hold while a window gate can
+       land 45 to 80 ps later than its target, which would leave the windows no better than
+       release 1.1 at FF.
+     - Low
+     - None in the structure. The derivative's landed arrivals are reported from its tree, and hold
+       repair covers what the offsets leave.
+     - tree stage report (``cts_sram_clocks.txt``), ``timing`` at sign-off of ``dolina_rfl4``
+     - PENDING_SRAM
+   * - 36
+     - The sensor's move to a free bump site was 13.8 um where a site 5.7 um from the trial centroid
+       would do, leaving 4.9 um of the 30 um allowance after placement.
+     - Low
+     - The rule is stated: the bump stands at the sensor's mid-height over its ``VDDS`` strap. The
+       own floorplan check holds the distance.
+     - own floorplan check on the placed and final derivative
+     - pass: 25.1 um after placement
+   * - 37
+     - The buses around the sensor were planned on M5 to M7, but M7 holds only the grid and the top
+       level's tracks.
+     - Low
+     - Text corrected to M4 to M6.
+     - specification, Floorplan
+     - fixed in the text
+   * - 38
+     - ``m_axis_tready`` reaches at least 11 gate copies of the output register's clock gate, not a
+       few loads.
+     - Low
+     - Text corrected, with a buffer stage in the budget.
+     - specification, Margins; ``timing`` at sign-off
+     - fixed in the text
+   * - 39
+     - The band adds to 217.7 um from the rounded channel widths, not 217.6.
+     - Low
+     - None: the packer channel is 41.68 um unrounded, and the floorplan prints a band of 217.600 um.
+     - floorplan log
+     - no fault
+   * - 40
+     - The plan gives no CI time for two configurations, and the derivative doubles CI's work.
+     - Low
+     - CI runs the two configurations side by side on half the threads each, and the README gives
+       the time of a clean clone.
+     - CI
+     - PENDING_CI

@@ -532,12 +532,14 @@ of the lane macros' pin edges weighted by their pin counts, shows where the lane
 the sensor is then placed near the centroid of those cells, clear of the macro bands. Its ``VDDS`` bump
 must stand on a free site of the bump lattice (see Power grid), so the sensor moves to the nearest
 place where its ``VDDS`` strap, a quarter of its width in from the west edge, runs through such a
-site. A free site is never more than 25 um from any point, and the floorplan check holds the
+site and the site lies at the sensor's mid-height, so that the bump sits over the middle of the
+strap. A free site is never more than 25 um from any point, and the floorplan check holds the
 sensor to 30 um from the centroid. The neighbouring bumps are then 25 um
 from the ``VDDS`` bump, outside the halo. With two lanes in the north band the centroid lies north of
 the middle. The sensor's M1 to M5 blockage lies across
 both west-to-east 256-bit buses, so the leaf buses from walker to packer and the window write buses
-are routed around it on M5 to M7, with a register stage if the path needs one.
+are routed around it on M4 to M6, with a register stage if the path needs one. M7 carries no
+signal of the block, since its own tracks hold the grid and every third track is the top level's.
 
 The input stream pins are on the west edge and the output stream pins on the east edge, both within
 the span of the middle band. The ring, ``ring_clk``, ``ref_clk`` and their resets are on the north
@@ -686,9 +688,11 @@ register, through the reset gate for the three handshake outputs.
 The port paths use only a wire, a buffer and one gate on either side of the register, so these budgets
 leave ample slack. The one exception is ``m_axis_tready``, which must not be registered. It drives the
 load logic of the output stage, the clock-gate enables of the output register and the two buffer
-entries, and about ten state flops. The output register's 323 flops sit behind their clock gate, so
-the ready path fans out to a few loads instead of a buffer tree. After the clock gate's setup about
-480 ps remain for two or three gate levels.
+entries, and about ten state flops. The output register's 323 flops sit behind their clock gate,
+but the clock tree gives that gate a copy for every leaf of at most 32 registers, so the enable
+reaches at least 11 gate copies as well as the buffer entries' gates and the state flops, through a
+buffer stage. After the clock gate's setup about 480 ps remain for that stage and two or three gate
+levels.
 
 Throughput
 ==========

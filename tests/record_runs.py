@@ -78,6 +78,7 @@ def flow_text(build: Path, head: str) -> str:
         ("Second ECO pass, after (eco2_after.txt)", reports / "eco2_after.txt", None, None),
         ("Reroute of the second pass's markers (eco2_drc_summary.txt)", reports / "eco2_drc_summary.txt", None, None),
         ("Clock report of the final database (clock_report.txt)", reports / "clock_report.txt", None, None),
+        ("Placed cells of the final database by class (cell_counts.txt)", reports / "cell_counts.txt", None, None),
     ]
     for title, path, first, match in sections:
         parts.append(title)
