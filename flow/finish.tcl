@@ -1,4 +1,4 @@
-# Final database, DEF, parasitics and GDS of dolina_rfl
+# Final database, DEF, parasitics and GDS
 
 source [file join [file dirname [info script]] setup.tcl]
 
@@ -11,6 +11,73 @@ set ::clock_tree_built 1
 read_sdc $sdc_func
 set_propagated_clock [all_clocks]
 set_parasitics_model
+
+# Grid vias over the sensor cut-out
+# The power grid cuts the cell grid's straps back to the sensor's halo, but keeps their vias.
+# Where a strap only grazes the halo, pdngen's M6 to M7 arrays stay behind over its removed
+# part with nothing under them, and their lone M6 pads form bent M6 shapes (M6.AUX.3). A grid
+# via beside the halo that has no strap of its net on one of its layers from M5 up is
+# therefore removed. Vias inside the halo land on the sensor's own bars, and M4 is only a
+# step of the stacks down to the rails, so neither is judged.
+set block [ord::get_db_block]
+set sensor_box [[$block findInst ${block_prefix}u_sensor] getBBox]
+set halo [ord::microns_to_dbu 3.0]
+set keep_out [list [expr {[$sensor_box xMin] - $halo}] [expr {[$sensor_box yMin] - $halo}] \
+    [expr {[$sensor_box xMax] + $halo}] [expr {[$sensor_box yMax] + $halo}]]
+set margin [ord::microns_to_dbu 5.0]
+set region [list [expr {[$sensor_box xMin] - $margin}] [expr {[$sensor_box yMin] - $margin}] \
+    [expr {[$sensor_box xMax] + $margin}] [expr {[$sensor_box yMax] + $margin}]]
+
+proc overlaps {box x0 y0 x1 y1} {
+    return [expr {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0}]
+}
+
+set removed_vias 0
+foreach net_name {VDD VSS} {
+    set straps {}
+    set vias {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {![overlaps $box {*}$region]} {
+                continue
+            }
+            if {[$box isVia]} {
+                lappend vias $box
+            } else {
+                lappend straps $box
+            }
+        }
+    }
+    foreach via $vias {
+        lassign $keep_out x0 y0 x1 y1
+        if {[$via xMin] >= $x0 && [$via yMin] >= $y0 && [$via xMax] <= $x1 && [$via yMax] <= $y1} {
+            continue
+        }
+        set master [$via getBlockVia]
+        if {$master eq "NULL"} {
+            set master [$via getTechVia]
+        }
+        set landed 1
+        foreach layer [list [$master getBottomLayer] [$master getTopLayer]] {
+            if {[$layer getRoutingLevel] < 5} {
+                continue
+            }
+            set found 0
+            foreach strap $straps {
+                if {[$strap getTechLayer] eq $layer && [overlaps $strap [$via xMin] [$via yMin] [$via xMax] [$via yMax]]} {
+                    set found 1
+                    break
+                }
+            }
+            set landed [expr {$landed && $found}]
+        }
+        if {!$landed} {
+            odb::dbSBox_destroy $via
+            incr removed_vias
+        }
+    }
+}
+puts "Removed $removed_vias grid vias without a strap beside the sensor's halo"
 
 # Database and DEF
 # They are written before extraction, which drops the router's patches.
