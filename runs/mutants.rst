@@ -94,3 +94,64 @@ The run was ``signoff run signoff/dolina_rfl.toml --only bench,coverage,mutants 
 default draw. ``signoff run ... --only gatesim`` with the new tests, on the synthesized netlist and
 on the final netlist of the last complete run of the flow, passed 24 of 24 items. The bench's later
 commit only adds log lines.
+
+Survivors on the four-lane derivative
+=====================================
+
+The mutants check on ``dolina_rfl4`` (``signoff run signoff/dolina_rfl4.toml``, default draw) caught
+27 of 30 over all modules and 20 of 20 in control logic. Three survivors were left.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - What the bench missed
+     - Test added
+   * - ``rfl_reset_sync.sv:21``, the ring synchroniser's test-mode bypass stuck at reset
+     - test_mode was high only while the ring pin was low
+     - ring and ref pins released in test mode, SENSOR read over the ring before test_mode drops
+       (reset_all run)
+   * - ``rfl_packer.sv:345``, bit 83 of lane 3's second write-buffer push inverted
+     - no check can see it at the ports
+     - none; see below
+   * - ``dolina_rfl.sv:83``, the sensor enable stuck at 1
+     - no check can see it at the ports
+     - none; see below
+
+The bypass mutant holds the ring domain in reset for as long as ``test_mode`` is high. The test of the
+earlier bypass survivor dropped ``test_mode`` as the pins rose, so it saw only the assertion. The
+reset_all run now raises the ring and ref pins in test mode, with the core pin still low, and reads
+SENSOR 250 ns later. With the mutant applied to the RTL the node passes nothing, and the run fails on
+both builds:
+
+.. code-block:: text
+
+   reset_all      FAIL  BENCH FAIL at 12135.057 ns: ring frame [type 0 hop 0  read addr 0x000 data 0xc6463788] did not come out of the node
+   reset_all      FAIL  BENCH FAIL at 13095.057 ns: ring frame [type 0 hop 0  read addr 0x000 data 0x29cd3bc1] did not come out of the node
+
+The first line is the four-lane build, the second the three-lane build.
+
+The packer mutant changes the second push only in a cycle without a held head, and that push is then
+always a row's tail: the spill of the row's last item past the end of a completed word. A spill is at
+most 7 bytes, so the record ends within bytes 0 to 6 of that beat, and bit 83 (byte 10) is outside
+``m_axis_tkeep``. The tail word's bytes 8 to 31 are left over from the word before it. The interface
+document (Output stream, Framing) gives only the bytes that ``m_axis_tkeep`` marks, so the bench reads
+no others, and a check on the rest would hold the design to values that no document gives. In the
+twelve four-lane runs the mutant changed 12 of 52,315 output beats, each in byte 10 of a last beat
+that keeps 1 to 6 bytes, and nothing else on the output stream. It stays listed.
+
+The sensor enable is ``~ref_rst``, and the sensor model drives zero codes after an edge at which the
+enable is low. Its alarm does not depend on the enable. The codes go only into the capture registers,
+which load on every ref edge, and the hold register takes the capture only at an edge with
+``hold_enable`` high (``rfl_sensor_if.sv:56``), which needs phase 3 and so three edges out of reset
+before it. The capture that the hold takes was made from codes driven after the second of those
+edges, with the enable high in the design as in the mutant. In test mode the enable follows the pin
+directly, but the model and the phase counter sample it at the same edge, so the argument stands. The
+hold gate opens during a ref reset only with ``scan_en`` high, which is scan shift, where the flops
+shift their chains. In the four-lane runs the capture registers differed from the design's during the
+ref resets of the reset_domains and reset_all runs, and SENSOR took the same values at the same ring
+edges in all twelve runs. The specification (Resets) has a ref reset drive the enable low, but no port
+shows it with the model's sensor. It stays listed.
+
+The mutants check was not run again on the new bench. The workload figure is unchanged, 804 with three
+lanes and 938 with four.

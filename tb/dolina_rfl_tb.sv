@@ -1811,7 +1811,7 @@ module dolina_rfl_tb;
     end
 
     // Test mode with scan_en low: the pins bypass the synchronisers. The core pin falls while a beat waits on the
-    // output, and test_mode drops as the pins rise, so the release runs through the synchronisers as usual.
+    // output.
     do begin
       @(posedge core_clk);
       #(0.3);
@@ -1833,12 +1833,19 @@ module dolina_rfl_tb;
       end
     join
     #(ResetMinimum);
-    test_mode = 0;
-    core_rst_n = 1;
+
+    // Ring and ref pins rise in test mode, so their domains leave reset at once, and the ring serves SENSOR with
+    // the core still held
     ring_rst_n = 1;
     ref_rst_n = 1;
-    core_rise_time = $realtime;
     ring_tolerate_until = ring_cycle + 8;
+    #(250.0);
+    check_sensor("in test mode after the ring and ref pins rose");
+
+    // The core pin rises as test_mode drops, so its release runs through the synchroniser as usual
+    test_mode = 0;
+    core_rst_n = 1;
+    core_rise_time = $realtime;
     all_reset_pulse(ResetMinimum, 6.0);
     restore_schema();
     #(250.0);
