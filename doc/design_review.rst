@@ -305,7 +305,7 @@ its cases.
      - Medium
      - None in the plan: the grid is kept, and the static IR of the routed derivative decides.
      - ``ir`` at sign-off of ``dolina_rfl4``
-     - PENDING_IR
+     - pass: 1.13% on VSS, worst at the sensor, and 1.38% on VDD, derivative build of ad1e244
    * - 34
      - The packer channel (41.7 um, sized from macro pins alone) also carries the 38 north and 20
        south ports, which would need 43.2 and 42.5 um at 0.04 um a signal.
@@ -322,7 +322,9 @@ its cases.
      - None in the structure. The derivative's landed arrivals are reported from its tree, and hold
        repair covers what the offsets leave.
      - tree stage report (``cts_sram_clocks.txt``), ``timing`` at sign-off of ``dolina_rfl4``
-     - PENDING_SRAM
+     - reported: window gates landed 19 to 21 ps before their -40 ps target, three staging gates
+       31 ps after their -90 ps target; hold +9.9 ps at FF with 2,559 hold buffers, derivative
+       build of ad1e244
    * - 36
      - The sensor's move to a free bump site was 13.8 um where a site 5.7 um from the trial centroid
        would do, leaving 4.9 um of the 30 um allowance after placement.
@@ -357,4 +359,4 @@ its cases.
      - CI runs the two configurations side by side on half the threads each, and the README gives
        the time of a clean clone.
      - CI
-     - PENDING_CI
+     - open: CI time of a clean clone in the README

@@ -391,3 +391,62 @@ After a ring reset
 An access outstanding at the block when its ring reset asserts gets no response, and words that pass
 the node during the reset are lost. The ring master must treat such an access as lost and discard any
 frame that arrives broken.
+
+Four-lane derivative
+====================
+
+``dolina_rfl4`` is delivered the same way, as one hard block with the cell name ``dolina_rfl4``, and
+everything above holds for it except the figures below. Its ports, pin layers, pin groups, budgets,
+clocks, resets and scan are the block's, and lane 3 exists, so ``s_axis_tdest``,
+``s_axis_credit_lane`` and ``m_axis_tid`` take all four values. Its views are the block's with
+``dolina_rfl4`` in the file names (``handoff/dolina_rfl4.lef`` and so on), and its pin order tables
+give the positions on its own edges.
+
+The block is 263.844 x 188.46 um and may only be placed at R0, with its origin on the chip's M7
+grid as above. Its bumps, counted from its origin, are those of its IR analysis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 34 20
+
+   * - Net
+     - x (um)
+     - y (um)
+     - Bumps
+   * - ``VDD``
+     - 11.96, 61.96, 111.96, 161.96, 211.96
+     - 31.73, 81.73, 131.73, 181.73
+     - 20
+   * - ``VSS``
+     - 36.96, 86.96, 136.96, 186.96, 236.96
+     - 6.73, 56.73, 106.73, 156.73
+     - 20
+   * - ``VDDS``
+     - 136.96
+     - 81.73
+     - 1
+
+With those bumps the block drops 1.38% on VDD, 1.13% on VSS and 0.47% on ``VDDS`` of the 2% that
+the chip gives it, and draws 76.64 mW at TT on the workload. The clock report of its final database
+gives these insertion delays, with the port driven by a 4x buffer as in the block's SDC.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 35 35
+
+   * - Clock port
+     - Period
+     - SS min, mean, max
+     - FF min, mean, max
+   * - ``core_clk``
+     - 1.111 ns
+     - 206.5, 257.9, 291.6 ps
+     - 130.1, 166.6, 195.5 ps
+   * - ``ring_clk``
+     - 8 ns
+     - 114.0, 135.4, 156.3 ps
+     - 69.9, 83.6, 95.3 ps
+   * - ``ref_clk``
+     - 10 ns
+     - 105.2, 115.6, 126.0 ps
+     - 62.9, 69.7, 77.3 ps

@@ -1,110 +1,126 @@
 ==========================
-Dolina-RFL release 1.2
+Dolina-RFL release 1.3
 ==========================
 
-Release 1.2 of ``dolina_rfl`` is the build of commit e5b8534, whose views were committed in
-97fddc7. Two clean clones built it side by side at eight threads, and every stage database, the
-final DEF, SPEF and GDS and all 22 view files came out byte-equal (``runs/stage_hashes.txt``). In
-clone A, ``make signoff THREADS=8`` at 97fddc7 gave SIGNOFF PASS (29 checks passed, five not
-applicable: frozen, antenna, levels, faults, record), and every own check passed after it: the
-floorplan check, the scan shift simulation, the alarm stall, the clock report and the check of the
-hand-off views. The commits after 97fddc7 change documents, records and the pending list, and no
-stage or view. On commit 5213066, ``signoff run signoff/dolina_rfl.toml --release`` in that clone
-gave SIGNOFF PASS, with 30 checks passed (the record check among them) and four not applicable
-(frozen, antenna, levels, faults).
+Release 1.3 holds two configurations of one RTL and one set of scripts: the three-lane block
+``dolina_rfl``, unchanged from release 1.2, and the four-lane derivative ``dolina_rfl4`` with the 20
+SRAM macros of the plan (specification, Four-lane derivative). Its views are committed beside the
+block's under their own names.
 
-Release 1.2 replaces release 1.1 (commit c03f8ba), whose clean rebuild fails ``rebuilt``: its timing
-models differed in about 96 entries each and its integration SDCs in the reference register's
-arrival (339.3 against 336.1 ps late), because its clock tree stage mirrored different cells from
-build to build. The RTL, outline, power grid and pins are the same as in release 1.1. The clock tree
-is new: every register sits one leaf driver below the builder's tree, and each leaf is a run of
-consecutive places on one scan chain (specification, Clock tree; record "Clock tree at one depth").
-The abstract LEF and the pin tables are equal to release 1.1's; the timing models and the
-integration SDCs are new.
+``dolina_rfl4`` is the build of commit ad1e244. Every stage ran once from an empty build folder at
+eight threads, and ``make signoff DESIGN=dolina_rfl4`` on that build gave SIGNOFF PASS (29 checks
+passed, five not applicable: frozen, antenna, levels, faults, record). Every own check passed after
+it: the floorplan check, the scan shift simulation of the final netlist, the alarm stall on the RTL
+and the final netlist, the clock report and the check of the hand-off views. The run record
+"Four-lane derivative" gives the build, including the one sign-off failure on the way (M6.AUX.3 at
+the sensor's halo, fixed in the finish stage).
+
+``dolina_rfl`` was built again from an empty folder at commit ffbeb19, which changed the shared
+scripts for the derivative. ``make signoff THREADS=8`` ran in one piece and gave SIGNOFF PASS (29
+checks passed, five not applicable), and every own check passed. Every stage database, the final
+DEF and GDS and 19 of the 22 views came out byte-equal to release 1.2's build. The final SPEF and
+the two SPEF views differ in their ``*DATE`` line alone, which the finish stage takes from the
+commit's time (``tests/compare_builds.sh``, ``runs/stage_hashes.txt``). The finish stage of ad1e244
+removed no via from the block, and its final database, DEF and GDS were again equal to release
+1.2's.
 
 Views
 =====
 
-``make views`` builds them from the final database, and ``make handoff`` copies the text views
-into ``handoff/``. The integration notes give their content and the figures behind them.
+``make views DESIGN=...`` builds them from the final database, and ``make handoff DESIGN=...``
+copies the text views into ``handoff/``. The integration notes give their content and the figures
+behind them.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Where
+     - ``dolina_rfl``
+     - ``dolina_rfl4``
    * - Abstract LEF
      - ``handoff/dolina_rfl.lef``
+     - ``handoff/dolina_rfl4.lef``
    * - Late and early timing models at SS, TT and FF
-     - ``handoff/dolina_rfl_{ss,tt,ff}.lib``, ``handoff/dolina_rfl_{ss,tt,ff}_early.lib``
+     - ``handoff/dolina_rfl_{ss,tt,ff}{,_early}.lib``
+     - ``handoff/dolina_rfl4_{ss,tt,ff}{,_early}.lib``
    * - Integration SDCs by mode and corner
      - ``handoff/dolina_rfl_{func,scan_shift}_{ss,tt,ff}.sdc``
+     - ``handoff/dolina_rfl4_{func,scan_shift}_{ss,tt,ff}.sdc``
    * - Pin order of each edge
      - ``handoff/dolina_rfl_pins_{west,east,north,south}.txt``
+     - ``handoff/dolina_rfl4_pins_{west,east,north,south}.txt``
    * - Sensor LEF and Liberty
      - ``views/thermal_droop_sensor.*``
+     - the same
    * - GDS, netlists, SPEF of both corners
      - built in ``build/views``, not committed
+     - built in ``build/dolina_rfl4/views``, not committed
 
 Figures
 =======
 
-From the sign-off run of the release build (``runs/signoff_checks.txt``, ``runs/signoff.csv``) and
-its clock report (``runs/flow_figures.txt``).
+From the sign-off runs (``runs/signoff_checks.txt``, ``runs/dolina_rfl4_signoff_checks.txt``,
+``runs/signoff.csv``) and the clock reports (``runs/flow_figures.txt``,
+``runs/dolina_rfl4_flow_figures.txt``). The block's figures are those of release 1.2, which its
+clean build repeated.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Release 1.2
-     - Release 1.1
+     - ``dolina_rfl4``
+     - ``dolina_rfl``
    * - Setup slack at SS, worst of both modes
-     - +2.5 ps at 1.111 ns
-     - +5.4 ps
+     - +15.9 ps at 1.111 ns
+     - +2.5 ps
    * - Hold slack, worst corner (FF)
+     - +9.9 ps
      - +9.6 ps
-     - +6.1 ps
    * - Clock slew at TT
-     - 54.4 ps (60 allowed)
-     - 50.7 ps
+     - 53.1 ps (60 allowed)
+     - 54.4 ps
    * - Port register skew at SS
      - 30.7 ps (55.6 allowed)
-     - 16.8 ps
+     - 30.7 ps
    * - Static IR drop
-     - 1.11% VDD, 1.40% VSS, 0.47% VDDS (2% allowed)
-     - 1.30%, 1.15%, 0.47%
+     - 1.38% VDD, 1.13% VSS, 0.47% VDDS (2% allowed)
+     - 1.11%, 1.40%, 0.47%
    * - Power at TT on the workload
+     - 76.64 mW
      - 62.19 mW
-     - 64.07 mW
    * - Cell area
+     - 13,908.3 um2
      - 10,883.1 um2
-     - 11,404.5 um2
    * - Die
+     - 263.844 x 188.46 um, 49,724 um2
      - 231.336 x 165.24 um, 38,226 um2
-     - the same
    * - Workload throughput
-     - 804 output beats per 1000 cycles
-     - the same
+     - 938 output beats per 1000 cycles (700 required)
+     - 804 (500 required)
    * - core_clk insertion delay at SS and FF (mean)
+     - 257.9 ps and 166.6 ps
      - 251.8 ps and 168.5 ps
-     - 344.1 ps and 199.2 ps
    * - core_clk skew at SS, all registers
+     - 85.1 ps
      - 86.6 ps
-     - 102.2 ps
    * - Hold buffers
+     - 2,559
      - 2,742
-     - 3,693
+   * - Placed standard cells, fill aside
+     - 96,410
+     - 75,132
 
 Open items
 ==========
 
-* Hold buffers: 2,742 against an aim of 1,500. About 994 pad SRAM inputs, since the SRAM clocks of
-  lanes 0 and 1 land 25 to 70 ps later than their offsets, and about 1,211 pad gated bank data.
-* core_clk skew at SS: 86.6 ps against an aim of 60 ps, and the median insertion delay at SS
-  stays above the aim of 250 ps. Sign-off's port register skew passes.
-* The timing models hold at the port budgets' drivers and loads. With the block SDC's own weak
-  driver on the clock ports, flat timing reads up to 2.8 ps less input slack at SS than the models.
+* A second clean build of ad1e244 for ``dolina_rfl4``, to show byte-equal builds of the
+  derivative, is recorded in ``runs/stage_hashes.txt`` as far as it got (see the README).
+* The release 1.2 aims for the block's hold buffers (1,500), skew (60 ps) and median insertion
+  delay (250 ps) stay open in ``signoff/pending``. They do not bind the derivative.
+* The grid script leaves the vias of a strap that grazes the sensor's halo, and the finish stage
+  removes them.
 * Scan capture is not simulated. The shift simulation covers every chain of the final netlist.
-* The sensor interface's toggle reset value has a surviving mutant, which no port shows from a
-  legal power-up state.
+* Three mutants survive with no killing test: the block's sensor interface toggle reset value, and
+  on the derivative a byte outside ``m_axis_tkeep`` and the sensor enable during a reference reset
+  (``runs/mutants.rst``).
 * Figures through the SRAMs rest on typical-only views and are estimates.

@@ -284,3 +284,57 @@ row or a failing test.
      - 0 (drc passes)
      - 10,883.1
      - Clock tree at one depth
+   * - Three-lane clean build of ffbeb19, ``make signoff`` in one piece
+     - sign-off (SIGNOFF PASS), every own check passes; equal to release 1.2 but the SPEF dates
+     - +2.5
+     - 0
+     - +9.6
+     - 0
+     - 0 (drc passes)
+     - 10,883.1
+     - Four-lane derivative
+   * - Four-lane derivative, placement (build of ffbeb19)
+     - placement
+     - -1.9
+     - -7.3
+     - -13.4 (ideal)
+     - 0 (global route of the placed database)
+     - --
+     - 25,832 (with macros)
+     - Four-lane derivative
+   * - Four-lane derivative, clock tree
+     - clock tree
+     - +1.5
+     - 0
+     - +10.0
+     - --
+     - --
+     - 26,274 (with macros)
+     - Four-lane derivative
+   * - Four-lane derivative, global route
+     - global route
+     - +2.2
+     - 0
+     - +9.5
+     - 0
+     - --
+     - --
+     - Four-lane derivative
+   * - Four-lane derivative, first sign-off run
+     - sign-off (SIGNOFF FAIL on drc)
+     - +15.9
+     - 0
+     - +9.9
+     - 0
+     - 3 (M6.AUX.3 at the sensor's halo)
+     - 13,908.3
+     - Four-lane derivative
+   * - Four-lane derivative, build of ad1e244 (finish removes the lone grid vias)
+     - sign-off (SIGNOFF PASS), every own check passes
+     - +15.9
+     - 0
+     - +9.9
+     - 0
+     - 0 (drc passes)
+     - 13,908.3
+     - Four-lane derivative

@@ -13,15 +13,19 @@ The picture is the routed block of release 1.2 (build of e5b8534, `flow/picture.
 leaf windows at the west end of the north and south bands, paired face to face, staging buffers at
 the east end, and the sensor with its own supply in the middle band.
 
-The block passes sign-off, and its hand-off views pass their own check. Release 1.2 is the build of
-commit e5b8534, whose views were committed in 97fddc7. Two clean clones built it side by side, and
-every stage database, the final DEF, SPEF and GDS and all 22 view files came out byte-equal
-(`runs/stage_hashes.txt`, written by `tests/compare_builds.sh`). `make signoff THREADS=8` in one of
-them gave SIGNOFF PASS (29 checks passed, five not applicable), and every own check passed. On
-commit 5213066, `signoff run signoff/dolina_rfl.toml --release` gave SIGNOFF PASS (30 passed, four
-not applicable). The release note is `doc/release.rst`, and the record "Clock tree at one depth"
-tells how the block got there. Release 1.2 replaces release 1.1 (commit c03f8ba), which signed off in its own build but
-fails `rebuilt` when rebuilt from a clean checkout.
+Release 1.3 adds a four-lane derivative, `dolina_rfl4`, built from the same RTL and scripts with
+`make DESIGN=dolina_rfl4`: 20 SRAM macros, 82,902 cells after synthesis and a die of 263.844 x
+188.46 um (section "Four-lane derivative" below). Both configurations pass sign-off, and their
+hand-off views pass their own check. The release note is `doc/release.rst`.
+
+The three-lane block is release 1.2's. A clean build of it at commit ffbeb19, which changed the
+shared scripts for the derivative, ran `make signoff THREADS=8` in one piece from an empty folder
+and gave SIGNOFF PASS (29 checks passed, five not applicable), with every own check passing. Every
+stage database, the final DEF and GDS and 19 of the 22 views are byte-equal to release 1.2's build
+(`runs/stage_hashes.txt`, written by `tests/compare_builds.sh`). The final SPEF and the two SPEF
+views differ in their `*DATE` line alone, which the finish stage sets from the commit's time.
+Release 1.2 was the build of e5b8534, and the record "Clock tree at one depth" tells how the block
+got there.
 
 Against release 1.1, the clock tree is new: every register sits one leaf driver below the
 builder's tree, with a gate copy per leaf, and each leaf is a run of consecutive places on one scan
@@ -32,42 +36,85 @@ buffers (1,500) are not met and stay in `signoff/pending` with their figures.
 
 The RTL is frozen at commit 1b8aa09 ("Serve the arbiter's lane from the last-picked register"),
 with one change since, for a reason from the power report: a clock gate in front of every SRAM
-clock.
+clock. The derivative adds only its top, `rtl/dolina_rfl4.sv`.
 
 ## Targets and results
 
-Figures come from `make signoff THREADS=8` in a clean clone at commit 97fddc7, which built every
-stage from the committed files (the stages through routing carried over from the byte-equal build
-of b465cca, whose inputs are the same), except where the last column names a record.
+Figures of `dolina_rfl` come from `make signoff THREADS=8` in a clean clone at commit ffbeb19
+("three-lane build" below), which built every stage from an empty folder in one piece and repeated
+release 1.2's databases and views, except where the last column names a record.
 `runs/signoff_checks.txt`, `runs/signoff.csv` and `runs/flow_figures.txt` hold that run. Paths
 through the SRAMs rest on their typical-only views and are estimates. The block is one flat level,
 so flat timing across a hierarchy does not apply.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 33 ps uncertainty | 1.111 ns | setup slack +2.5 ps, both modes, every corner | release 1.2 build |
-| Hold at SS, TT and FF, both modes | met | +9.6 ps worst (FF), +15.2 ps at SS | release 1.2 build |
-| Clock-pin slew (60 ps at TT), port register skew (5% of the period) | met | 54.4 ps, 30.7 ps against 55.6 ps | release 1.2 build |
-| Slew, capacitance | Liberty's and the SDC's | electrical passes | release 1.2 build |
-| Comparison with the RTL, equivalence | every register | rtl and equiv pass | release 1.2 build |
-| DRC, LVS, routing | clean | drc, lvs and routing pass (LVS traces metal to the cells' pins; ASAP7 has no deck) | release 1.2 build |
-| Static IR drop | 2% on VDD, VSS and VDDS | 1.11% VDD, 1.40% VSS, 0.47% VDDS | release 1.2 build |
-| Power at TT, workload | reported | 62.19 mW (92.51 mW before the SRAM clock gates) | release 1.2 build |
-| Port budgets (450 ps in, 560 ps out, 3.6 ns ring) | in the SDC | sdc, constrained and exceptions pass | release 1.2 build |
-| Die area | at most 38,320 um2 | 38,226 um2 (231.336 x 165.24 um) | release 1.2 build |
+| Core clock at SS, 5% OCV, 33 ps uncertainty | 1.111 ns | setup slack +2.5 ps, both modes, every corner | three-lane build |
+| Hold at SS, TT and FF, both modes | met | +9.6 ps worst (FF), +15.2 ps at SS | three-lane build |
+| Clock-pin slew (60 ps at TT), port register skew (5% of the period) | met | 54.4 ps, 30.7 ps against 55.6 ps | three-lane build |
+| Slew, capacitance | Liberty's and the SDC's | electrical passes | three-lane build |
+| Comparison with the RTL, equivalence | every register | rtl and equiv pass | three-lane build |
+| DRC, LVS, routing | clean | drc, lvs and routing pass (LVS traces metal to the cells' pins; ASAP7 has no deck) | three-lane build |
+| Static IR drop | 2% on VDD, VSS and VDDS | 1.11% VDD, 1.40% VSS, 0.47% VDDS | three-lane build |
+| Power at TT, workload | reported | 62.19 mW (92.51 mW before the SRAM clock gates) | three-lane build |
+| Port budgets (450 ps in, 560 ps out, 3.6 ns ring) | in the SDC | sdc, constrained and exceptions pass | three-lane build |
+| Die area | at most 38,320 um2 | 38,226 um2 (231.336 x 165.24 um) | three-lane build |
 | Outline, starting utilization | 1:1.4, 50% | 1:1.400, 50.14% | own floorplan check |
-| Placed cells | about 49,000 | 63,845 cells after synthesis | release 1.2 build |
+| Placed cells | about 49,000 | 63,845 cells after synthesis; 75,132 placed standard cells in the final database: 64,032 synthesized cells (ties split per load), 5,476 taps, 2,270 repair buffers, 479 clock gate copies, 130 tree buffers, 2,742 hold buffers, 3 lockup latches, with 16 macros and 131,011 fill and decap cells aside | three-lane build, `tests/cell_counts.tcl` |
 | Lane count | 4, or 3 if large | 3 (63,457 cells at the first synthesis, 82,287 with four) | First synthesis and the lane count |
 | SLVT share | at most 35% | 0.2% | own floorplan check |
 | Scan | 8 chains within 5% | 8 chains of 1,874 or 1,875 flops, shift simulation of the final netlist passes | own checks |
 | Sensor | within 30 um of the lane logic, 3 um halo | 3.6 um, halo clear | own floorplan check |
 | Layers | M1 to M7, every third M7 track free, M8 and M9 power | signals on M2 to M7, no M7 shape on a reserved track | route stage, own checks |
 | Droop alarm stall | at most 6 core cycles | passes on the RTL and the final netlist | Droop alarm stall in simulation |
-| Gate simulation | every run on both netlists | 24 of 24 items | release 1.2 build |
-| Workload throughput | 500 output beats per 1000 cycles | 804 | release 1.2 build |
-| Bench, coverage | all runs pass, 90% | 17 of 17 items, 100% of lines, 99.7% of branches | release 1.2 build |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | release 1.2 build |
-| Hand-off views | equal to the built ones, own check | rebuilt passes; own check passes, every port within 0.1 ps of flat timing at SS and FF | release 1.2 build, Hand-off models against flat timing |
+| Gate simulation | every run on both netlists | 24 of 24 items | three-lane build |
+| Workload throughput | 500 output beats per 1000 cycles | 804 | three-lane build |
+| Bench, coverage | all runs pass, 90% | 17 of 17 items, 100% of lines, 99.7% of branches | three-lane build |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | three-lane build |
+| Hand-off views | equal to the built ones, own check | rebuilt passes; own check passes, every port within 0.1 ps of flat timing at SS and FF | three-lane build, Hand-off models against flat timing |
+
+## Four-lane derivative
+
+`dolina_rfl4` is the plan's four-lane chip configuration: the block's RTL with `LANES = 4` under
+the top `rtl/dolina_rfl4.sv`, which holds it as `u_rfl`, so every flat instance name starts with
+`u_rfl.`. Ports, clocks, modes, budgets, corners, layers, grid rules and scan are the block's, and
+the same scripts build it with `make DESIGN=dolina_rfl4` into `build/dolina_rfl4`. Its
+configuration is `signoff/dolina_rfl4.toml`, with the specification's limits in
+`signoff/dolina_rfl4.limits.toml`, and its bench runs from `design_rfl4.json`, whose defines set
+the top and the lane count. The specification's Four-lane derivative section derives its outline,
+bands and grid, and the run record "Four-lane derivative" gives its build.
+
+![Routed dolina_rfl4](runs/dolina_rfl4_route.png)
+
+Figures come from `make signoff DESIGN=dolina_rfl4 THREADS=8` on the build of commit ad1e244
+("derivative build"), in which every stage ran once from an empty folder at eight threads
+(`runs/dolina_rfl4_signoff_checks.txt`, `runs/dolina_rfl4_flow_figures.txt`, `runs/signoff.csv`).
+The block's release 1.2 aims for skew, insertion delay and hold buffers do not bind it, and its
+figures stand beside the block's.
+
+| Target | Required | `dolina_rfl4` | `dolina_rfl` |
+|---|---|---|---|
+| Setup at SS, 5% OCV, 33 ps uncertainty, both modes | met at 1.111 ns | +15.9 ps | +2.5 ps |
+| Hold at SS, TT and FF, 8 ps uncertainty | met | +9.9 ps (FF), +21.6 ps (SS) | +9.6 ps, +15.2 ps |
+| Port budgets, ring and reference clocks, scan shift at 100 MHz | as the block's | sdc, constrained, exceptions, slack pass | the same |
+| Clock slew at TT, port register skew | 60 ps, 55.6 ps | 53.1 ps, 30.7 ps | 54.4 ps, 30.7 ps |
+| Outline | 1:1.4, 50% starting utilization | 263.844 x 188.46 um (1:1.400), 49.92% (own floorplan check) | 231.336 x 165.24 um, 50.14% |
+| Static IR | at most 2% | 1.38% VDD, 1.13% VSS, 0.47% VDDS | 1.11%, 1.40%, 0.47% |
+| Layers | M1 to M7, every third M7 track free, M8 and M9 power | routing and top layers pass, no M7 shape on a reserved track | the same |
+| SLVT share | at most 35% | 0.2% | 0.2% |
+| Scan | 8 chains within 5%, shift simulation of the final netlist | 8 chains of 2,386 or 2,387 flops, simulation passes | 1,874 or 1,875 flops, passes |
+| Sensor | within 30 um of the lane logic, 3 um halo, own rail | 25.1 um, halo clear, VDDS on its own straps | 3.6 um |
+| Alarm stall | within 6 core cycles, RTL and final netlist | last window write at edge 2, ready low from edge 4, both pass | passes |
+| Workload | at least 700 (block: 500) output beats per 1000 cycles | 938 | 804 |
+| Hand-off views | `rebuilt` and the own check pass | both pass | both pass |
+| Two clean builds of one commit | byte-equal final DEF and views | see below | 19 of 22 views and every database equal to release 1.2's, the SPEF dates aside |
+| Cells after synthesis, placed | reported | 82,902; 96,410 placed standard cells (83,150 synthesized, 6,783 taps, 3,173 repair buffers, 569 gate copies, 173 tree buffers, 2,559 hold buffers, 3 lockup latches) | 63,845; 75,132 |
+| core_clk insertion at SS (mean, median of the tree stage), skew | reported | 257.9 ps, 278 ps, 85.1 ps | 251.8 ps, 260 ps, 86.6 ps |
+| Power at TT on the workload, cell area | reported | 76.64 mW, 13,908.3 um2 | 62.19 mW, 10,883.1 um2 |
+| Mutants, coverage | 26 of 30, 14 of 20; 90% | 27 of 30, 20 of 20; 100% of lines, 99.7% of branches | 29 of 30, 20 of 20; the same |
+
+A second clone (B) built the derivative from an empty folder at eight threads, for the comparison
+of two clean builds; its result is in `runs/stage_hashes.txt` and below under Open items.
 
 ## Hand-off views
 
@@ -89,6 +136,10 @@ committed view equal to the built one, and the own check runs after it. The inte
 | `dolina_rfl_ss.spef`, `dolina_rfl_ff.spef` | no | Parasitics of the slow and fast corners |
 | `views/thermal_droop_sensor.*` | yes | LEF and SS, TT and FF Liberty of the sensor |
 
+The derivative's views carry the cell name `dolina_rfl4` and the same file names with
+`dolina_rfl4` in place of `dolina_rfl` (for example `handoff/dolina_rfl4.lef`), built into
+`build/dolina_rfl4/views` by `make views DESIGN=dolina_rfl4`.
+
 ## Building and testing
 
 The tools are those of the ASAP7 flow on this machine: Yosys (with `read_slang`), OpenROAD,
@@ -101,14 +152,17 @@ fetched from a package registry.
     make finish            # clock tree, routing, ECO, final database and GDS
     make views             # hand-off views from the final database (make handoff copies them to handoff/)
     make signoff           # every stage, then signoff run, the own checks and the runs/ records
+    make signoff DESIGN=dolina_rfl4    # the same for the four-lane derivative, in build/dolina_rfl4
 
-`make test` runs `signoff run --only lock,design,bench,coverage,mutants`, the sensor view check,
-the four-state reset check, the reserved M7 track check on its cases, the flow through global
-placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an
-illegal macro or an unconnected supply, and then holds the placed design to the floorplan and
-scan targets), the check that `signoff/power_sources.toml` matches the power grid,
-`signoff run --early` on the placed database, and the clock report and the floorplan check on
-their bad inputs. CI took about 18 minutes from a clean clone of 5213066, beside a sign-off run.
+`make test` runs, for each configuration side by side on half the threads,
+`signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement (which
+stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
+unconnected supply, and then holds the placed design to the floorplan and scan targets), the check
+that the committed IR feed points (`signoff/power_sources.toml`,
+`signoff/dolina_rfl4_power_sources.toml`) match the power grid, and `signoff run --early` on the
+placed database. Beside them it runs the sensor view check, the four-state reset check and the
+reserved M7 track check on its cases, and after them the clock report and the floorplan check on
+their bad inputs.
 
 `make finish` adds the clock tree (leaf drivers, the builder's tree over them, the trim and the
 SRAM clock gates, as `flow/cts.tcl` and the specification's Clock tree explain), global and detailed routing (which stops on a global-route overflow,
@@ -124,14 +178,16 @@ command with `--record` and then the own checks on the final database: the floor
 the scan shift simulation of the final netlist, the droop alarm stall on the RTL and the final
 netlist (`tests/alarm_stall.sh`, record "Droop alarm stall in simulation"), and the clock report
 (`tests/clock_report.tcl`: insertion delay and skew of each clock at both corners, and the port
-registers against 5% of the period). `tests/record_runs.py` then writes `runs/signoff_checks.txt`
-and `runs/flow_figures.txt`. `make hold-causes` classes the hold buffers of the final database and the hold endpoints
+registers against 5% of the period). `tests/cell_counts.tcl` counts the placed cells by class,
+and `tests/record_runs.py` then writes `runs/signoff_checks.txt` and `runs/flow_figures.txt`
+(`runs/dolina_rfl4_*` for the derivative), naming the commit and any file that differed from it. `make hold-causes` classes the hold buffers of the final database and the hold endpoints
 of the tree before repair (`flow/hold_causes.tcl`). `make alarm-stall` repeats the alarm stall alone, on another netlist
 with `NETLIST=...`.
 
 Stages keep a content hash of their inputs, so a stage runs again only when those change.
 `THREADS` (default 8) is pinned per run. A full `make signoff` from a clean checkout takes about
-two hours on 15 cores.
+two and a half hours on 15 cores for the block, and about three and a half for the derivative,
+whose detailed routing alone took 41 minutes.
 
 `build/` holds every result and is never committed.
 
@@ -139,19 +195,29 @@ two hours on 15 cores.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog RTL, one module per file; `dolina_rfl` is the top |
+| `rtl/` | SystemVerilog RTL, one module per file; `dolina_rfl` is the top, `dolina_rfl4` the four-lane derivative's |
 | `sim/` | Simulation models of the three SRAMs and the sensor |
 | `model/`, `tb/` | Reference model and the self-checking testbench (12 runs) |
 | `constraints/` | SDC for the `func` and `scan_shift` modes |
 | `flow/` | Tcl flow: setup, synthesis, floorplan, power grid and IR feed points, placement, scan, clock tree, routing, ECO, finish, layout picture |
 | `views/` | LEF and SS, TT and FF Liberty of the sensor |
-| `handoff/` | Committed hand-off views of the block: abstract LEF, timing models, integration SDCs, pin order tables |
+| `handoff/` | Committed hand-off views of both configurations: abstract LEF, timing models, integration SDCs, pin order tables |
 | `tests/` | Own checks (sensor views, reset four-state check, floorplan, reserved M7 tracks, scan shift, clock report, hand-off views), their cases, CI and the runs/ recorder |
-| `signoff/` | Sign-off configuration, the specification's limits and the pending list |
+| `signoff/` | Sign-off configurations of both configurations, the specification's limits and the pending list |
 | `doc/` | Specification, interface, review table and integration notes |
 | `runs/` | Run table, run records and the layout picture |
 
 ## Open items
+
+- Byte-equal builds of the derivative: clone B of the derivative started at 54f15f2, whose scripts equal ad1e244's up
+  to the finish stage, and its checkout was moved to ad1e244 before that stage ran
+  (`runs/stage_hashes.txt`).
+- The grid script leaves the M6 to M7 vias of a strap that grazes the sensor's halo, and the
+  finish stage removes them (140 in the derivative, none in the block). The grid script should
+  drop them where it cuts the straps, which would rebuild every stage of both configurations.
+- On the derivative two mutants survive with no killing test: a byte outside `m_axis_tkeep` on a
+  row's last beat, which the interface leaves free, and the sensor enable during a reference
+  reset, whose codes never reach a register that the ring reads (`runs/mutants.rst`).
 
 - Hold buffers: 2,742 in release 1.2 against the aim of 1,500 (3,693 in release 1.1; row
   `hold_buffers`). About 994 pad SRAM inputs and 1,211 gated bank data, by class in
