@@ -4,6 +4,10 @@ set -uo pipefail
 
 cd "$(dirname "$0")/.."
 threads=${THREADS:-8}
+
+# make test exports the default design's netlist and build folder, which would steer the
+# derivative's make to the block's netlist
+unset NETLIST DESIGN BUILD_DIR
 out=build/ci
 rm -rf "$out"
 mkdir -p "$out"
