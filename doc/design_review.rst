@@ -359,4 +359,4 @@ its cases.
      - CI runs the two configurations side by side on half the threads each, and the README gives
        the time of a clean clone.
      - CI
-     - open: CI time of a clean clone in the README
+     - CI passes in 25 minutes on a clean clone beside two sign-off runs, above the 20-minute aim

@@ -24,6 +24,14 @@ commit's time (``tests/compare_builds.sh``, ``runs/stage_hashes.txt``). The fini
 removed no via from the block, and its final database, DEF and GDS were again equal to release
 1.2's.
 
+A second clean clone (B) built ``dolina_rfl4`` at eight threads, and every stage database, the
+final DEF, SPEF and GDS and all 22 views came out byte-equal to the first build
+(``runs/stage_hashes.txt``). Clone B started at 54f15f2, whose scripts equal ad1e244's through the
+second ECO pass, and was moved to ad1e244 before its finish stage. On commit 4566b16,
+``signoff run signoff/dolina_rfl4.toml --release`` and ``signoff run signoff/dolina_rfl.toml
+--release`` each gave SIGNOFF PASS, with 30 checks passed (the record check among them) and four not
+applicable (frozen, antenna, levels, faults).
+
 Views
 =====
 
@@ -113,8 +121,8 @@ clean build repeated.
 Open items
 ==========
 
-* A second clean build of ad1e244 for ``dolina_rfl4``, to show byte-equal builds of the
-  derivative, is recorded in ``runs/stage_hashes.txt`` as far as it got (see the README).
+* Neither derivative build ran every stage in one ``make signoff``: the first ran them by
+  successive make targets, and clone B changed commit before its finish stage.
 * The release 1.2 aims for the block's hold buffers (1,500), skew (60 ps) and median insertion
   delay (250 ps) stay open in ``signoff/pending``. They do not bind the derivative.
 * The grid script leaves the vias of a strap that grazes the sensor's halo, and the finish stage

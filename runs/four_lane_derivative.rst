@@ -164,10 +164,20 @@ Derivative against block
      - 938 output beats per 1000 cycles
      - 804
 
+Repeatability and release runs
+==============================
+
+A second clone (B) built the derivative from an empty folder at eight threads. It started at
+54f15f2, whose scripts equal ad1e244's through the second ECO pass, and its checkout was moved to
+ad1e244 before the finish stage, which then ran with the views. Every stage database, the final
+DEF, SPEF and GDS and all 22 views came out byte-equal to this record's build
+(``runs/stage_hashes.txt``). On commit 4566b16 ``signoff run --release`` gave SIGNOFF PASS for both
+configurations (30 passed, four not applicable).
+
 Not run
 =======
 
-Two clean clones of one commit were not both built from an empty folder in one ``make signoff``.
-The build of this record ran its stages by successive make targets, and clone B started at
-54f15f2, whose scripts equal ad1e244's up to the finish stage, with its checkout moved to ad1e244
-before that stage ran (``runs/stage_hashes.txt``).
+Neither derivative build ran every stage in one ``make signoff``. This record's build ran its
+stages by successive make targets, and clone B changed commit before its finish stage. The grid
+script still leaves the vias that the finish stage removes, and a rebuild with that fix in the grid
+would move every stage of both configurations.

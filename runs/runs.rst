@@ -338,3 +338,12 @@ row or a failing test.
      - 0 (drc passes)
      - 13,908.3
      - Four-lane derivative
+   * - Release 1.3, ``signoff run --release`` on 4566b16, both configurations
+     - sign-off (SIGNOFF PASS, 30 passed, each)
+     - +15.9 (``dolina_rfl4``), +2.5
+     - 0
+     - +9.9, +9.6
+     - 0
+     - 0 (drc passes)
+     - 13,908.3, 10,883.1
+     - Four-lane derivative

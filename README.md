@@ -107,14 +107,19 @@ figures stand beside the block's.
 | Alarm stall | within 6 core cycles, RTL and final netlist | last window write at edge 2, ready low from edge 4, both pass | passes |
 | Workload | at least 700 (block: 500) output beats per 1000 cycles | 938 | 804 |
 | Hand-off views | `rebuilt` and the own check pass | both pass | both pass |
-| Two clean builds of one commit | byte-equal final DEF and views | see below | 19 of 22 views and every database equal to release 1.2's, the SPEF dates aside |
+| Two clean builds of one commit | byte-equal final DEF and views | every database, DEF, SPEF, GDS and all 22 views equal (clone B, see below) | 19 of 22 views and every database equal to release 1.2's, the SPEF dates aside |
 | Cells after synthesis, placed | reported | 82,902; 96,410 placed standard cells (83,150 synthesized, 6,783 taps, 3,173 repair buffers, 569 gate copies, 173 tree buffers, 2,559 hold buffers, 3 lockup latches) | 63,845; 75,132 |
 | core_clk insertion at SS (mean, median of the tree stage), skew | reported | 257.9 ps, 278 ps, 85.1 ps | 251.8 ps, 260 ps, 86.6 ps |
 | Power at TT on the workload, cell area | reported | 76.64 mW, 13,908.3 um2 | 62.19 mW, 10,883.1 um2 |
 | Mutants, coverage | 26 of 30, 14 of 20; 90% | 27 of 30, 20 of 20; 100% of lines, 99.7% of branches | 29 of 30, 20 of 20; the same |
 
-A second clone (B) built the derivative from an empty folder at eight threads, for the comparison
-of two clean builds; its result is in `runs/stage_hashes.txt` and below under Open items.
+A second clone (B) built the derivative from an empty folder at eight threads, and every stage
+database, the final DEF, SPEF and GDS and all 22 views came out byte-equal to the derivative build
+(`runs/stage_hashes.txt`). Clone B started at 54f15f2, whose scripts equal ad1e244's through the
+second ECO pass, and its checkout was moved to ad1e244 before the finish stage, which it then ran
+with the views. `signoff run signoff/dolina_rfl4.toml --release` and `signoff run
+signoff/dolina_rfl.toml --release` on commit 4566b16 each gave SIGNOFF PASS (30 passed, four not
+applicable: frozen, antenna, levels, faults).
 
 ## Hand-off views
 
@@ -162,7 +167,8 @@ that the committed IR feed points (`signoff/power_sources.toml`,
 `signoff/dolina_rfl4_power_sources.toml`) match the power grid, and `signoff run --early` on the
 placed database. Beside them it runs the sensor view check, the four-state reset check and the
 reserved M7 track check on its cases, and after them the clock report and the floorplan check on
-their bad inputs.
+their bad inputs. CI took 25 minutes on a clean clone of 46e3951 (13 checks passed), beside two
+sign-off runs and a build, so it runs above its 20-minute aim.
 
 `make finish` adds the clock tree (leaf drivers, the builder's tree over them, the trim and the
 SRAM clock gates, as `flow/cts.tcl` and the specification's Clock tree explain), global and detailed routing (which stops on a global-route overflow,
@@ -209,9 +215,9 @@ whose detailed routing alone took 41 minutes.
 
 ## Open items
 
-- Byte-equal builds of the derivative: clone B of the derivative started at 54f15f2, whose scripts equal ad1e244's up
-  to the finish stage, and its checkout was moved to ad1e244 before that stage ran
-  (`runs/stage_hashes.txt`).
+- Neither of the derivative's two builds ran every stage in one `make signoff`: the first ran
+  them by successive make targets, and clone B was moved from 54f15f2 to ad1e244 before its
+  finish stage. Their results are byte-equal, and the block's clean build ran in one piece.
 - The grid script leaves the M6 to M7 vias of a strap that grazes the sensor's halo, and the
   finish stage removes them (140 in the derivative, none in the block). The grid script should
   drop them where it cuts the straps, which would rebuild every stage of both configurations.
