@@ -30,7 +30,8 @@ final DEF, SPEF and GDS and all 22 views came out byte-equal to the first build
 second ECO pass, and was moved to ad1e244 before its finish stage. On commit 4566b16,
 ``signoff run signoff/dolina_rfl4.toml --release`` and ``signoff run signoff/dolina_rfl.toml
 --release`` each gave SIGNOFF PASS, with 30 checks passed (the record check among them) and four not
-applicable (frozen, antenna, levels, faults).
+applicable (frozen, antenna, levels, faults). The commits after 4566b16 change the CI script and
+documents, and no stage, view or bench.
 
 Views
 =====
