@@ -18,7 +18,7 @@ the sensor's halo, fixed in the finish stage).
 ``dolina_rfl`` was built again from an empty folder at commit ffbeb19, which changed the shared
 scripts for the derivative. ``make signoff THREADS=8`` ran in one piece and gave SIGNOFF PASS (29
 checks passed, five not applicable), and every own check passed. Every stage database, the final
-DEF and GDS and 19 of the 22 views came out byte-equal to release 1.2's build. The final SPEF and
+DEF and GDS and 20 of the 22 views came out byte-equal to release 1.2's build. The final SPEF and
 the two SPEF views differ in their ``*DATE`` line alone, which the finish stage takes from the
 commit's time (``tests/compare_builds.sh``, ``runs/stage_hashes.txt``). The finish stage of ad1e244
 removed no via from the block, and its final database, DEF and GDS were again equal to release

@@ -21,7 +21,7 @@ hand-off views pass their own check. The release note is `doc/release.rst`.
 The three-lane block is release 1.2's. A clean build of it at commit ffbeb19, which changed the
 shared scripts for the derivative, ran `make signoff THREADS=8` in one piece from an empty folder
 and gave SIGNOFF PASS (29 checks passed, five not applicable), with every own check passing. Every
-stage database, the final DEF and GDS and 19 of the 22 views are byte-equal to release 1.2's build
+stage database, the final DEF and GDS and 20 of the 22 views are byte-equal to release 1.2's build
 (`runs/stage_hashes.txt`, written by `tests/compare_builds.sh`). The final SPEF and the two SPEF
 views differ in their `*DATE` line alone, which the finish stage sets from the commit's time.
 Release 1.2 was the build of e5b8534, and the record "Clock tree at one depth" tells how the block
@@ -107,7 +107,7 @@ figures stand beside the block's.
 | Alarm stall | within 6 core cycles, RTL and final netlist | last window write at edge 2, ready low from edge 4, both pass | passes |
 | Workload | at least 700 (block: 500) output beats per 1000 cycles | 938 | 804 |
 | Hand-off views | `rebuilt` and the own check pass | both pass | both pass |
-| Two clean builds of one commit | byte-equal final DEF and views | every database, DEF, SPEF, GDS and all 22 views equal (clone B, see below) | 19 of 22 views and every database equal to release 1.2's, the SPEF dates aside |
+| Two clean builds of one commit | byte-equal final DEF and views | every database, DEF, SPEF, GDS and all 22 views equal (clone B, see below) | 20 of 22 views and every database equal to release 1.2's, the SPEF dates aside |
 | Cells after synthesis, placed | reported | 82,902; 96,410 placed standard cells (83,150 synthesized, 6,783 taps, 3,173 repair buffers, 569 gate copies, 173 tree buffers, 2,559 hold buffers, 3 lockup latches) | 63,845; 75,132 |
 | core_clk insertion at SS (mean, median of the tree stage), skew | reported | 257.9 ps, 278 ps, 85.1 ps | 251.8 ps, 260 ps, 86.6 ps |
 | Power at TT on the workload, cell area | reported | 76.64 mW, 13,908.3 um2 | 62.19 mW, 10,883.1 um2 |
