@@ -92,6 +92,7 @@ module dolina_rfl #(
     logic [LANES-1:0]        hdr_valid;
     logic [LANES-1:0][159:0] hdr_data;
     logic [LANES-1:0]        hdr_take;
+    logic [LANES-1:0]        input_drained;
     logic [LANES-1:0]        group_start;
     logic [LANES-1:0][1:0]   group_fields;
     logic [LANES-1:0][1:0]   group_levels;
@@ -128,6 +129,7 @@ module dolina_rfl #(
         .hdr_valid            (hdr_valid),
         .hdr_data             (hdr_data),
         .hdr_take             (hdr_take),
+        .input_drained        (input_drained),
         .group_start          (group_start),
         .group_fields         (group_fields),
         .group_levels         (group_levels),
@@ -171,6 +173,7 @@ module dolina_rfl #(
             .hdr_valid     (hdr_valid[i]),
             .hdr_data      (hdr_data[i]),
             .hdr_take      (hdr_take[i]),
+            .input_drained (input_drained[i]),
             .group_start   (group_start[i]),
             .group_fields  (group_fields[i]),
             .group_levels  (group_levels[i]),

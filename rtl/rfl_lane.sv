@@ -8,6 +8,7 @@ module rfl_lane (
     input  logic         hdr_valid,
     input  logic [159:0] hdr_data,
     output logic         hdr_take,
+    input  logic         input_drained,
 
     // Group control toward ingest
     output logic         group_start,
@@ -87,6 +88,7 @@ module rfl_lane (
         .hdr_valid           (hdr_valid),
         .hdr_data            (hdr_data),
         .hdr_take            (hdr_take),
+        .input_drained       (input_drained),
         .schema_index        (schema_index),
         .schema_entry        (schema_entry),
         .group_active        (group_active),

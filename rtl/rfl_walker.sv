@@ -3,7 +3,8 @@
 // descriptors (count, null, error) in a short FIFO, so a primed level opens a list in one cycle. The walk
 // then takes one step a cycle, a list head or one struct field, chosen from the remaining child counts of
 // the open lists, and steps below a null list consume window data without sending an item. Items leave
-// with their byte offset in the row, for the packer.
+// with their byte offset in the row, for the packer. A walk that still needs window data once the next
+// header waits and the lane's input is drained can never finish, so it ends as an offset error.
 module rfl_walker (
     input  logic             clk,
     input  logic             rst,
@@ -15,6 +16,7 @@ module rfl_walker (
     input  logic             hdr_valid,
     input  logic [159:0]     hdr_data,
     /* verilator lint_on UNUSEDSIGNAL */
+    input  logic             input_drained,
     output logic             hdr_take,
     output logic [3:0]       schema_index,
     input  logic [11:0]      schema_entry,
@@ -153,6 +155,7 @@ module rfl_walker (
     logic [2:0]        desc_pop;
     desc_t [2:0]       desc_head;
     logic [2:0]        offset_free;
+    logic [2:0]        level_dry;
     logic [1:0]        first_leaf;
 
     assign level_first[0] = hdr_data[31:0];
@@ -324,6 +327,9 @@ module rfl_walker (
 
         assign desc_ready[k] = (queue_count != 2'd0);
         assign desc_head[k]  = queue[queue_read];
+
+        // Nothing unread, in flight or queued
+        assign level_dry[k] = (fill[9] | (fill == 10'd0)) & ~read_valid & ~entry_valid & (queue_count == 2'd0);
     end
 
     // Walk state
@@ -342,6 +348,7 @@ module rfl_walker (
     logic [3:0]       leaf_ready;
     logic [3:0]       leaf_step_field;
     logic [3:0]       leaf_free;
+    logic [3:0]       leaf_dry;
 
     // Item stage and FIFO
     logic        stage_valid;
@@ -426,6 +433,37 @@ module rfl_walker (
             step_mute  = muted[depth_m1];
         end
     end
+
+    // Data that will never come
+    // The fetch engine sends the lane's next header only after all data of the group, so once that header
+    // waits and every beat ahead of it is written, a step that waits for window data waits forever. The
+    // flag is registered, since nothing it reads can change while it holds.
+    logic step_dry;
+    logic starved;
+    logic fault_step;
+
+    always_comb begin
+        step_dry = 1'b0;
+        if (row_due) begin
+            step_dry = level_dry[0];
+        end else if (head1_due) begin
+            step_dry = level_dry[1];
+        end else if (head2_due) begin
+            step_dry = level_dry[2];
+        end else if (leaf_due) begin
+            step_dry = leaf_dry[field];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst | start) begin
+            starved <= 1'b0;
+        end else begin
+            starved <= running & hdr_valid & input_drained & ~step_ready & step_dry;
+        end
+    end
+
+    assign fault_step = running & starved & item_room;
 
     // Every step waits for item room, even a muted one, so that go does not depend on the
     // descriptor contents
@@ -624,6 +662,7 @@ module rfl_walker (
 
         assign fill_positive = ~fill[8] & (fill != 9'd0);
         assign fill_several  = ~fill[8] & (fill[7:1] != 7'd0);
+        assign leaf_dry[f]   = ~fill_positive;
 
         always_ff @(posedge clk) begin
             if (rst | start) begin
@@ -700,7 +739,7 @@ module rfl_walker (
                     end
                 end
                 RUN: begin
-                    if (walk_end | (go & step_error)) begin
+                    if (walk_end | (go & step_error) | fault_step) begin
                         state <= FLUSH;
                     end
                 end
@@ -721,7 +760,7 @@ module rfl_walker (
     always_ff @(posedge clk) begin
         if (rst | start) begin
             abort_pending <= 1'b0;
-        end else if (go & step_error) begin
+        end else if ((go & step_error) | fault_step) begin
             abort_pending <= 1'b1;
         end
     end
@@ -762,26 +801,26 @@ module rfl_walker (
         if (rst) begin
             stage_valid <= 1'b0;
         end else begin
-            stage_valid <= go & step_emit;
+            stage_valid <= (go & step_emit) | fault_step;
         end
     end
 
     rfl_clock_gate u_stage_gate (
         .clk         (clk),
-        .enable      (go & step_emit),
+        .enable      ((go & step_emit) | fault_step),
         .test_enable (scan_en),
         .gated_clk   (stage_clk)
     );
 
     always_ff @(posedge stage_clk) begin
-        stage_leaf        <= leaf_due;
+        stage_leaf        <= leaf_due & ~starved;
         stage_count       <= step_null ? 32'hFFFF_FFFF : step_count;
-        stage_tag.size    <= leaf_due ? leaf_width : 2'd2;
-        stage_tag.empty   <= step_error | step_mute;
+        stage_tag.size    <= (leaf_due & ~starved) ? leaf_width : 2'd2;
+        stage_tag.empty   <= step_error | step_mute | starved;
         stage_tag.first   <= row_due;
-        stage_tag.last    <= step_final | step_error;
-        stage_tag.flag_error <= step_error;
-        stage_tag.flag_null  <= ~step_error & (row_due ? step_null : row_null);
+        stage_tag.last    <= step_final | step_error | starved;
+        stage_tag.flag_error <= step_error | starved;
+        stage_tag.flag_null  <= ~(step_error | starved) & (row_due ? step_null : row_null);
 
         stage_tag.offset      <= step_start[4:0];
         stage_tag.finish      <= step_end[11:0];
