@@ -1,9 +1,10 @@
 // Input stream ingest: skid buffer, beat decode, per-lane gearboxes, window credits and droop stall.
-// Beats are registered at the port, wait in a two-entry skid buffer behind the registered ready and are
+// Beats are registered at the port and judged there against the code 7s and credits that the fetch engine
+// had seen at their transfer. They then wait in a two-entry skid buffer behind the registered ready and are
 // dispatched in order, one a cycle, to the lane's header register, validity register or gearbox. Each
 // gearbox unpacks an offset beat into eight window entries and a leaf beat into four regfile words, one a
-// cycle. Occupancy counters check credits, freed beats return as credits in round-robin order, and a lane's
-// credit reset follows the last credit of its previous group.
+// cycle. Freed beats return as credits in round-robin order, and a lane's credit reset follows the last
+// credit of its previous group.
 module rfl_ingest #(
     parameter int LANES = 4
 ) (
@@ -47,6 +48,9 @@ module rfl_ingest #(
 
     // Freed beats
     input  logic [LANES-1:0][6:0]    free_valid,
+
+    // Every beat of the lane dispatched so far is written
+    output logic [LANES-1:0]         input_drained,
 
     // Status
     output logic [LANES-1:0]         hdr_waiting,
@@ -128,6 +132,7 @@ module rfl_ingest #(
     logic [255:0] skid_data_q [2];
     logic [3:0]   skid_user_q [2];
     logic [1:0]   skid_dest_q [2];
+    logic [1:0]   skid_fate_q [2];
     logic         skid_push;
     logic         skid_pop;
     logic [1:0]   skid_clk;
@@ -138,13 +143,16 @@ module rfl_ingest #(
     logic [255:0] head_data;
     logic [3:0]   head_user;
     logic [1:0]   head_dest;
+    logic [1:0]   head_fate;
     logic         dispatch_wait;
+    logic [1:0]   in_fate;
 
     assign head_from_skid = skid_count_q != 2'd0;
     assign head_valid     = head_from_skid | in_valid_q;
     assign head_data      = head_from_skid ? skid_data_q[skid_rd_q] : in_data_q;
     assign head_user      = head_from_skid ? skid_user_q[skid_rd_q] : in_user_q;
     assign head_dest      = head_from_skid ? skid_dest_q[skid_rd_q] : in_dest_q;
+    assign head_fate      = head_from_skid ? skid_fate_q[skid_rd_q] : in_fate;
     assign head_pop       = head_valid & ~dispatch_wait;
     assign skid_pop       = head_from_skid & head_pop;
     assign skid_push      = in_valid_q & (head_from_skid | ~head_pop);
@@ -160,16 +168,19 @@ module rfl_ingest #(
         logic [255:0] data_q;
         logic [3:0]   user_q;
         logic [1:0]   dest_q;
+        logic [1:0]   fate_q;
 
         always_ff @(posedge skid_clk[j]) begin
             data_q <= in_data_q;
             user_q <= in_user_q;
             dest_q <= in_dest_q;
+            fate_q <= in_fate;
         end
 
         assign skid_data_q[j] = data_q;
         assign skid_user_q[j] = user_q;
         assign skid_dest_q[j] = dest_q;
+        assign skid_fate_q[j] = fate_q;
     end
 
     always_ff @(posedge core_clk) begin
@@ -247,6 +258,143 @@ module rfl_ingest #(
         endcase
     endfunction
 
+    // Beat fates
+    localparam logic [1:0] FATE_TAKE   = 2'd0;
+    localparam logic [1:0] FATE_CREDIT = 2'd1;
+    localparam logic [1:0] FATE_DROP   = 2'd2;
+
+    // Credit port as the fetch engine has seen it
+    // A code 7 or credit that the port register takes at edge L reaches the fetch engine at L + 1, so a beat
+    // that transfers at L + 1 or earlier was sent without it. The port is registered once more and the counts
+    // below follow a cycle later, which lines them up with a beat judged in the cycle after its transfer.
+    logic       seen_valid_q;
+    logic [1:0] seen_lane_q;
+    logic [2:0] seen_window_q;
+
+    always_ff @(posedge core_clk) begin
+        if (rst) begin
+            seen_valid_q <= 1'b0;
+        end else begin
+            seen_valid_q <= s_axis_credit_valid;
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
+        seen_lane_q   <= s_axis_credit_lane;
+        seen_window_q <= s_axis_credit_window;
+    end
+
+    // Decode of the beat in the input register
+    logic       in_header;
+    logic       in_leaf;
+    logic       in_windowed;
+    logic [1:0] in_select;
+    logic [2:0] in_window;
+
+    assign in_select   = in_user_q[1:0];
+    assign in_header   = in_user_q[3:2] == 2'd0;
+    assign in_leaf     = in_user_q[3:2] == 2'd3;
+    assign in_windowed = in_user_q[3];
+    assign in_window   = in_leaf ? 3'd3 + {1'b0, in_select} : {1'b0, in_select};
+
+    // Judgement at transfer, per lane
+    logic [LANES-1:0]      judge_error;
+    logic [LANES-1:0][1:0] judge_fate;
+
+    for (genvar l = 0; l < LANES; l++) begin : gen_judge
+        logic       hit;
+        logic       header_good;
+        logic       seen_reset;
+        logic       early;
+        logic       dropping;
+        logic       bad_select;
+        logic       no_credit;
+        logic       uses_credit;
+        logic [2:0] unseen_q;
+        logic       claim_q;
+        logic [5:0] avail_q [WINDOWS];
+        logic [WINDOWS-1:0] avail_zero;
+
+        assign hit         = in_valid_q & (in_dest_q == 2'(l));
+        assign seen_reset  = seen_valid_q & (seen_lane_q == 2'(l)) & (seen_window_q == 3'd7);
+        assign early       = unseen_q != 3'd0;
+        assign dropping    = abort_q[l] | group_abort[l];
+        assign bad_select  = in_leaf ? (in_select > fields_q[l]) : (in_select > level_max_q[l]);
+        assign no_credit   = in_windowed & |(avail_zero & (WINDOWS'(1) << in_window));
+        assign header_good = hit & in_header & ~claim_q;
+
+        always_comb begin
+            judge_fate[l]  = FATE_DROP;
+            judge_error[l] = 1'b0;
+            if (in_header) begin
+                judge_fate[l]  = claim_q ? FATE_DROP : FATE_TAKE;
+                judge_error[l] = hit & claim_q;
+            end else if (early) begin
+                judge_error[l] = hit;
+            end else if (dropping) begin
+                judge_fate[l] = (in_windowed & ~bad_select) ? FATE_CREDIT : FATE_DROP;
+            end else if (~group_active[l] | bad_select | no_credit) begin
+                judge_error[l] = hit;
+            end else begin
+                judge_fate[l] = FATE_TAKE;
+            end
+        end
+
+        assign uses_credit = hit & in_windowed & (judge_fate[l] != FATE_DROP);
+
+        // Headers taken at transfer whose code 7 the fetch engine has not yet seen
+        always_ff @(posedge core_clk) begin
+            if (rst) begin
+                unseen_q <= '0;
+            end else begin
+                unseen_q <= unseen_q + {2'd0, header_good} - {2'd0, seen_reset & early};
+            end
+        end
+
+        // The header register counts as full from the transfer of a header until its take
+        always_ff @(posedge core_clk) begin
+            if (rst) begin
+                claim_q <= 1'b0;
+            end else if (header_good) begin
+                claim_q <= 1'b1;
+            end else if (hdr_take[l]) begin
+                claim_q <= 1'b0;
+            end
+        end
+
+        // Credits held by the fetch engine
+        for (genvar w = 0; w < WINDOWS; w++) begin : gen_avail
+            logic seen_credit;
+            logic used;
+
+            assign seen_credit = seen_valid_q & (seen_lane_q == 2'(l)) & (seen_window_q == 3'(w));
+            assign used        = uses_credit & (in_window == 3'(w)) & ~avail_zero[w];
+
+            always_ff @(posedge core_clk) begin
+                if (rst) begin
+                    avail_q[w] <= '0;
+                end else if (seen_reset) begin
+                    avail_q[w] <= capacity(fields_q[l], 3'(w));
+                end else begin
+                    avail_q[w] <= avail_q[w] + {5'd0, seen_credit} - {5'd0, used};
+                end
+            end
+
+            assign avail_zero[w] = avail_q[w] == 6'd0;
+        end
+    end
+
+    // A three-lane build drops beats for lane 3 at dispatch
+    assign in_fate = (32'(in_dest_q) < LANES) ? judge_fate[in_dest_q] : FATE_DROP;
+
+    always_ff @(posedge core_clk) begin
+        if (rst) begin
+            protocol_error <= '0;
+        end else begin
+            protocol_error <= judge_error;
+        end
+    end
+
     // Dispatch decision for the head beat
     logic [WINDOWS-1:0]            head_window_hot;
     logic [LANES-1:0]              lane_data_hit;
@@ -255,14 +403,13 @@ module rfl_ingest #(
     logic [LANES-1:0]              lane_take;
     logic [LANES-1:0]              lane_dropping;
     logic [LANES-1:0]              lane_open;
-    logic [LANES-1:0]              lane_bad_select;
     logic [LANES-1:0]              lane_full;
     logic [LANES-1:0]              hdr_load;
     logic [LANES-1:0]              validity_load;
     logic [LANES-1:0]              push;
     logic [LANES-1:0]              drop_credit;
-    logic [LANES-1:0]              beat_error;
     logic [LANES-1:0]              free_counted;
+    logic                          head_taken;
     logic [1:0]                    gearbox_count_q [LANES];
     logic [LANES-1:0][WINDOWS-1:0] window_full;
 
@@ -272,39 +419,29 @@ module rfl_ingest #(
         end
     end
 
-    // The window-full flags come straight from the counters, so only a one-hot select waits for the head beat
+    // A beat taken at transfer that finds its group abandoned or ended is dropped and credited here
+    assign head_taken = head_fate == FATE_TAKE;
+
     always_comb begin
         for (int l = 0; l < LANES; l++) begin
-            lane_hit[l]        = head_valid & (head_dest == 2'(l));
-            lane_data_hit[l]   = lane_hit[l] & head_user[3];
-            lane_dropping[l]   = abort_q[l] | group_abort[l];
-            lane_open[l]       = open_q[l] & group_active[l];
-            lane_bad_select[l] = is_leaf ? (head_select > fields_q[l]) : (head_select > level_max_q[l]);
-            lane_full[l]       = |(window_full[l] & head_window_hot);
+            lane_hit[l]      = head_valid & (head_dest == 2'(l));
+            lane_data_hit[l] = lane_hit[l] & head_user[3];
+            lane_dropping[l] = abort_q[l] | group_abort[l];
+            lane_open[l]     = open_q[l] & group_active[l] & ~lane_dropping[l];
+            lane_full[l]     = |(window_full[l] & head_window_hot);
 
             lane_take[l]     = lane_hit[l] & ~(head_user[3] & gearbox_full[l]);
-            hdr_load[l]      = lane_take[l] & is_header & ~hdr_valid_q[l];
-            validity_load[l] = lane_take[l] & is_validity & ~lane_dropping[l] & lane_open[l] & ~lane_bad_select[l];
-            push[l]          = lane_take[l] & ~is_header & ~is_validity & ~lane_dropping[l] & lane_open[l]
-                             & ~lane_bad_select[l] & ~lane_full[l];
-            drop_credit[l]   = lane_take[l] & ~is_header & ~is_validity & lane_dropping[l] & ~lane_bad_select[l];
-            beat_error[l]    = lane_take[l] & (is_header ? hdr_valid_q[l]
-                                             : ~lane_dropping[l] & (~lane_open[l] | lane_bad_select[l]
-                                                                    | (~is_validity & lane_full[l])));
+            hdr_load[l]      = lane_take[l] & is_header & head_taken;
+            validity_load[l] = lane_take[l] & is_validity & head_taken & lane_open[l];
+            push[l]          = lane_take[l] & head_user[3] & head_taken & lane_open[l];
+            drop_credit[l]   = lane_take[l] & head_user[3]
+                             & ((head_fate == FATE_CREDIT) | (head_taken & ~lane_open[l]));
             free_counted[l]  = open_q[l] & ~(abort_q[l] | group_abort[l] | group_start[l]);
         end
     end
 
     // A data beat waits while its lane's gearbox is full, whatever its fate, to keep this path short
     assign dispatch_wait = |(lane_data_hit & gearbox_full);
-
-    always_ff @(posedge core_clk) begin
-        if (rst) begin
-            protocol_error <= '0;
-        end else begin
-            protocol_error <= beat_error;
-        end
-    end
 
     // Gearbox entries
     logic             gearbox_rd_q [LANES];
@@ -386,9 +523,10 @@ module rfl_ingest #(
             end
         end
 
-        assign hdr_valid[l]   = hdr_valid_q[l];
-        assign hdr_data[l]    = hdr_q[l];
-        assign hdr_waiting[l] = hdr_valid_q[l];
+        assign hdr_valid[l]     = hdr_valid_q[l];
+        assign hdr_data[l]      = hdr_q[l];
+        assign hdr_waiting[l]   = hdr_valid_q[l];
+        assign input_drained[l] = gearbox_count_q[l] == 2'd0;
 
         // Group state
         always_ff @(posedge core_clk) begin
@@ -728,5 +866,11 @@ module rfl_ingest #(
     // Written without an implication so that the four-state Icarus check can read it
     assert_no_write_in_stall : assert property (@(posedge core_clk) disable iff (rst)
         !((alarm_sync | stall_q) & ((|off_wr_valid) | (|leaf_wr_valid))));
+
+    // A beat with a credit at its transfer finds room, and a header taken at transfer an empty register
+    assert_push_has_room : assert property (@(posedge core_clk) disable iff (rst)
+        !(|(push & lane_full)));
+    assert_header_register_free : assert property (@(posedge core_clk) disable iff (rst)
+        !(|(hdr_load & hdr_valid_q)));
 
 endmodule
