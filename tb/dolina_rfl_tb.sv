@@ -2015,22 +2015,23 @@ module dolina_rfl_tb;
                      agent[2].rows_received - rows_after, agent[2].rows_received - rows_before));
 
     // Group active and header pending
-    column = random_column(schema, 40, nested_shape(2, 10));
-    g = new(column, 1, column.level[0].base, 20);
+    // The output is held, so the walk stops once the lane's row queue is full, with the first group's eight
+    // rows still unfinished. Their 32 leaf beats fit the leaf window, so the next header follows legally.
+    schema = new(1, 1, 8);
+    write_schema(6, schema);
+    column = random_column(schema, 16, flat_shape(16));
+    g = new(column, 6, column.level[0].base, 8);
     agent[0].add_group(g);
-    g = new(column, 1, column.level[0].base + 20, 20);
+    g = new(column, 6, column.level[0].base + 8, 8);
     agent[0].add_group(g);
-    for (int s = 0; s < 7; s++)
-      agent[0].stream_hold[s] = 1;
-    wait_started(0, agent[0].groups.size() - 1);
-    core_cycles(50);
-    inject.push_back(agent[0].take_header());
+    ready_percent = 0;
+    while (agent[0].header_next < agent[0].groups.size())
+      @(posedge core_clk);
     core_cycles(50);
     reg_read(RegStatus, value);
     if (value[0] != 1 || value[1] != 1)
       fail($sformatf("STATUS 0x%08h with lane 0 active and a header pending, bits 0 and 1 expected", value));
-    for (int s = 0; s < 7; s++)
-      agent[0].stream_hold[s] = 0;
+    ready_percent = 100;
     wait_idle("ring status");
 
     // Schema writes racing a header, released at every core cycle from the start of the write frame on. Each group
@@ -2448,23 +2449,24 @@ module dolina_rfl_tb;
     wait_idle("bad level and field");
 
     // Header while the header register is full
+    // The output is held, so the first group's walk stops on a full row queue after all its data has been
+    // sent, and the second group's header waits legally in the register.
     column = new(flat, 0, 0, 0, 0);
-    column.fill_random(rng, 60, flat_shape(16));
-    g = new(column, 0, 0, 30);
+    column.fill_random(rng, 16, flat_shape(16));
+    g = new(column, 0, 0, 8);
     agent[2].add_group(g);
-    g = new(column, 0, 30, 30);
+    g = new(column, 0, 8, 8);
     agent[2].add_group(g);
-    agent[2].stream_hold[3] = 1;
-    wait_started(2, agent[2].groups.size() - 1);
-    core_cycles(100);
-    inject.push_back(agent[2].take_header());
+    ready_percent = 0;
+    while (agent[2].header_next < agent[2].groups.size())
+      @(posedge core_clk);
     core_cycles(50);
     extra = new(column, 0, 0, 5);
     extra.set_lane(2);
     inject.push_back(extra.header_beat());
     protocol[2]++;
     core_cycles(30);
-    agent[2].stream_hold[3] = 0;
+    ready_percent = 100;
     wait_idle("header register full");
 
     // A lane whose groups are all done
