@@ -143,7 +143,12 @@ hold-causes:
 # Sign-off of the final database, the own checks on it, and the runs/ records
 signoff: finish views power-sources
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF) --record
-	$(MAKE) check-floorplan
+	@mkdir -p $(BUILD)/reports
+	CHECK_STAGE=final CHECK_DB=$(PNR)/6_final.odb $(OPENROAD) tests/check_floorplan.tcl \
+		> $(BUILD)/logs/check_floorplan_final.log 2>&1 || { cat $(BUILD)/logs/check_floorplan_final.log; exit 1; }
+	grep -E '^(pass|FAIL) |^[0-9]+ failed$$' $(BUILD)/logs/check_floorplan_final.log > $(BUILD)/reports/floorplan_final.txt
+	tclsh flow/reserved_tracks.tcl $(PNR)/6_final.def > $(BUILD)/reports/reserved_tracks_final.txt \
+		|| { tail -12 $(BUILD)/reports/reserved_tracks_final.txt; exit 1; }
 	tests/scan_shift_check.sh $(VIEWS)/$(DESIGN).v $(BUILD)/reports/scan_chains.txt
 	tests/alarm_stall.sh $(VIEWS)/$(DESIGN).v $(BUILD)/alarm_stall
 	CLOCK_DB=$(PNR)/6_final.odb $(OPENROAD) tests/clock_report.tcl > $(BUILD)/logs/clock_report.log 2>&1 \

@@ -100,4 +100,5 @@ if {[info exists argv0] && [file tail $argv0] eq "reserved_tracks.tcl"} {
         puts "covers a reserved track: $item"
     }
     puts "M7 shapes on the top level's tracks: [llength $found]"
+    exit [expr {[llength $found] > 0}]
 }

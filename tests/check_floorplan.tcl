@@ -1,4 +1,4 @@
-# Floorplan and scan targets held against the placed database and the flow settings
+# Floorplan and scan targets held against a placed or final database and the flow settings
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 proc setting {name default} {
@@ -134,12 +134,12 @@ for {set i 0} {$i < [llength $macros]} {incr i} {
 }
 
 # Threshold voltage mix
-# Standard cells only: macros, taps and fill are left out of the count.
+# Standard cells only: macros, taps, fill and decap are left out of the count.
 set cells 0
 set slvt_cells 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [string match TAPCELL* [$master getName]] || [string match FILLER* [$master getName]]} {
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
         continue
     }
     incr cells

@@ -79,6 +79,8 @@ def flow_text(build: Path, head: str) -> str:
         ("Reroute of the second pass's markers (eco2_drc_summary.txt)", reports / "eco2_drc_summary.txt", None, None),
         ("Clock report of the final database (clock_report.txt)", reports / "clock_report.txt", None, None),
         ("Placed cells of the final database by class (cell_counts.txt)", reports / "cell_counts.txt", None, None),
+        ("Floorplan check of the final database (floorplan_final.txt)", reports / "floorplan_final.txt", None, None),
+        ("Reserved M7 tracks in the final DEF (reserved_tracks_final.txt)", reports / "reserved_tracks_final.txt", None, None),
     ]
     for title, path, first, match in sections:
         parts.append(title)
