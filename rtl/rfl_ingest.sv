@@ -244,6 +244,7 @@ module rfl_ingest #(
     logic [4:0]             offset_ptr_q [LANES][3];
     logic [4:0]             leaf_ptr_q [LANES][4];
     logic [LANES-1:0][WINDOWS-1:0][5:0] pending_q;
+    logic [LANES-1:0][WINDOWS-1:0] window_full;
     logic [1:0]             reset_count_q [LANES];
     logic [LANES-1:0][7:0]  grant_q;
 
@@ -265,8 +266,9 @@ module rfl_ingest #(
 
     // Credit port as the fetch engine has seen it
     // A code 7 or credit that the port register takes at edge L reaches the fetch engine at L + 1, so a beat
-    // that transfers at L + 1 or earlier was sent without it. The port is registered once more and the counts
-    // below follow a cycle later, which lines them up with a beat judged in the cycle after its transfer.
+    // that transfers at L + 1 or earlier was sent without it. A beat is judged in the cycle after its
+    // transfer, so a credit still counts as held back while it is in the port register or in this second
+    // register of the port.
     logic       seen_valid_q;
     logic [1:0] seen_lane_q;
     logic [2:0] seen_window_q;
@@ -309,19 +311,17 @@ module rfl_ingest #(
         logic       dropping;
         logic       bad_select;
         logic       no_credit;
-        logic       uses_credit;
         logic [2:0] unseen_q;
         logic       claim_q;
-        logic [5:0] avail_q [WINDOWS];
-        logic [WINDOWS-1:0] avail_zero;
 
         assign hit         = in_valid_q & (in_dest_q == 2'(l));
         assign seen_reset  = seen_valid_q & (seen_lane_q == 2'(l)) & (seen_window_q == 3'd7);
         assign early       = unseen_q != 3'd0;
         assign dropping    = abort_q[l] | group_abort[l];
         assign bad_select  = in_leaf ? (in_select > fields_q[l]) : (in_select > level_max_q[l]);
-        assign no_credit   = in_windowed & |(avail_zero & (WINDOWS'(1) << in_window));
         assign header_good = hit & in_header & ~claim_q;
+
+        assign no_credit   = in_windowed & window_full[l][in_window];
 
         always_comb begin
             judge_fate[l]  = FATE_DROP;
@@ -339,8 +339,6 @@ module rfl_ingest #(
                 judge_fate[l] = FATE_TAKE;
             end
         end
-
-        assign uses_credit = hit & in_windowed & (judge_fate[l] != FATE_DROP);
 
         // Headers taken at transfer whose code 7 the fetch engine has not yet seen
         always_ff @(posedge core_clk) begin
@@ -361,27 +359,6 @@ module rfl_ingest #(
                 claim_q <= 1'b0;
             end
         end
-
-        // Credits held by the fetch engine
-        for (genvar w = 0; w < WINDOWS; w++) begin : gen_avail
-            logic seen_credit;
-            logic used;
-
-            assign seen_credit = seen_valid_q & (seen_lane_q == 2'(l)) & (seen_window_q == 3'(w));
-            assign used        = uses_credit & (in_window == 3'(w)) & ~avail_zero[w];
-
-            always_ff @(posedge core_clk) begin
-                if (rst) begin
-                    avail_q[w] <= '0;
-                end else if (seen_reset) begin
-                    avail_q[w] <= capacity(fields_q[l], 3'(w));
-                end else begin
-                    avail_q[w] <= avail_q[w] + {5'd0, seen_credit} - {5'd0, used};
-                end
-            end
-
-            assign avail_zero[w] = avail_q[w] == 6'd0;
-        end
     end
 
     // A three-lane build drops beats for lane 3 at dispatch
@@ -396,14 +373,12 @@ module rfl_ingest #(
     end
 
     // Dispatch decision for the head beat
-    logic [WINDOWS-1:0]            head_window_hot;
     logic [LANES-1:0]              lane_data_hit;
     logic [LANES-1:0]              gearbox_full;
     logic [LANES-1:0]              lane_hit;
     logic [LANES-1:0]              lane_take;
     logic [LANES-1:0]              lane_dropping;
     logic [LANES-1:0]              lane_open;
-    logic [LANES-1:0]              lane_full;
     logic [LANES-1:0]              hdr_load;
     logic [LANES-1:0]              validity_load;
     logic [LANES-1:0]              push;
@@ -411,15 +386,9 @@ module rfl_ingest #(
     logic [LANES-1:0]              free_counted;
     logic                          head_taken;
     logic [1:0]                    gearbox_count_q [LANES];
-    logic [LANES-1:0][WINDOWS-1:0] window_full;
 
-    always_comb begin
-        for (int w = 0; w < WINDOWS; w++) begin
-            head_window_hot[w] = head_window == 3'(w);
-        end
-    end
-
-    // A beat taken at transfer that finds its group abandoned or ended is dropped and credited here
+    // A beat taken at transfer that finds its group abandoned or ended is dropped here. Its credit comes
+    // back with the beats that the group leaves, which the occupancy count below already holds.
     assign head_taken = head_fate == FATE_TAKE;
 
     always_comb begin
@@ -428,14 +397,12 @@ module rfl_ingest #(
             lane_data_hit[l] = lane_hit[l] & head_user[3];
             lane_dropping[l] = abort_q[l] | group_abort[l];
             lane_open[l]     = open_q[l] & group_active[l] & ~lane_dropping[l];
-            lane_full[l]     = |(window_full[l] & head_window_hot);
 
             lane_take[l]     = lane_hit[l] & ~(head_user[3] & gearbox_full[l]);
             hdr_load[l]      = lane_take[l] & is_header & head_taken;
             validity_load[l] = lane_take[l] & is_validity & head_taken & lane_open[l];
             push[l]          = lane_take[l] & head_user[3] & head_taken & lane_open[l];
-            drop_credit[l]   = lane_take[l] & head_user[3]
-                             & ((head_fate == FATE_CREDIT) | (head_taken & ~lane_open[l]));
+            drop_credit[l]   = lane_take[l] & head_user[3] & (head_fate == FATE_CREDIT);
             free_counted[l]  = open_q[l] & ~(abort_q[l] | group_abort[l] | group_start[l]);
         end
     end
@@ -689,34 +656,41 @@ module rfl_ingest #(
             end
         end
 
-        // Occupancy, in beats dispatched and not yet freed
+        // Occupancy as the fetch engine sees it: beats taken or credited at their transfer whose credit it
+        // has not yet seen
+        logic       counted;
+        logic       seen_credit;
+        logic [5:0] beats_q [WINDOWS];
+
+        assign counted     = in_valid_q & (in_dest_q == 2'(l)) & in_windowed & (judge_fate[l] != FATE_DROP);
+        assign seen_credit = seen_valid_q & (seen_lane_q == 2'(l)) & (seen_window_q != 3'd7);
+
         rfl_clock_gate u_occupancy_gate (
             .clk         (core_clk),
-            .enable      (rst | group_start[l] | group_abort[l] | push[l] | (|free_valid[l])),
+            .enable      (rst | counted | seen_credit),
             .test_enable (scan_en),
             .gated_clk   (occupancy_clk)
         );
 
-        logic [5:0] beats_q [WINDOWS];
-
         always_ff @(posedge occupancy_clk) begin
             for (int w = 0; w < WINDOWS; w++) begin
-                if (rst | group_start[l] | group_abort[l]) begin
+                if (rst) begin
                     beats_q[w] <= '0;
                 end else begin
                     beats_q[w] <= beats_q[w]
-                                + {5'd0, push[l] & (head_window == 3'(w))}
-                                - {5'd0, free_valid[l][w] & free_counted[l]};
+                                + {5'd0, counted & (in_window == 3'(w))}
+                                - {5'd0, seen_credit & (seen_window_q == 3'(w))};
                 end
             end
         end
 
         for (genvar w = 0; w < WINDOWS; w++) begin : gen_full
-            assign window_full[l][w] = beats_q[w] == capacity(fields_q[l], 3'(w));
+            assign window_full[l][w] = beats_q[w] >= capacity(fields_q[l], 3'(w));
         end
 
-        // Pending credits. A finished or abandoned group turns the beats it left in the windows into credits
-        // at once, and the lane's credit reset waits until every one of them has gone out.
+        // Pending credits. A finished or abandoned group turns every beat not yet credited into a credit at
+        // once: the occupancy less the credits on their way to the port. The lane's credit reset waits
+        // until every one of them has gone out.
         assign pending_change = rst | group_start[l] | group_abort[l] | (|free_valid[l]) | drop_credit[l]
                               | (|grant_q[l][WINDOWS-1:0]);
 
@@ -733,9 +707,14 @@ module rfl_ingest #(
             for (int w = 0; w < WINDOWS; w++) begin
                 if (rst) begin
                     credits_q[w] <= '0;
+                end else if (group_abort[l] | group_start[l]) begin
+                    credits_q[w] <= beats_q[w]
+                                  - {5'd0, grant_q[l][w]}
+                                  - {5'd0, s_axis_credit_valid & (s_axis_credit_lane == 2'(l))
+                                           & (s_axis_credit_window == 3'(w))}
+                                  - {5'd0, seen_valid_q & (seen_lane_q == 2'(l)) & (seen_window_q == 3'(w))};
                 end else begin
                     credits_q[w] <= credits_q[w]
-                                  + ((group_abort[l] | group_start[l]) ? beats_q[w] : 6'd0)
                                   + {5'd0, free_valid[l][w] & free_counted[l]}
                                   + {5'd0, drop_credit[l] & (head_window == 3'(w))}
                                   - {5'd0, grant_q[l][w]};
@@ -867,9 +846,7 @@ module rfl_ingest #(
     assert_no_write_in_stall : assert property (@(posedge core_clk) disable iff (rst)
         !((alarm_sync | stall_q) & ((|off_wr_valid) | (|leaf_wr_valid))));
 
-    // A beat with a credit at its transfer finds room, and a header taken at transfer an empty register
-    assert_push_has_room : assert property (@(posedge core_clk) disable iff (rst)
-        !(|(push & lane_full)));
+    // A header taken at transfer finds an empty register
     assert_header_register_free : assert property (@(posedge core_clk) disable iff (rst)
         !(|(hdr_load & hdr_valid_q)));
 
