@@ -409,16 +409,29 @@ package rfl_model_pkg;
     rfl_record record;
     bit failed;
 
+    // Ends of the offset entries and leaf elements in the windows. A walk that needs one at or past them
+    // is an offset error, since the lane ends such a group once its next header waits.
+    longint unsigned entry_window_end[3];
+    longint unsigned leaf_window_end;
+
     function new(rfl_column column);
       this.column = column;
+      for (int l = 0; l < 3; l++)
+        entry_window_end[l] = '1;
+      leaf_window_end = '1;
     endfunction
 
+    // Muted leaves are read from the window too
     local function void leaf(longint unsigned e, bit muted);
+      if (e >= leaf_window_end) begin
+        failed = 1;
+        return;
+      end
       if (muted)
         return;
       for (int f = 0; f < column.schema.fields; f++)
         for (int i = 0; i < column.schema.width[f]; i++)
-          record.data.push_back(8'(column.field[f].value[e - column.leaf_base] >> (8 * i)));
+          record.data.push_back(8'(column.leaf_word(f, e) >> (8 * i)));
     endfunction
 
     // Reads the start and end entries of list j; 0 on an offset error
@@ -426,6 +439,8 @@ package rfl_model_pkg;
                               output longint unsigned last);
       first = 0;
       last = 0;
+      if (j + 1 >= entry_window_end[l])
+        return 0;
       if (!column.entry_readable(l, j) || !column.entry_readable(l, j + 1))
         return 0;
       first = column.level[l].entry(j);
@@ -450,7 +465,7 @@ package rfl_model_pkg;
       end
       open(2, j, first, last, muted);
       child_muted = muted || !column.level[2].list_valid(j);
-      for (longint unsigned k = first; k < last; k++)
+      for (longint unsigned k = first; k < last && !failed; k++)
         leaf(k, child_muted);
     endfunction
 
@@ -579,6 +594,9 @@ package rfl_model_pkg;
       rfl_walker walker;
       rfl_record record;
       walker = new(column);
+      for (int l = 0; l < levels(); l++)
+        walker.entry_window_end[l] = entries_sent(l);
+      walker.leaf_window_end = leaves_sent();
       records.delete();
       abandons = 0;
       for (int unsigned i = 0; i < rows; i++) begin
@@ -661,6 +679,21 @@ package rfl_model_pkg;
       result = new(KindLeaves, f, data);
       result.lane = lane;
       return result;
+    endfunction
+
+    // End of the entries of a level that the group's offset beats carry, past its closing entry to the end of
+    // the last beat
+    function longint unsigned entries_sent(int l);
+      if (count[l] == 0 || (first[l] + count[l]) / 8 < first[l] / 8)
+        return first[l];
+      return 8 * ((first[l] + count[l]) / 8 + 1);
+    endfunction
+
+    // End of the leaf elements that the group's leaf beats carry
+    function longint unsigned leaves_sent();
+      if (leaf_end == leaf_first || (leaf_end - 1) / 4 < leaf_first / 4)
+        return leaf_first;
+      return 4 * ((leaf_end - 1) / 4 + 1);
     endfunction
 
     // Offsets of a level from the beat holding its first entry, each block's validity ahead of its offsets
