@@ -106,7 +106,19 @@ module dolina_rfl_tb;
 
   // Failures
 
+  // A step whose fault would repeat in every later check of the step gathers its failures into one line
+  string gather_step;
+  int gathered;
+  string gathered_first;
+  string gathered_last;
+  int failure_lines;
+  bit finishing;
+
   function automatic void finish_run();
+    if (finishing)
+      return;
+    finishing = 1;
+    gather_end();
     if (failures == 0)
       $display("BENCH PASS");
     else
@@ -114,12 +126,41 @@ module dolina_rfl_tb;
     $finish(0);
   endfunction
 
+  function automatic void show_failure(string text);
+    failure_lines++;
+    if (failure_lines <= 25)
+      $display("BENCH FAIL at %0.3f ns: %s", $realtime, text);
+    if (failure_lines == 25)
+      finish_run();
+  endfunction
+
   function automatic void fail(string text);
     failures++;
-    if (failures <= 25)
-      $display("BENCH FAIL at %0.3f ns: %s", $realtime, text);
-    if (failures == 25)
-      finish_run();
+    if (gather_step != "") begin
+      gathered++;
+      gathered_last = $sformatf("at %0.3f ns: %s", $realtime, text);
+      if (gathered == 1)
+        gathered_first = gathered_last;
+      return;
+    end
+    show_failure(text);
+  endfunction
+
+  function automatic void gather_begin(string what);
+    gather_step = what;
+    gathered = 0;
+  endfunction
+
+  function automatic void gather_end();
+    string what;
+    what = gather_step;
+    gather_step = "";
+    if (gathered == 1)
+      show_failure($sformatf("%s: 1 failed check %s", what, gathered_first));
+    else if (gathered > 1)
+      show_failure($sformatf("%s: %0d failed checks, the first %s; the last %s", what, gathered, gathered_first,
+                             gathered_last));
+    gathered = 0;
   endfunction
 
   function automatic void note(string text);
@@ -199,6 +240,23 @@ module dolina_rfl_tb;
   int ready_percent;
   rfl_beat inject[$];
 
+  // Beats placed for a transfer edge, ahead of every other beat. Each is presented at the edge before its
+  // own or, when the port is busy then, as soon as it is free.
+  rfl_beat placed[$];
+  longint placed_edge[$];
+
+  // Input transfer log
+  bit transfer_logging;
+  rfl_beat transferred[$];
+  longint transfer_edges[$];
+
+  // Last code 7 seen, per lane
+  longint reset_seen[Lanes];
+
+  // Leaf beat copies without a credit
+  int copy_lane;
+  int copy_percent;
+
   rfl_beat presented;
   bit beat_waiting;
   int lane_turn;
@@ -245,6 +303,7 @@ module dolina_rfl_tb;
 
   initial begin
     failures = 0;
+    failure_lines = 0;
     configure();
     if (Lanes < 3 || Lanes > 4) begin
       fail($sformatf("bench: RFL_LANES is %0d, the bench drives three or four lanes", Lanes));
@@ -260,6 +319,11 @@ module dolina_rfl_tb;
     lane_pick = PickRoundRobin;
     stream_pick = StreamRoundRobin;
     ready_percent = 100;
+    transfer_logging = 0;
+    copy_lane = -1;
+    copy_percent = 0;
+    for (int l = 0; l < Lanes; l++)
+      reset_seen[l] = -1;
     presented = null;
     beat_waiting = 0;
     lane_turn = 0;
@@ -310,8 +374,14 @@ module dolina_rfl_tb;
 
   function automatic rfl_beat choose_beat();
     int first;
+    if (placed.size() != 0 && core_cycle >= placed_edge[0] - 1) begin
+      void'(placed_edge.pop_front());
+      return placed.pop_front();
+    end
     if (inject.size() != 0)
       return (core_cycle >= inject_release) ? inject.pop_front() : null;
+    if (copy_lane >= 0 && agent[copy_lane].copy_possible() && rng.chance(copy_percent))
+      return agent[copy_lane].leaf_copy();
     case (lane_pick)
       PickBurst: begin
         if (burst_left > 0 && lane_ready(burst_lane)) begin
@@ -416,6 +486,8 @@ module dolina_rfl_tb;
     end
     if (lane == credit_watch)
       credit_log.push_back(int'(s_axis_credit_window));
+    if (int'(s_axis_credit_window) == WindowReset)
+      reset_seen[lane] = core_cycle;
     problem = agent[lane].take_credit(int'(s_axis_credit_window));
     if (problem != "")
       fail(problem);
@@ -427,12 +499,14 @@ module dolina_rfl_tb;
     presented = null;
     beat_waiting = 0;
     inject.delete();
+    placed.delete();
+    placed_edge.delete();
     out_lane_active = -1;
     burst_left = 0;
   endfunction
 
   function automatic bit work_left();
-    if (inject.size() != 0 || beat_waiting)
+    if (inject.size() != 0 || placed.size() != 0 || beat_waiting)
       return 1;
     for (int l = 0; l < Lanes; l++)
       if (!agent[l].idle())
@@ -502,6 +576,12 @@ module dolina_rfl_tb;
       accept_cycle = core_cycle;
       last_progress = core_cycle;
       resume_due = 0;
+      if (presented != null && presented.lane < Lanes)
+        agent[presented.lane].beat_taken(presented);
+      if (transfer_logging) begin
+        transferred.push_back(presented);
+        transfer_edges.push_back(core_cycle);
+      end
       presented = null;
       beat_waiting = 0;
       if (!core_rst_n && core_reset_edges > HandshakeGrace)
@@ -1145,6 +1225,25 @@ module dolina_rfl_tb;
       fail($sformatf("bench: beat placed for core edge %0d transferred at edge %0d, expected %0d", due,
                      accept_cycle, due - 2));
   endtask
+
+  task automatic place_at(rfl_beat b, longint due);
+    placed.push_back(b);
+    placed_edge.push_back(due);
+  endtask
+
+  function automatic void transfer_log_start();
+    transferred.delete();
+    transfer_edges.delete();
+    transfer_logging = 1;
+  endfunction
+
+  // Edge of a logged transfer, or -1
+  function automatic longint transfer_edge(rfl_beat b);
+    for (int i = 0; i < transferred.size(); i++)
+      if (transferred[i] == b)
+        return transfer_edges[i];
+    return -1;
+  endfunction
 
   task automatic write_schema(int index, rfl_schema schema);
     schema_value[index] = schema.entry();
@@ -2327,11 +2426,459 @@ module dolina_rfl_tb;
       end
   endtask
 
+  // A hung lane comes back only through a core reset. Groups that have not ended are dropped rather than sent
+  // again, so the run goes on with the counters cleared.
+  task automatic clear_hung_lanes();
+    note("core reset to clear hung lanes; their unfinished groups are dropped");
+    core_reset_pulse(ResetMinimum);
+    for (int l = 0; l < Lanes; l++)
+      agent[l].drop_unfinished();
+    copy_lane = -1;
+    restore_schema();
+    core_cycles(StallRelease + 8);
+  endtask
+
+  task automatic wait_lanes_idle(int lanes[$], int limit_cycles, output bit done);
+    done = 0;
+    for (int waited = 0; waited < limit_cycles && !done; waited++) begin
+      @(posedge core_clk);
+      done = 1;
+      foreach (lanes[i])
+        if (!agent[lanes[i]].idle())
+          done = 0;
+    end
+  endtask
+
+  task automatic expect_lane_counters(int lane, string what);
+    reg_expect(RegRows + 4 * lane, 32'(agent[lane].rows_received), $sformatf("%s: ROWS of lane %0d", what, lane));
+    reg_expect(RegGroups + 4 * lane, 32'(agent[lane].groups_completed),
+               $sformatf("%s: GROUPS of lane %0d", what, lane));
+    reg_expect(RegErrors + 4 * lane, {16'(agent[lane].protocol_errors), 16'(agent[lane].offset_errors)},
+               $sformatf("%s: ERRORS of lane %0d", what, lane));
+    reg_expect(RegAbortRow + 4 * lane, 32'(agent[lane].abort_row), $sformatf("%s: ABORT_ROW of lane %0d", what, lane));
+  endtask
+
+  // Group of rows 64 and 65 whose first row needs data past the group's streams. With one level, row 64 is
+  // the list [100, 200) and the leaf beats end at element 151. With two levels, row 64 holds level-1 lists
+  // 10 to 29 and the level-1 offset beats end at entry 23. Row 65 ends below its start in both. Entries 67
+  // to 71 of the level-0 beat repeat entry 66, and level-1 lists 20 to 22 are empty, so the walk runs dry
+  // on leaves with one level and on offsets with two.
+  function automatic rfl_group past_streams_group(rfl_schema schema, int index);
+    rfl_column column;
+    rfl_group g;
+    if (schema.levels == 1) begin
+      column = new(schema, 64, 0, 0, 100);
+      column.push_list(0, 100);
+      column.push_list(0, 0);
+      column.level[0].set_entry(66, 150);
+    end else begin
+      column = new(schema, 64, 10, 0, 40);
+      column.push_list(0, 20);
+      column.push_list(0, 0);
+      column.level[0].set_entry(66, 20);
+      for (int j = 10; j < 23; j++)
+        column.push_list(1, (j < 20) ? 32'(rng.range(1, 3)) : 0);
+    end
+    for (int j = 67; j < 72; j++)
+      column.push_list(0, 0);
+    column.fill_leaves(rng);
+    g = new(column, index, 64, 2);
+    return g;
+  endfunction
+
+  // The lane must end the group as an offset error at row 64 once the next header waits behind the group's
+  // last beat, then run the correct two-row group behind it
+  task automatic errors_past_streams(int lanes[$], rfl_schema schemas[$], int indices[$]);
+    rfl_group g;
+    rfl_shape shape;
+    rfl_column column;
+    bit done;
+    bit hung;
+    bit [31:0] status;
+    bit [31:0] errors;
+    string needed;
+    foreach (lanes[i]) begin
+      g = past_streams_group(schemas[i], indices[i]);
+      if (g.records.size() != 1 || g.records[0].row != 64 || g.records[0].flags != FlagOffsetError)
+        fail($sformatf("bench: the model gives %0d records for the group past its streams, not one offset error at row 64",
+                       g.records.size()));
+      agent[lanes[i]].add_group(g);
+      shape = new();
+      shape.set(0, 1, 6);
+      shape.set(1, 1, 3);
+      column = random_column(schemas[i], 2, shape);
+      g = new(column, indices[i], column.level[0].base, 2);
+      agent[lanes[i]].add_group(g);
+    end
+
+    // Hang or counters
+    wait_lanes_idle(lanes, 8000, done);
+    hung = 0;
+    foreach (lanes[i])
+      if (!agent[lanes[i]].idle()) begin
+        hung = 1;
+        needed = "leaves";
+        if (schemas[i].levels > 1)
+          needed = "level-1 offsets";
+        reg_read(RegStatus, status);
+        reg_read(RegErrors + 4 * lanes[i], errors);
+        fail($sformatf("lane %0d: a group at row 64 whose walk needs %s past its streams did not end as an offset error within 8000 core cycles (%0d records due, STATUS 0x%08h, ERRORS 0x%08h)",
+                       lanes[i], needed, agent[lanes[i]].records_due(), status, errors));
+      end
+    if (hung) begin
+      clear_hung_lanes();
+      return;
+    end
+    core_cycles(64);
+    foreach (lanes[i])
+      expect_lane_counters(lanes[i], $sformatf("after a %0d-level group past its streams", schemas[i].levels));
+  endtask
+
+  // One copy of a group's first validity beat behind its header. The fetch engine sees the lane's code 7 at
+  // edge E7, so a copy that transfers at E7 or before is a protocol error, and one after it is taken like the
+  // group's own beat. Ahead, between and behind hold the busy lane's beats placed around the header and the
+  // copy. Errors holds the lane's ERRORS value before the trial and after it, and distance the copy's
+  // transfer edge less E7.
+  task automatic early_copy(int lane, rfl_column column, longint unsigned row, int spacing, rfl_beat ahead[$],
+                            rfl_beat between[$], rfl_beat behind[$], string what, inout bit [31:0] errors,
+                            output longint distance);
+    rfl_group g;
+    rfl_beat header;
+    rfl_beat copy;
+    longint start;
+    longint header_edge;
+    longint copy_edge;
+    bit early;
+    bit done;
+    bit [31:0] expected;
+    int waited;
+    string verdict;
+    distance = -1000;
+    g = new(column, 0, row, 3);
+    agent[lane].hold = 1;
+    agent[lane].add_group(g);
+    header = agent[lane].take_header();
+    copy = g.plan().stream[0].head();
+
+    // Placement
+    transfer_log_start();
+    start = core_cycle + 8;
+    foreach (ahead[i])
+      place_at(ahead[i], start);
+    place_at(header, start);
+    foreach (between[i])
+      place_at(between[i], start + spacing);
+    place_at(copy, start + spacing);
+    foreach (behind[i])
+      place_at(behind[i], start + spacing);
+    waited = 0;
+    while ((transfer_edge(copy) < 0 || agent[lane].started < agent[lane].groups.size()) && waited < 1000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    transfer_logging = 0;
+    header_edge = transfer_edge(header);
+    copy_edge = transfer_edge(copy);
+    if (copy_edge < 0 || agent[lane].started < agent[lane].groups.size()) begin
+      fail($sformatf("lane %0d, %s: no code 7 or no transfer of the copy within 1000 core cycles", lane, what));
+      agent[lane].hold = 0;
+      return;
+    end
+    if (ahead.size() == 0 && (header_edge != start || copy_edge != start + spacing))
+      fail($sformatf("bench: header and copy placed for edges %0d and %0d transferred at %0d and %0d", start,
+                     start + spacing, header_edge, copy_edge));
+
+    // Verdict, then the group's own data
+    distance = copy_edge - reset_seen[lane];
+    early = (distance <= 0);
+    if (early)
+      agent[lane].protocol_errors++;
+    agent[lane].hold = 0;
+    wait_lanes_idle('{lane}, 4000, done);
+    if (!done) begin
+      fail($sformatf("lane %0d, %s: group behind the copy of its validity beat did not finish", lane, what));
+      clear_hung_lanes();
+      errors = 0;
+      return;
+    end
+    if (early)
+      verdict = "sent without the code 7, so it must be dropped and counted";
+    else
+      verdict = "sent after the code 7 was seen, so it must be taken";
+    note($sformatf("lane %0d, %s: header at edge %0d, code 7 seen at %0d, copy at %0d", lane, what, header_edge,
+                   reset_seen[lane], copy_edge));
+    expected = errors + (early ? 32'h0001_0000 : 0);
+    reg_read(RegErrors + 4 * lane, errors);
+    if (errors != expected)
+      fail($sformatf("lane %0d, %s: a copy of the group's first validity beat transferred at edge %0d, the fetch engine saw the lane's code 7 at edge %0d (copy %0d edges from it), %s; ERRORS reads 0x%08h, expected 0x%08h",
+                     lane, what, copy_edge, reset_seen[lane], distance, verdict, errors, expected));
+  endtask
+
+  // A group of no rows takes the credits that the previous group left, so the next header's code 7 follows it
+  // by a fixed delay
+  task automatic drain_leftover_credits(int lane, rfl_column column, longint unsigned row);
+    rfl_group g;
+    bit done;
+    g = new(column, 0, row, 0);
+    agent[lane].add_group(g);
+    wait_lanes_idle('{lane}, 2000, done);
+    if (!done)
+      fail($sformatf("lane %0d: group of no rows did not finish", lane));
+  endtask
+
+  task automatic errors_early_copies(int lane, int busy);
+    rfl_schema schema;
+    rfl_column column;
+    rfl_column busy_column;
+    rfl_shape shape;
+    rfl_group g;
+    rfl_beat ahead[$];
+    rfl_beat between[$];
+    rfl_beat behind[$];
+    longint unsigned row;
+    longint distance;
+    bit [31:0] errors;
+    bit around[3];
+    bit done;
+    schema = new(1, 1, 1);
+    shape = new();
+    shape.set(0, 1, 4);
+    column = random_column(schema, 3 * 16, shape);
+    row = column.level[0].base;
+    around = '{0, 0, 0};
+    reg_read(RegErrors + 4 * lane, errors);
+
+    // Copy placed k edges after the header on an idle port
+    for (int k = 1; k <= 12; k++) begin
+      drain_leftover_credits(lane, column, row);
+      early_copy(lane, column, row, k, ahead, between, behind, $sformatf("copy placed %0d edges after the header", k),
+                 errors, distance);
+      if (distance >= -1 && distance <= 1)
+        around[distance + 1] = 1;
+      row += 3;
+    end
+    if (!around[0] || !around[1] || !around[2])
+      fail($sformatf("bench: lane %0d: no copy placed at each of the edges before, at and after code 7 was seen (%0d %0d %0d)",
+                     lane, around[0], around[1], around[2]));
+
+    // A busy lane's level-0 offsets keep s_axis_tready low, so the copy waits in the skid buffer. Its leaves are
+    // held, so the walker stops at its first row and the offsets stay in the window.
+    shape.set(0, 1, 2);
+    busy_column = random_column(schema, 400, shape);
+    g = new(busy_column, 0, busy_column.level[0].base, 400);
+    for (int s = 0; s < 7; s++)
+      agent[busy].stream_hold[s] = 1;
+    agent[busy].add_group(g);
+    wait_started(busy, agent[busy].groups.size());
+    place_at(agent[busy].take_beat(0), core_cycle + 2);
+    core_cycles(40);
+    for (int gap = 0; gap < 4; gap++) begin
+      ahead.delete();
+      between.delete();
+      behind.delete();
+      for (int i = 0; i < 3; i++)
+        ahead.push_back(agent[busy].take_beat(0));
+      for (int i = 0; i < gap; i++)
+        between.push_back(agent[busy].take_beat(0));
+      for (int i = 0; i < 2; i++)
+        behind.push_back(agent[busy].take_beat(0));
+      drain_leftover_credits(lane, column, row);
+      early_copy(lane, column, row, 0, ahead, between, behind,
+                 $sformatf("copy behind the header and %0d offset beats of lane %0d", gap, busy), errors, distance);
+      row += 3;
+      core_cycles(80);
+    end
+    for (int s = 0; s < 7; s++)
+      agent[busy].stream_hold[s] = 0;
+    wait_lanes_idle('{busy}, 20000, done);
+    if (!done) begin
+      fail($sformatf("lane %0d: group that kept s_axis_tready low did not finish", busy));
+      clear_hung_lanes();
+    end
+  endtask
+
+  // Copies of the lane's next leaf beat, sent in about a third of the cycles in which the fetch engine holds
+  // no leaf credit, between the lane's offset beats. The level-0 offsets are held back until the leaf window
+  // is full. Each copy must be dropped and counted unless a leaf credit was seen before its transfer, and the
+  // records must stay the model's.
+  task automatic errors_leaf_copies(int lane);
+    rfl_schema schema;
+    rfl_column column;
+    rfl_shape shape;
+    rfl_group g;
+    bit done;
+    bit [31:0] value;
+    int waited;
+    schema = new(1, 1, 1);
+    shape = new();
+    shape.set(0, 0, 16);
+    column = random_column(schema, 160, shape);
+    g = new(column, 0, column.level[0].base, 160);
+    agent[lane].stream_hold[0] = 1;
+    agent[lane].add_group(g);
+    wait_started(lane, agent[lane].groups.size());
+
+    // Leaf window full
+    waited = 0;
+    while (agent[lane].credit[3] != 0 && waited < 2000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (agent[lane].credit[3] != 0)
+      fail($sformatf("bench: lane %0d did not fill its leaf window", lane));
+    core_cycles(100);
+
+    // Everything flows, with copies
+    agent[lane].copies_dropped = 0;
+    agent[lane].copies_used = 0;
+    gather_begin($sformatf("lane %0d, copies of leaf beats sent without a leaf credit", lane));
+    copy_lane = lane;
+    copy_percent = 33;
+    agent[lane].stream_hold[0] = 0;
+    wait_lanes_idle('{lane}, 30000, done);
+    copy_lane = -1;
+    core_cycles(64);
+    gather_end();
+    if (!done) begin
+      fail($sformatf("lane %0d: group with copies of leaf beats sent without a leaf credit did not finish (%0d records due)",
+                     lane, agent[lane].records_due()));
+      clear_hung_lanes();
+      return;
+    end
+    note($sformatf("lane %0d: %0d leaf beat copies without a seen credit, %0d with one seen before their transfer",
+                   lane, agent[lane].copies_dropped, agent[lane].copies_used));
+    if (agent[lane].copies_dropped == 0)
+      fail($sformatf("bench: lane %0d sent no copy without a leaf credit", lane));
+    reg_read(RegErrors + 4 * lane, value);
+    if (value != {16'(agent[lane].protocol_errors), 16'(agent[lane].offset_errors)})
+      fail($sformatf("lane %0d: %0d copies of leaf beats transferred without a seen leaf credit; ERRORS reads 0x%08h, expected %0d protocol and %0d offset errors",
+                     lane, agent[lane].copies_dropped, value, agent[lane].protocol_errors, agent[lane].offset_errors));
+  endtask
+
+  // A leaf beat for field 1 of a one-field group behind three of the lane's level-0 offset beats, so it waits
+  // in the skid buffer and then for the gearbox. Each trial reads ERRORS at a chosen distance from the
+  // beat's transfer edge t: the protocol error counts at edge t + 2, so a read there returns the old count
+  // and a read one edge later the new one. The sequence starts on an empty pipeline, so the beat's transfer
+  // follows its start by a fixed delay, learnt from the trial before.
+  task automatic errors_count_edge(int lane);
+    rfl_schema schema;
+    rfl_column column;
+    rfl_shape shape;
+    rfl_group g;
+    rfl_ring_request request;
+    rfl_beat bad;
+    rfl_beat burst[$];
+    bit covered[5];
+    int targets[4];
+    int target;
+    int delay;
+    int trials;
+    longint access;
+    longint start;
+    longint taken;
+    longint distance;
+    bit [31:0] old_value;
+    bit [31:0] expected;
+    bit done;
+    schema = new(1, 1, 1);
+    shape = new();
+    shape.set(0, 1, 2);
+    targets = '{3, 2, 1, 4};
+    covered = '{0, 0, 0, 0, 0};
+    delay = 4;
+    trials = 0;
+    for (int round = 0; round < 3 && !(covered[1] && covered[2] && covered[3] && covered[4]); round++) begin
+      column = random_column(schema, 400, shape);
+      g = new(column, 0, column.level[0].base, 400);
+      for (int s = 0; s < 7; s++)
+        agent[lane].stream_hold[s] = 1;
+      agent[lane].add_group(g);
+      wait_started(lane, agent[lane].groups.size());
+
+      // Validity block on its own, so that every burst starts on an empty pipeline
+      place_at(agent[lane].take_beat(0), core_cycle + 2);
+      core_cycles(60);
+      while (agent[lane].credit[0] >= 5 && trials < 16 && !(covered[1] && covered[2] && covered[3] && covered[4])) begin
+        trials++;
+        target = 0;
+        foreach (targets[i])
+          if (target == 0 && !covered[targets[i]])
+            target = targets[i];
+
+        // Count before the trial, then a read whose access edge sets the burst's start
+        reg_read(RegErrors + 4 * lane, old_value);
+        request = new(0, RegErrors + 4 * lane, 0, 0);
+        ring_send(request);
+        wait_sent(request);
+        access = access_edge(request);
+        start = access - target - delay;
+        if (access < 0 || start < core_cycle + 3) begin
+          ring_wait(request);
+          core_cycles(20);
+          continue;
+        end
+
+        // Three offsets, the leaf beat for field 1, two offsets
+        bad = new(KindLeaves, 1, {8{32'hBAD0_0C00 | 32'(trials)}});
+        bad.lane = lane;
+        burst.delete();
+        for (int i = 0; i < 3; i++)
+          burst.push_back(agent[lane].take_beat(0));
+        burst.push_back(bad);
+        for (int i = 0; i < 2; i++)
+          burst.push_back(agent[lane].take_beat(0));
+        transfer_log_start();
+        foreach (burst[i])
+          place_at(burst[i], start);
+        ring_wait(request);
+        for (int waited = 0; waited < 1000 && (placed.size() != 0 || beat_waiting); waited++)
+          @(posedge core_clk);
+        transfer_logging = 0;
+        taken = transfer_edge(bad);
+        if (taken < 0) begin
+          fail($sformatf("lane %0d: leaf beat for field 1 behind the lane's offsets did not transfer", lane));
+          break;
+        end
+        agent[lane].protocol_errors++;
+        if (request.reply != ReplyResponse) begin
+          fail($sformatf("bench: ERRORS read beside a protocol error answered %s", request.reply.name()));
+          continue;
+        end
+
+        // Judged by the measured distance from the transfer
+        delay = int'(taken - start);
+        distance = access - taken;
+        expected = (distance >= 3) ? old_value + 32'h0001_0000 : old_value;
+        note($sformatf("lane %0d: leaf beat for field 1 transferred at edge %0d, ERRORS read at edge %0d: 0x%08h",
+                       lane, taken, access, request.reply_data));
+        if (request.reply_data != expected)
+          fail($sformatf("lane %0d: protocol error of a leaf beat for field 1 that transferred at edge %0d behind the lane's offsets; ERRORS read at edge %0d (transfer + %0d) gives 0x%08h, expected 0x%08h, since the count changes at the second edge after the transfer",
+                         lane, taken, access, distance, request.reply_data, expected));
+        if (distance >= 1 && distance <= 4)
+          covered[distance] = 1;
+        core_cycles(80);
+      end
+      for (int s = 0; s < 7; s++)
+        agent[lane].stream_hold[s] = 0;
+      wait_lanes_idle('{lane}, 20000, done);
+      if (!done) begin
+        fail($sformatf("lane %0d: group behind the count edge trials did not finish", lane));
+        clear_hung_lanes();
+        return;
+      end
+    end
+    if (!covered[2] || !covered[3])
+      fail($sformatf("bench: ERRORS reads at the second and third edge after a protocol error's transfer not both placed in %0d trials (distances 1 to 4 covered: %0d %0d %0d %0d)",
+                     trials, covered[1], covered[2], covered[3], covered[4]));
+  endtask
+
   task automatic test_errors();
     rfl_schema flat;
     rfl_schema nested;
     rfl_schema deep;
     rfl_schema pair;
+    rfl_schema byte_flat;
+    rfl_schema byte_nested;
     rfl_column column;
     rfl_group g;
     rfl_group extra;
@@ -2475,6 +3022,26 @@ module dolina_rfl_tb;
     inject.push_back(b);
     protocol[0]++;
     core_cycles(200);
+
+    // Protocol errors from here on are counted by the agents, whose counts a core reset clears
+    for (int l = 0; l < Lanes; l++)
+      agent[l].protocol_errors = protocol[l];
+    byte_flat = new(1, 1, 1);
+    write_schema(0, byte_flat);
+    byte_nested = new(2, 1, 1);
+    write_schema(1, byte_nested);
+
+    // Groups whose walk needs data past their streams, each depth on lanes 1 and 2
+    errors_past_streams('{1, 2}, '{byte_flat, byte_nested}, '{0, 1});
+    errors_past_streams('{1, 2}, '{byte_nested, byte_flat}, '{1, 0});
+
+    // Data beats judged at their transfer by the credits and codes the fetch engine had seen
+    errors_early_copies(2, 0);
+    errors_leaf_copies(1);
+    errors_leaf_copies(2);
+    errors_count_edge(0);
+    for (int l = 0; l < Lanes; l++)
+      protocol[l] = agent[l].protocol_errors;
 
     for (int l = 0; l < Lanes; l++) begin
       reg_read(RegErrors + 4 * l, value);

@@ -135,6 +135,11 @@ package rfl_tb_pkg;
     int protocol_errors;
     longint unsigned abort_row;
 
+    // Leaf beat copies sent without a credit
+    rfl_beat copy_sent;
+    int copies_dropped;
+    int copies_used;
+
     function new(int lane);
       this.lane = lane;
       for (int s = 0; s < 7; s++) begin
@@ -176,6 +181,24 @@ package rfl_tb_pkg;
       offset_errors = 0;
       protocol_errors = 0;
       abort_row = 0;
+      copy_sent = null;
+      copies_dropped = 0;
+      copies_used = 0;
+    endfunction
+
+    // After a core reset that cleared a hung lane: the groups that had not ended are not sent again
+    function void drop_unfinished();
+      settle();
+      while (groups.size() > rx_group)
+        void'(groups.pop_back());
+      rx_record = 0;
+      header_next = rx_group;
+      started = rx_group;
+      open = 0;
+      hold = 0;
+      for (int s = 0; s < 7; s++)
+        stream_hold[s] = 0;
+      clear_streams();
     endfunction
 
     function void settle();
@@ -242,6 +265,43 @@ package rfl_tb_pkg;
       b = groups[header_next].header_beat();
       header_next++;
       return b;
+    endfunction
+
+    // Next beat of a stream, for a sequence that the bench places on the port itself
+    function rfl_beat take_beat(int s);
+      rfl_beat b;
+      b = stream[s].pop();
+      if (b.window() >= 0)
+        credit[b.window()]--;
+      return b;
+    endfunction
+
+    function bit copy_possible();
+      return !hold && !stream_hold[3] && stream[3].size() != 0 && credit[3] == 0;
+    endfunction
+
+    function rfl_beat leaf_copy();
+      rfl_beat head;
+      head = stream[3].head();
+      copy_sent = new(head.kind, head.index, head.data);
+      copy_sent.lane = lane;
+      return copy_sent;
+    endfunction
+
+    // A copy is judged at its transfer by the credits seen before that edge. With one seen since the copy
+    // was sent, the copy is the next leaf beat and uses the credit; without, it is a protocol error.
+    function void beat_taken(rfl_beat b);
+      if (b == null || b != copy_sent)
+        return;
+      copy_sent = null;
+      if (credit[3] > 0) begin
+        void'(stream[3].pop());
+        credit[3]--;
+        copies_used++;
+      end else begin
+        copies_dropped++;
+        protocol_errors++;
+      end
     endfunction
 
     function rfl_beat next_beat(stream_pick_t policy, rfl_random rng);
