@@ -126,12 +126,13 @@ module dolina_rfl_tb;
     $finish(0);
   endfunction
 
-  function automatic void show_failure(string text);
+  // Returns 1 at the last failure line that is shown. It never calls finish_run itself, because Verilator's
+  // split output cannot compile a function that calls itself through another.
+  function automatic bit show_failure(string text);
     failure_lines++;
     if (failure_lines <= 25)
       $display("BENCH FAIL at %0.3f ns: %s", $realtime, text);
-    if (failure_lines == 25)
-      finish_run();
+    return failure_lines == 25;
   endfunction
 
   function automatic void fail(string text);
@@ -143,7 +144,8 @@ module dolina_rfl_tb;
         gathered_first = gathered_last;
       return;
     end
-    show_failure(text);
+    if (show_failure(text))
+      finish_run();
   endfunction
 
   function automatic void gather_begin(string what);
@@ -156,10 +158,10 @@ module dolina_rfl_tb;
     what = gather_step;
     gather_step = "";
     if (gathered == 1)
-      show_failure($sformatf("%s: 1 failed check %s", what, gathered_first));
+      void'(show_failure($sformatf("%s: 1 failed check %s", what, gathered_first)));
     else if (gathered > 1)
-      show_failure($sformatf("%s: %0d failed checks, the first %s; the last %s", what, gathered, gathered_first,
-                             gathered_last));
+      void'(show_failure($sformatf("%s: %0d failed checks, the first %s; the last %s", what, gathered,
+                                   gathered_first, gathered_last)));
     gathered = 0;
   endfunction
 
