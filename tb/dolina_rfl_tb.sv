@@ -32,7 +32,6 @@ module dolina_rfl_tb;
   bit trace;
   longint unsigned seed;
   real core_period;
-  int failures;
 
   logic core_clk;
   logic ring_clk;
@@ -106,63 +105,23 @@ module dolina_rfl_tb;
 
   // Failures
 
-  // A step whose fault would repeat in every later check of the step gathers its failures into one line
-  string gather_step;
-  int gathered;
-  string gathered_first;
-  string gathered_last;
-  int failure_lines;
-  bit finishing;
+  rfl_failures failures = new();
 
   function automatic void finish_run();
-    if (finishing)
-      return;
-    finishing = 1;
-    gather_end();
-    if (failures == 0)
-      $display("BENCH PASS");
-    else
-      $display("BENCH FAIL: %0d failures in test %s", failures, test_name);
-    $finish(0);
-  endfunction
-
-  // Returns 1 at the last failure line that is shown. It never calls finish_run itself, because Verilator's
-  // split output cannot compile a function that calls itself through another.
-  function automatic bit show_failure(string text);
-    failure_lines++;
-    if (failure_lines <= 25)
-      $display("BENCH FAIL at %0.3f ns: %s", $realtime, text);
-    return failure_lines == 25;
+    failures.finish($realtime, test_name);
   endfunction
 
   function automatic void fail(string text);
-    failures++;
-    if (gather_step != "") begin
-      gathered++;
-      gathered_last = $sformatf("at %0.3f ns: %s", $realtime, text);
-      if (gathered == 1)
-        gathered_first = gathered_last;
-      return;
-    end
-    if (show_failure(text))
-      finish_run();
+    failures.add(text, $realtime, test_name);
   endfunction
 
   function automatic void gather_begin(string what);
-    gather_step = what;
-    gathered = 0;
+    failures.gather(what);
   endfunction
 
   function automatic void gather_end();
-    string what;
-    what = gather_step;
-    gather_step = "";
-    if (gathered == 1)
-      void'(show_failure($sformatf("%s: 1 failed check %s", what, gathered_first)));
-    else if (gathered > 1)
-      void'(show_failure($sformatf("%s: %0d failed checks, the first %s; the last %s", what, gathered,
-                                   gathered_first, gathered_last)));
-    gathered = 0;
+    if (failures.end_gather($realtime))
+      finish_run();
   endfunction
 
   function automatic void note(string text);
@@ -304,8 +263,6 @@ module dolina_rfl_tb;
   bit core_judged;
 
   initial begin
-    failures = 0;
-    failure_lines = 0;
     configure();
     if (Lanes < 3 || Lanes > 4) begin
       fail($sformatf("bench: RFL_LANES is %0d, the bench drives three or four lanes", Lanes));
@@ -1228,10 +1185,10 @@ module dolina_rfl_tb;
                      accept_cycle, due - 2));
   endtask
 
-  task automatic place_at(rfl_beat b, longint due);
+  function automatic void place_at(rfl_beat b, longint due);
     placed.push_back(b);
     placed_edge.push_back(due);
-  endtask
+  endfunction
 
   function automatic void transfer_log_start();
     transferred.delete();
@@ -2451,15 +2408,6 @@ module dolina_rfl_tb;
     end
   endtask
 
-  task automatic expect_lane_counters(int lane, string what);
-    reg_expect(RegRows + 4 * lane, 32'(agent[lane].rows_received), $sformatf("%s: ROWS of lane %0d", what, lane));
-    reg_expect(RegGroups + 4 * lane, 32'(agent[lane].groups_completed),
-               $sformatf("%s: GROUPS of lane %0d", what, lane));
-    reg_expect(RegErrors + 4 * lane, {16'(agent[lane].protocol_errors), 16'(agent[lane].offset_errors)},
-               $sformatf("%s: ERRORS of lane %0d", what, lane));
-    reg_expect(RegAbortRow + 4 * lane, 32'(agent[lane].abort_row), $sformatf("%s: ABORT_ROW of lane %0d", what, lane));
-  endtask
-
   // Group of rows 64 and 65 whose first row needs data past the group's streams. With one level, row 64 is
   // the list [100, 200) and the leaf beats end at element 151. With two levels, row 64 holds level-1 lists
   // 10 to 29 and the level-1 offset beats end at entry 23. Row 65 ends below its start in both. Entries 67
@@ -2488,52 +2436,75 @@ module dolina_rfl_tb;
     return g;
   endfunction
 
-  // The lane must end the group as an offset error at row 64 once the next header waits behind the group's
-  // last beat, then run the correct two-row group behind it
-  task automatic errors_past_streams(int lanes[$], rfl_schema schemas[$], int indices[$]);
+  // Lanes 1 and 2 each get the group past its streams, one level on one lane and two on the other, then the
+  // other way round. Each lane must end the group as an offset error at row 64 once its next header waits
+  // behind the group's last beat, and then run the correct two-row group behind it.
+  task automatic errors_past_streams(rfl_schema schemas[2]);
     rfl_group g;
     rfl_shape shape;
     rfl_column column;
+    int lanes[$];
+    int lane;
+    int depth;
     bit done;
     bit hung;
-    bit [31:0] status;
-    bit [31:0] errors;
+    int addresses[5];
+    bit [31:0] expected[5];
+    bit [31:0] value[5];
     string needed;
-    foreach (lanes[i]) begin
-      g = past_streams_group(schemas[i], indices[i]);
-      if (g.records.size() != 1 || g.records[0].row != 64 || g.records[0].flags != FlagOffsetError)
-        fail($sformatf("bench: the model gives %0d records for the group past its streams, not one offset error at row 64",
-                       g.records.size()));
-      agent[lanes[i]].add_group(g);
-      shape = new();
-      shape.set(0, 1, 6);
-      shape.set(1, 1, 3);
-      column = random_column(schemas[i], 2, shape);
-      g = new(column, indices[i], column.level[0].base, 2);
-      agent[lanes[i]].add_group(g);
-    end
-
-    // Hang or counters
-    wait_lanes_idle(lanes, 8000, done);
-    hung = 0;
-    foreach (lanes[i])
-      if (!agent[lanes[i]].idle()) begin
-        hung = 1;
-        needed = "leaves";
-        if (schemas[i].levels > 1)
-          needed = "level-1 offsets";
-        reg_read(RegStatus, status);
-        reg_read(RegErrors + 4 * lanes[i], errors);
-        fail($sformatf("lane %0d: a group at row 64 whose walk needs %s past its streams did not end as an offset error within 8000 core cycles (%0d records due, STATUS 0x%08h, ERRORS 0x%08h)",
-                       lanes[i], needed, agent[lanes[i]].records_due(), status, errors));
+    string wrong;
+    lanes = '{1, 2};
+    shape = new();
+    shape.set(0, 1, 6);
+    shape.set(1, 1, 3);
+    for (int round = 0; round < 2; round++) begin
+      foreach (lanes[i]) begin
+        depth = (i + round) % 2;
+        g = past_streams_group(schemas[depth], depth);
+        if (g.records.size() != 1 || g.records[0].row != 64 || g.records[0].flags != FlagOffsetError)
+          fail($sformatf("bench: model gives %0d records for a group past its streams, not one error at row 64",
+                         g.records.size()));
+        agent[lanes[i]].add_group(g);
+        column = random_column(schemas[depth], 2, shape);
+        g = new(column, depth, column.level[0].base, 2);
+        agent[lanes[i]].add_group(g);
       end
-    if (hung) begin
-      clear_hung_lanes();
-      return;
+
+      // Counters of each lane, and its STATUS bits, which are clear at idle
+      wait_lanes_idle(lanes, 8000, done);
+      core_cycles(64);
+      hung = 0;
+      foreach (lanes[i]) begin
+        lane = lanes[i];
+        needed = "leaves";
+        if ((i + round) % 2 > 0)
+          needed = "level-1 offsets";
+        addresses = '{RegRows + 4 * lane, RegGroups + 4 * lane, RegErrors + 4 * lane, RegAbortRow + 4 * lane,
+                      RegStatus};
+        expected = '{32'(agent[lane].rows_received), 32'(agent[lane].groups_completed),
+                     {16'(agent[lane].protocol_errors), 16'(agent[lane].offset_errors)}, 32'(agent[lane].abort_row), 0};
+        wrong = "";
+        for (int k = 0; k < 5; k++) begin
+          reg_read(addresses[k], value[k]);
+          if (k == 4)
+            value[k] = value[k] & (32'h7 << (4 * lane));
+          if (value[k] != expected[k])
+            wrong = {wrong, $sformatf(" 0x%03h:0x%08h/0x%08h", addresses[k], value[k], expected[k])};
+        end
+        if (!agent[lane].idle()) begin
+          hung = 1;
+          fail({$sformatf("lane %0d: group at row 64 whose walk needs %s past its streams ", lane, needed),
+                $sformatf("not ended as an offset error in 8000 core cycles (%0d records due, ",
+                          agent[lane].records_due()),
+                $sformatf("STATUS bits 0x%08h, ERRORS 0x%08h)", value[4], value[2])});
+        end else if (wrong != "") begin
+          fail($sformatf("lane %0d, after a group whose walk needs %s past its streams (address:read/expected):%s",
+                         lane, needed, wrong));
+        end
+      end
+      if (hung)
+        clear_hung_lanes();
     end
-    core_cycles(64);
-    foreach (lanes[i])
-      expect_lane_counters(lanes[i], $sformatf("after a %0d-level group past its streams", schemas[i].levels));
   endtask
 
   // One copy of a group's first validity beat behind its header. The fetch engine sees the lane's code 7 at
@@ -2543,7 +2514,7 @@ module dolina_rfl_tb;
   // transfer edge less E7.
   task automatic early_copy(int lane, rfl_column column, longint unsigned row, int spacing, rfl_beat ahead[$],
                             rfl_beat between[$], rfl_beat behind[$], string what, inout bit [31:0] errors,
-                            output longint distance);
+                            output longint distance, output bit done);
     rfl_group g;
     rfl_beat header;
     rfl_beat copy;
@@ -2551,11 +2522,11 @@ module dolina_rfl_tb;
     longint header_edge;
     longint copy_edge;
     bit early;
-    bit done;
     bit [31:0] expected;
     int waited;
     string verdict;
     distance = -1000;
+    done = 1;
     g = new(column, 0, row, 3);
     agent[lane].hold = 1;
     agent[lane].add_group(g);
@@ -2581,9 +2552,10 @@ module dolina_rfl_tb;
     transfer_logging = 0;
     header_edge = transfer_edge(header);
     copy_edge = transfer_edge(copy);
+    agent[lane].hold = 0;
     if (copy_edge < 0 || agent[lane].started < agent[lane].groups.size()) begin
       fail($sformatf("lane %0d, %s: no code 7 or no transfer of the copy within 1000 core cycles", lane, what));
-      agent[lane].hold = 0;
+      done = 0;
       return;
     end
     if (ahead.size() == 0 && (header_edge != start || copy_edge != start + spacing))
@@ -2595,12 +2567,9 @@ module dolina_rfl_tb;
     early = (distance <= 0);
     if (early)
       agent[lane].protocol_errors++;
-    agent[lane].hold = 0;
     wait_lanes_idle('{lane}, 4000, done);
     if (!done) begin
       fail($sformatf("lane %0d, %s: group behind the copy of its validity beat did not finish", lane, what));
-      clear_hung_lanes();
-      errors = 0;
       return;
     end
     if (early)
@@ -2612,22 +2581,17 @@ module dolina_rfl_tb;
     expected = errors + (early ? 32'h0001_0000 : 0);
     reg_read(RegErrors + 4 * lane, errors);
     if (errors != expected)
-      fail($sformatf("lane %0d, %s: a copy of the group's first validity beat transferred at edge %0d, the fetch engine saw the lane's code 7 at edge %0d (copy %0d edges from it), %s; ERRORS reads 0x%08h, expected 0x%08h",
-                     lane, what, copy_edge, reset_seen[lane], distance, verdict, errors, expected));
+      fail({$sformatf("lane %0d, %s: copy of the group's first validity beat transferred at edge %0d, ", lane, what,
+                      copy_edge),
+            $sformatf("code 7 seen at edge %0d (copy %0d edges from it), %s; ERRORS reads 0x%08h, expected 0x%08h",
+                      reset_seen[lane], distance, verdict, errors, expected)});
   endtask
 
-  // A group of no rows takes the credits that the previous group left, so the next header's code 7 follows it
-  // by a fixed delay
-  task automatic drain_leftover_credits(int lane, rfl_column column, longint unsigned row);
-    rfl_group g;
-    bit done;
-    g = new(column, 0, row, 0);
-    agent[lane].add_group(g);
-    wait_lanes_idle('{lane}, 2000, done);
-    if (!done)
-      fail($sformatf("lane %0d: group of no rows did not finish", lane));
-  endtask
-
+  // Copies k = 1 to 12 edges after the header on an idle port, then behind the header and 0 to 3 level-0
+  // offset beats of a busy lane, which hold s_axis_tready low so that the copy waits in the skid buffer. The
+  // busy lane's leaves are held, so its walker stops at its first row and the offsets stay in the window.
+  // Every trial starts behind a group of no rows, which takes the credits that the previous group left, so
+  // the next header's code 7 follows it by a fixed delay.
   task automatic errors_early_copies(int lane, int busy);
     rfl_schema schema;
     rfl_column column;
@@ -2642,125 +2606,138 @@ module dolina_rfl_tb;
     bit [31:0] errors;
     bit around[3];
     bit done;
+    int gap;
+    string what;
     schema = new(1, 1, 1);
     shape = new();
     shape.set(0, 1, 4);
-    column = random_column(schema, 3 * 16, shape);
+    column = random_column(schema, 3 * 32, shape);
     row = column.level[0].base;
     around = '{0, 0, 0};
+    done = 1;
     reg_read(RegErrors + 4 * lane, errors);
-
-    // Copy placed k edges after the header on an idle port
-    for (int k = 1; k <= 12; k++) begin
-      drain_leftover_credits(lane, column, row);
-      early_copy(lane, column, row, k, ahead, between, behind, $sformatf("copy placed %0d edges after the header", k),
-                 errors, distance);
-      if (distance >= -1 && distance <= 1)
-        around[distance + 1] = 1;
-      row += 3;
-    end
-    if (!around[0] || !around[1] || !around[2])
-      fail($sformatf("bench: lane %0d: no copy placed at each of the edges before, at and after code 7 was seen (%0d %0d %0d)",
-                     lane, around[0], around[1], around[2]));
-
-    // A busy lane's level-0 offsets keep s_axis_tready low, so the copy waits in the skid buffer. Its leaves are
-    // held, so the walker stops at its first row and the offsets stay in the window.
-    shape.set(0, 1, 2);
-    busy_column = random_column(schema, 400, shape);
-    g = new(busy_column, 0, busy_column.level[0].base, 400);
-    for (int s = 0; s < 7; s++)
-      agent[busy].stream_hold[s] = 1;
-    agent[busy].add_group(g);
-    wait_started(busy, agent[busy].groups.size());
-    place_at(agent[busy].take_beat(0), core_cycle + 2);
-    core_cycles(40);
-    for (int gap = 0; gap < 4; gap++) begin
+    for (int trial = 0; trial < 16 && done; trial++) begin
+      if (trial == 12) begin
+        shape.set(0, 1, 2);
+        busy_column = random_column(schema, 400, shape);
+        g = new(busy_column, 0, busy_column.level[0].base, 400);
+        for (int s = 0; s < 7; s++)
+          agent[busy].stream_hold[s] = 1;
+        agent[busy].add_group(g);
+        wait_started(busy, agent[busy].groups.size());
+        place_at(agent[busy].take_beat(0), core_cycle + 2);
+        core_cycles(40);
+      end
+      gap = trial - 12;
+      what = $sformatf("copy placed %0d edges after the header", trial + 1);
+      if (gap >= 0)
+        what = $sformatf("copy behind the header and %0d offset beats of lane %0d", gap, busy);
       ahead.delete();
       between.delete();
       behind.delete();
-      for (int i = 0; i < 3; i++)
+      for (int i = 0; i < ((gap >= 0) ? 3 : 0); i++)
         ahead.push_back(agent[busy].take_beat(0));
       for (int i = 0; i < gap; i++)
         between.push_back(agent[busy].take_beat(0));
-      for (int i = 0; i < 2; i++)
+      for (int i = 0; i < ((gap >= 0) ? 2 : 0); i++)
         behind.push_back(agent[busy].take_beat(0));
-      drain_leftover_credits(lane, column, row);
-      early_copy(lane, column, row, 0, ahead, between, behind,
-                 $sformatf("copy behind the header and %0d offset beats of lane %0d", gap, busy), errors, distance);
+      g = new(column, 0, row, 0);
+      agent[lane].add_group(g);
+      wait_lanes_idle('{lane}, 2000, done);
+      if (!done) begin
+        fail($sformatf("lane %0d: group of no rows did not finish", lane));
+        break;
+      end
+      early_copy(lane, column, row, (gap >= 0) ? 0 : trial + 1, ahead, between, behind, what, errors, distance, done);
+      if (gap < 0 && distance >= -1 && distance <= 1)
+        around[distance + 1] = 1;
       row += 3;
       core_cycles(80);
     end
+    if (done && (!around[0] || !around[1] || !around[2]))
+      fail($sformatf("bench: lane %0d: copies not placed one edge before, at and after code 7 was seen (%0d %0d %0d)",
+                     lane, around[0], around[1], around[2]));
     for (int s = 0; s < 7; s++)
       agent[busy].stream_hold[s] = 0;
-    wait_lanes_idle('{busy}, 20000, done);
+    if (done)
+      wait_lanes_idle('{busy}, 20000, done);
     if (!done) begin
-      fail($sformatf("lane %0d: group that kept s_axis_tready low did not finish", busy));
+      fail($sformatf("lanes %0d and %0d did not finish the early copy trials", lane, busy));
       clear_hung_lanes();
     end
   endtask
 
-  // Copies of the lane's next leaf beat, sent in about a third of the cycles in which the fetch engine holds
-  // no leaf credit, between the lane's offset beats. The level-0 offsets are held back until the leaf window
-  // is full. Each copy must be dropped and counted unless a leaf credit was seen before its transfer, and the
-  // records must stay the model's.
-  task automatic errors_leaf_copies(int lane);
+  // On lanes 1 and 2 in turn, a 160-row group whose level-0 offsets are held back until the leaf window is
+  // full. Then everything flows, and in about a third of the port slots in which the fetch engine holds no
+  // leaf credit it sends a copy of its next leaf beat, between the lane's offset beats. Each copy must be
+  // dropped and counted unless a leaf credit was seen before its transfer, and the records must stay the
+  // model's.
+  task automatic errors_leaf_copies();
     rfl_schema schema;
     rfl_column column;
     rfl_shape shape;
     rfl_group g;
+    int lanes[$];
+    int lane;
     bit done;
     bit [31:0] value;
     int waited;
     schema = new(1, 1, 1);
     shape = new();
     shape.set(0, 0, 16);
-    column = random_column(schema, 160, shape);
-    g = new(column, 0, column.level[0].base, 160);
-    agent[lane].stream_hold[0] = 1;
-    agent[lane].add_group(g);
-    wait_started(lane, agent[lane].groups.size());
+    lanes = '{1, 2};
+    foreach (lanes[i]) begin
+      lane = lanes[i];
+      column = random_column(schema, 160, shape);
+      g = new(column, 0, column.level[0].base, 160);
+      agent[lane].stream_hold[0] = 1;
+      agent[lane].add_group(g);
+      wait_started(lane, agent[lane].groups.size());
 
-    // Leaf window full
-    waited = 0;
-    while (agent[lane].credit[3] != 0 && waited < 2000) begin
-      @(posedge core_clk);
-      waited++;
-    end
-    if (agent[lane].credit[3] != 0)
-      fail($sformatf("bench: lane %0d did not fill its leaf window", lane));
-    core_cycles(100);
+      // Leaf window full
+      waited = 0;
+      while (agent[lane].credit[3] != 0 && waited < 2000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (agent[lane].credit[3] != 0)
+        fail($sformatf("bench: lane %0d did not fill its leaf window", lane));
+      core_cycles(100);
 
-    // Everything flows, with copies
-    agent[lane].copies_dropped = 0;
-    agent[lane].copies_used = 0;
-    gather_begin($sformatf("lane %0d, copies of leaf beats sent without a leaf credit", lane));
-    copy_lane = lane;
-    copy_percent = 33;
-    agent[lane].stream_hold[0] = 0;
-    wait_lanes_idle('{lane}, 30000, done);
-    copy_lane = -1;
-    core_cycles(64);
-    gather_end();
-    if (!done) begin
-      fail($sformatf("lane %0d: group with copies of leaf beats sent without a leaf credit did not finish (%0d records due)",
-                     lane, agent[lane].records_due()));
-      clear_hung_lanes();
-      return;
+      // Everything flows, with copies
+      agent[lane].copies_dropped = 0;
+      agent[lane].copies_used = 0;
+      gather_begin($sformatf("lane %0d, copies of leaf beats sent without a leaf credit", lane));
+      copy_lane = lane;
+      copy_percent = 33;
+      agent[lane].stream_hold[0] = 0;
+      wait_lanes_idle('{lane}, 30000, done);
+      copy_lane = -1;
+      core_cycles(64);
+      gather_end();
+      if (!done) begin
+        fail($sformatf("lane %0d: group with leaf beat copies sent without a credit did not finish (%0d records due)",
+                       lane, agent[lane].records_due()));
+        clear_hung_lanes();
+        continue;
+      end
+      note($sformatf("lane %0d: %0d leaf beat copies without a seen credit, %0d with one seen before their transfer",
+                     lane, agent[lane].copies_dropped, agent[lane].copies_used));
+      if (agent[lane].copies_dropped == 0)
+        fail($sformatf("bench: lane %0d sent no copy without a leaf credit", lane));
+      reg_read(RegErrors + 4 * lane, value);
+      if (value != {16'(agent[lane].protocol_errors), 16'(agent[lane].offset_errors)})
+        fail({$sformatf("lane %0d: %0d copies of leaf beats transferred without a seen leaf credit; ", lane,
+                        agent[lane].copies_dropped),
+              $sformatf("ERRORS reads 0x%08h, expected %0d protocol and %0d offset errors", value,
+                        agent[lane].protocol_errors, agent[lane].offset_errors)});
     end
-    note($sformatf("lane %0d: %0d leaf beat copies without a seen credit, %0d with one seen before their transfer",
-                   lane, agent[lane].copies_dropped, agent[lane].copies_used));
-    if (agent[lane].copies_dropped == 0)
-      fail($sformatf("bench: lane %0d sent no copy without a leaf credit", lane));
-    reg_read(RegErrors + 4 * lane, value);
-    if (value != {16'(agent[lane].protocol_errors), 16'(agent[lane].offset_errors)})
-      fail($sformatf("lane %0d: %0d copies of leaf beats transferred without a seen leaf credit; ERRORS reads 0x%08h, expected %0d protocol and %0d offset errors",
-                     lane, agent[lane].copies_dropped, value, agent[lane].protocol_errors, agent[lane].offset_errors));
   endtask
 
   // A leaf beat for field 1 of a one-field group behind three of the lane's level-0 offset beats, so it waits
   // in the skid buffer and then for the gearbox. Each trial reads ERRORS at a chosen distance from the
   // beat's transfer edge t: the protocol error counts at edge t + 2, so a read there returns the old count
-  // and a read one edge later the new one. The sequence starts on an empty pipeline, so the beat's transfer
+  // and a read one edge later the new one. Each burst starts on an empty pipeline, so the beat's transfer
   // follows its start by a fixed delay, learnt from the trial before.
   task automatic errors_count_edge(int lane);
     rfl_schema schema;
@@ -2781,6 +2758,7 @@ module dolina_rfl_tb;
     longint distance;
     bit [31:0] old_value;
     bit [31:0] expected;
+    bit placeable;
     bit done;
     schema = new(1, 1, 1);
     shape = new();
@@ -2814,25 +2792,27 @@ module dolina_rfl_tb;
         wait_sent(request);
         access = access_edge(request);
         start = access - target - delay;
-        if (access < 0 || start < core_cycle + 3) begin
-          ring_wait(request);
+        placeable = (access >= 0 && start >= core_cycle + 3);
+
+        // Three offsets, the leaf beat for field 1, two offsets
+        if (placeable) begin
+          bad = new(KindLeaves, 1, {8{32'hBAD0_0C00 | 32'(trials)}});
+          bad.lane = lane;
+          burst.delete();
+          for (int i = 0; i < 3; i++)
+            burst.push_back(agent[lane].take_beat(0));
+          burst.push_back(bad);
+          for (int i = 0; i < 2; i++)
+            burst.push_back(agent[lane].take_beat(0));
+          transfer_log_start();
+          foreach (burst[i])
+            place_at(burst[i], start);
+        end
+        ring_wait(request);
+        if (!placeable) begin
           core_cycles(20);
           continue;
         end
-
-        // Three offsets, the leaf beat for field 1, two offsets
-        bad = new(KindLeaves, 1, {8{32'hBAD0_0C00 | 32'(trials)}});
-        bad.lane = lane;
-        burst.delete();
-        for (int i = 0; i < 3; i++)
-          burst.push_back(agent[lane].take_beat(0));
-        burst.push_back(bad);
-        for (int i = 0; i < 2; i++)
-          burst.push_back(agent[lane].take_beat(0));
-        transfer_log_start();
-        foreach (burst[i])
-          place_at(burst[i], start);
-        ring_wait(request);
         for (int waited = 0; waited < 1000 && (placed.size() != 0 || beat_waiting); waited++)
           @(posedge core_clk);
         transfer_logging = 0;
@@ -2854,8 +2834,11 @@ module dolina_rfl_tb;
         note($sformatf("lane %0d: leaf beat for field 1 transferred at edge %0d, ERRORS read at edge %0d: 0x%08h",
                        lane, taken, access, request.reply_data));
         if (request.reply_data != expected)
-          fail($sformatf("lane %0d: protocol error of a leaf beat for field 1 that transferred at edge %0d behind the lane's offsets; ERRORS read at edge %0d (transfer + %0d) gives 0x%08h, expected 0x%08h, since the count changes at the second edge after the transfer",
-                         lane, taken, access, distance, request.reply_data, expected));
+          fail({$sformatf("lane %0d: leaf beat for field 1 transferred at edge %0d behind the lane's offsets; ", lane,
+                          taken),
+                $sformatf("ERRORS read at edge %0d (transfer + %0d) gives 0x%08h, expected 0x%08h, ", access, distance,
+                          request.reply_data, expected),
+                "as the protocol error counts at the second edge after the transfer"});
         if (distance >= 1 && distance <= 4)
           covered[distance] = 1;
         core_cycles(80);
@@ -2870,7 +2853,7 @@ module dolina_rfl_tb;
       end
     end
     if (!covered[2] || !covered[3])
-      fail($sformatf("bench: ERRORS reads at the second and third edge after a protocol error's transfer not both placed in %0d trials (distances 1 to 4 covered: %0d %0d %0d %0d)",
+      fail($sformatf("bench: ERRORS reads at t+2 and t+3 not both placed in %0d trials (t+1 to t+4: %0d %0d %0d %0d)",
                      trials, covered[1], covered[2], covered[3], covered[4]));
   endtask
 
@@ -3033,14 +3016,12 @@ module dolina_rfl_tb;
     byte_nested = new(2, 1, 1);
     write_schema(1, byte_nested);
 
-    // Groups whose walk needs data past their streams, each depth on lanes 1 and 2
-    errors_past_streams('{1, 2}, '{byte_flat, byte_nested}, '{0, 1});
-    errors_past_streams('{1, 2}, '{byte_nested, byte_flat}, '{1, 0});
+    // Groups whose walk needs data past their streams
+    errors_past_streams('{byte_flat, byte_nested});
 
     // Data beats judged at their transfer by the credits and codes the fetch engine had seen
     errors_early_copies(2, 0);
-    errors_leaf_copies(1);
-    errors_leaf_copies(2);
+    errors_leaf_copies();
     errors_count_edge(0);
     for (int l = 0; l < Lanes; l++)
       protocol[l] = agent[l].protocol_errors;

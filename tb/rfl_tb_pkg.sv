@@ -110,6 +110,80 @@ package rfl_tb_pkg;
     endfunction
   endclass
 
+  // Failures of a run and their BENCH FAIL lines, at most 25. A step whose fault would repeat in every later
+  // check of the step gathers its failures into one line. A class keeps this out of the bench's inlined checks,
+  // which Verilator would otherwise copy in full to every one of them. No method calls itself through another,
+  // since split C++ output cannot compile such a cycle.
+  class rfl_failures;
+    int count;
+    int shown;
+    bit finished;
+    string gathering;
+    int gathered;
+    string first;
+    string last;
+
+    function new();
+      count = 0;
+      shown = 0;
+      finished = 0;
+      gathering = "";
+      gathered = 0;
+    endfunction
+
+    function void add(string text, realtime now, string test);
+      string line;
+      count++;
+      line = $sformatf("at %0.3f ns: %s", now, text);
+      if (gathering != "") begin
+        gathered++;
+        last = line;
+        if (gathered == 1)
+          first = line;
+      end else if (show(line)) begin
+        finish(now, test);
+      end
+    endfunction
+
+    // Returns 1 at the last line shown
+    function bit show(string line);
+      shown++;
+      if (shown <= 25)
+        $display("BENCH FAIL %s", line);
+      return shown == 25;
+    endfunction
+
+    function void gather(string what);
+      gathering = what;
+      gathered = 0;
+    endfunction
+
+    // Returns 1 when the gathered line was the last one shown
+    function bit end_gather(realtime now);
+      string what;
+      what = gathering;
+      gathering = "";
+      if (gathered == 1)
+        return show($sformatf("at %0.3f ns: %s: 1 failed check %s", now, what, first));
+      if (gathered > 1)
+        return show($sformatf("at %0.3f ns: %s: %0d failed checks, the first %s; the last %s", now, what, gathered,
+                              first, last));
+      return 0;
+    endfunction
+
+    function void finish(realtime now, string test);
+      if (finished)
+        return;
+      finished = 1;
+      void'(end_gather(now));
+      if (count == 0)
+        $display("BENCH PASS");
+      else
+        $display("BENCH FAIL: %0d failures in test %s", count, test);
+      $finish(0);
+    endfunction
+  endclass
+
   // Fetch engine and DMA view of one lane: the groups to send, their credits, and the records due
   class rfl_lane_agent;
     int lane;
