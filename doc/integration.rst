@@ -360,7 +360,8 @@ Dolina-RFL requirements (opening section). They are the hand-off views of the se
      - Clock-to-output arcs of ``temp_code`` and ``droop_code`` of 300 ps at every corner
      - Requirements, opening section
    * - Asynchronous droop alarm
-     - ``droop_alarm`` has no timing arc, so the block bounds its path by ``set_max_delay``
+     - ``droop_alarm`` has no timing arc, so the block bounds its path by ``set_max_delay``. The
+       alarm must stay high for at least 1.2 ns, and a shorter pulse may be missed.
      - Requirements, opening section
    * - 3 mA on ``VDDS``
      - Leakage of 2.1 mW (3 mA at 0.7 V) related to ``VDDS``, and ``VDDS`` and ``VSS`` as M6 bars in

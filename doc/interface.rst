@@ -588,13 +588,18 @@ An owned request is handled as follows.
    * - Address below 0x100, an access of this node outstanding
      - Answered in place as an error response with data 1 (busy)
    * - Address below 0x100, otherwise
-     - The frame leaves as an empty frame and the access goes to the register bank. The response goes
+     - The frame leaves as an empty frame of three words of 0 and the access goes to the register
+       bank. The response goes
        into the first complete empty frame whose word 0 enters the node once the access has
        completed (see Access timing). If the core enters reset before the access completes, that frame
        carries an error response with data 2 instead.
 
+The first row that applies gives the outcome, so a core-register request while the core is in reset
+and an access is outstanding gets error 2.
+
 An access is outstanding from the end of its frame until its response has left in an empty frame and
-the bridge handshake has returned to idle. Only one is outstanding at a time.
+the bridge handshake has returned to idle. Only one is outstanding at a time. At the nominal clocks a
+request in the frame right after the one that carries the response is served.
 
 Every answer, in place or in an empty frame, has the following word 0 and data.
 
@@ -668,11 +673,14 @@ Addresses are ring word addresses. Counters clear on any write, whatever the dat
    * - 0x020 + 4 *l*
      - ROWS *l*
      - RW clear
-     - Records sent by lane *l* (one per transfer with ``m_axis_tlast``)
+     - Records sent by lane *l* (one per transfer with ``m_axis_tlast``), counted at the first
+       ``core_clk`` edge after that transfer
    * - 0x021 + 4 *l*
      - GROUPS *l*
      - RW clear
-     - Groups lane *l* has finished, abandoned ones and groups of 0 rows included
+     - Groups lane *l* has finished, abandoned ones and groups of 0 rows included. A group counts
+       when its walk ends or it is abandoned, before the lane's next code 7 is on the port, and a
+       group of 0 rows within two edges after its own code 7.
    * - 0x022 + 4 *l*
      - ERRORS *l*
      - RW clear
@@ -714,13 +722,16 @@ from before the write, and a lane that takes its header one edge later uses the 
    * - Bit
      - Meaning
    * - 4 *l*
-     - Lane *l* has a group active
+     - Lane *l* has a group active. A group is active from the take of its header until its walk
+       ends or it is abandoned, and it accepts data beats from its code 7 until then.
    * - 4 *l* + 1
      - Lane *l* has a header waiting in its header register
    * - 4 *l* + 2
      - The droop stall holds and lane *l* has a beat in its gearbox, which it cannot write
    * - 31
      - Droop stall holds
+
+Bits that the table does not name read 0.
 
 .. list-table:: SENSOR
    :header-rows: 1
@@ -751,13 +762,37 @@ earlier rows have already left. The group is abandoned, so the lane discards the
 and every later data beat of the group, returning credits for all of them, until the next header.
 ERRORS bits 15:0 of the lane increment, ABORT_ROW takes the group's R0, and GROUPS counts the group.
 
+A list whose end lies past the data of its group is an offset error too. The group's data is complete
+once the lane's next header has arrived and every beat sent before it has been written into the
+windows, because the fetch engine sends that header only after the group's last data beat. If the walk
+then needs an offset entry or a leaf that is not in the windows, it stops there, and the record goes
+to the row being walked, which is the row whose list (or a list below it) reaches past the data. The
+walk uses every element of a stream's last beat, including those after the stream's last element, so a
+list that ends within that beat is walked with whatever the beat holds there. Take a group with R0 =
+64, N = 2, E0 = 100 and level 0 entries 100, 200 and 150. Its leaf stream ends with element 149, in
+leaf beat 37 (elements 148 to 151), so row 64 is walked up to element 151 and stops at element 152.
+The lane sends the offset error record for row 64 and no record for row 65, whose end lies below its
+start.
+
+Until the next header arrives the walk waits, since the fetch engine may still be sending. If the walk
+waits for data that never comes while an offset window of the lane is full, the fetch engine has no
+credit for the rest of that level's stream, so the next header never comes and the lane waits until a
+core reset. This happens only when a list reaches past its group's data while one of the group's
+offset streams still has more entries to send than its window (256 entries) can take ahead of the
+walk.
+
 Protocol errors
 ---------------
 
 The following beats are dropped, and each increments ERRORS bits 31:16 of its lane at the second
-``core_clk`` edge after its transfer on the port. No credit is returned for them.
+``core_clk`` edge after its transfer on the port. No credit is returned for them. Each beat is judged
+by what the fetch engine had seen at its transfer, however long it then waits in the block. The fetch
+engine sees a credit or a code 7 at the first edge at which it is on the credit port, so a beat that
+transfers at that edge or earlier was sent without it.
 
 * A data beat for a lane with no active group, which includes a beat sent before the lane's code 7
+  and one sent after the group's walk has ended or the group was abandoned (see STATUS for when a
+  group is active). The beats of an abandoned group are the exception below.
 * An offset or leaf beat without a credit of its window
 * A validity or offset beat for a level at or above D, or a leaf beat for a field at or above F
 * A header while the lane's header register is full
@@ -770,7 +805,8 @@ Oversize
 --------
 
 A row above 2,048 bytes is walked to its end, its window data is credited as usual, and an 8-byte
-record with the oversize flag is sent in its place. The group goes on with the next row.
+record with the oversize flag is sent in its place. The group goes on with the next row. An offset
+error in such a row gives the offset error record alone.
 
 Shared resources
 ================

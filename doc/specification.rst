@@ -99,9 +99,17 @@ kit cells.
 Pipeline
 ========
 
-A beat is registered at the port and dispatched in order, one a cycle, to its lane's header register,
-validity register or gearbox. When dispatch is held up, beats wait in the skid buffer. A gearbox
-writes an offset beat into its window as eight entries and a leaf beat as four words, one a cycle.
+A beat is registered at the port and judged there, in the cycle after its transfer, against what the
+fetch engine had seen by then. For each lane the ingest keeps the headers taken whose code 7 the fetch
+engine has not yet seen, a claim on the header register from a header's transfer to its take, and the
+credits that the fetch engine holds for each window. These counts follow a second register of the
+credit port, so a code 7 or credit counts for a beat that transfers two edges or more after the port
+register took it. The beat's fate (taken, dropped and credited, or dropped) travels with it, and a
+protocol error is counted at the second edge after the transfer. The beat is then dispatched in order,
+one a cycle, to its lane's header register, validity register or gearbox. When dispatch is held up,
+beats wait in the skid buffer. A taken data beat that finds its group abandoned or ended by then is
+dropped and credited. A gearbox writes an offset beat into its window as eight entries and a leaf beat
+as four words, one a cycle.
 
 The walker turns each list level's offset window into a stream of list descriptors. Every pair of
 neighbouring entries gives one descriptor holding the element count, the null bit of the list and an
@@ -130,6 +138,11 @@ its own cycle, the item picks up the data in the stage after it, and the items t
 packer in a queue with a registered head. At most three items are held between the step and the
 packer. Steps below a null list are muted. They consume window data and return credits but send
 nothing to the packer, except the step that ends the row.
+
+A step waits while the window that it needs has nothing unread, in flight or queued. When the lane's
+next header waits and its gearbox is empty, every beat of the group has been written, so such a step
+would wait forever. The walker then sends an offset error item in its place (a registered flag, set
+one cycle after the condition, decides it), and the group is abandoned like any other offset error.
 
 The packer works in two stages. The first books staging words for the item and checks that staging
 and the row queue have room. The second shifts the item to its byte offset in the open 256-bit word
@@ -325,6 +338,8 @@ passes a two-flop synchroniser in the ingest, and its output blocks every offset
 enable in the same cycle. If the alarm rises just after edge 0 and the first sample at edge 1 is
 metastable and resolves low, the first flop takes it at edge 2 and the synchroniser output is high
 after edge 3. The last window write is therefore at the third core edge after the alarm rises.
+The alarm must stay high for at least 1.2 ns, which is one core period and the first synchroniser
+flop's setup and hold, so that a ``core_clk`` edge samples it. A shorter pulse may be missed.
 
 Beats already in the skid buffer or a gearbox are held, not dropped. ``s_axis_tready`` falls one cycle
 after the synchronised alarm. The stall register resets to stalled and is released only after the
@@ -557,9 +572,11 @@ bumps and 16 VSS bumps land on the block, each on an M9 strap of its own net. Th
 sign-off's static IR analysis puts one feed point for each bump. The sites between them are free,
 and the sensor's ``VDDS`` bump takes one of them.
 
-Static IR drop is held to 2% of the 0.7 V nominal supply, 14 mV, on each of VDD, VSS and VDDS. The
-bumps land directly on the block's M9, so no other level of grid shares the budget, and the block
-takes all of it. We size the grid for 1.6% (11.2 mV) so that the ECO's cells cannot tip it over.
+Static IR drop is held to 2% of the 0.7 V nominal supply, 14 mV, on each of VDD, VSS and VDDS, from
+the bump to the cells. The bumps land directly on the block's M9, so the drop of the block's grid adds
+to that of the chip's bump and package path, and the two share the 2%. We size the block's grid for
+1.6% (11.2 mV) so that the ECO's cells cannot tip it over, and the integration notes give the chip
+what the block leaves.
 
 Sign-off charges each macro the figure in the Dolina-RFL requirements, Targets (1.2 mW for a
 256x34 and 2.0 mW for a 128x64 or 64x256), on top of the kit Liberty's energy, which is 1.345 pJ on
@@ -720,8 +737,7 @@ is 5 output beats. The walker emits one step for the list head and one for each 
      - 0.68
 
 With four lanes the output port is the limit, at one beat a cycle. The requirement is 0.7 output
-beats a cycle with four lanes and 0.5 with three, and the specification's limit is 700 output beats
-per thousand cycles whatever the lane count. The table counts only the walk. The workload run
+beats a cycle with four lanes and 0.5 with three. The table counts only the walk. The workload run
 measures 804 with three lanes and 938 with four (the run record First synthesis and the lane count).
 
 The input side must keep up. A workload row needs 4 leaf beats and an eighth of an offset beat
