@@ -2408,77 +2408,114 @@ module dolina_rfl_tb;
     end
   endtask
 
-  // Group of rows 64 and 65 whose first row needs data past the group's streams. With one level, row 64 is
-  // the list [100, 200) and the leaf beats end at element 151. With two levels, row 64 holds level-1 lists
-  // 10 to 29 and the level-1 offset beats end at entry 23. Row 65 ends below its start in both. Entries 67
-  // to 71 of the level-0 beat repeat entry 66, and level-1 lists 20 to 22 are empty, so the walk runs dry
-  // on leaves with one level and on offsets with two.
-  function automatic rfl_group past_streams_group(rfl_schema schema, int index);
+  // Group at row 64 whose walk needs data past the group's streams; dry names the stream that runs out, the
+  // offsets of level 0, 1 or 2, or the leaves (3).
+  //   level 0: one level, rows 64 to 70 in offset beat 8 alone under a header of ten rows, so row 71 needs
+  //            entry 72
+  //   level 1: two levels, row 64 holds level-1 lists 10 to 29 and the level-1 beats end at entry 23
+  //   level 2: three levels, row 64 holds level-1 lists 5 and 6, list 6 holds level-2 lists 14 to 29, and the
+  //            level-2 beats end at entry 15
+  //   leaves: one level, row 64 is the list [100, 200) and the leaf beats end at element 151
+  // In the other three, row 65 ends below its start and entries 67 to 71 of the level-0 beat repeat entry 66.
+  // The lists in the padding of a dry level's last beat are empty, so the walk runs out of that level's offsets
+  // rather than of leaves.
+  function automatic rfl_group past_streams_group(rfl_schema schemas[3], int dry);
     rfl_column column;
     rfl_group g;
-    if (schema.levels == 1) begin
-      column = new(schema, 64, 0, 0, 100);
-      column.push_list(0, 100);
-      column.push_list(0, 0);
-      column.level[0].set_entry(66, 150);
-    end else begin
-      column = new(schema, 64, 10, 0, 40);
-      column.push_list(0, 20);
-      column.push_list(0, 0);
-      column.level[0].set_entry(66, 20);
-      for (int j = 10; j < 23; j++)
-        column.push_list(1, (j < 20) ? 32'(rng.range(1, 3)) : 0);
-    end
-    for (int j = 67; j < 72; j++)
-      column.push_list(0, 0);
+    case (dry)
+      0: begin
+        column = new(schemas[0], 64, 0, 0, 100);
+        for (int j = 64; j < 71; j++)
+          column.push_list(0, 32'(rng.range(1, 6)));
+      end
+      1: begin
+        column = new(schemas[1], 64, 10, 0, 40);
+        column.push_list(0, 20);
+        column.push_list(0, 0);
+        column.level[0].set_entry(66, 20);
+        for (int j = 10; j < 23; j++)
+          column.push_list(1, (j < 20) ? 32'(rng.range(1, 3)) : 0);
+      end
+      2: begin
+        column = new(schemas[2], 64, 5, 10, 40);
+        column.push_list(0, 2);
+        column.push_list(0, 0);
+        column.level[0].set_entry(66, 6);
+        column.push_list(1, 4);
+        column.push_list(1, 16);
+        for (int j = 10; j < 15; j++)
+          column.push_list(2, (j < 14) ? 32'(rng.range(1, 3)) : 0);
+      end
+      default: begin
+        column = new(schemas[0], 64, 0, 0, 100);
+        column.push_list(0, 100);
+        column.push_list(0, 0);
+        column.level[0].set_entry(66, 150);
+      end
+    endcase
+    if (dry != 0)
+      for (int j = 67; j < 72; j++)
+        column.push_list(0, 0);
     column.fill_leaves(rng);
-    g = new(column, index, 64, 2);
+
+    // Derive the level-0 group for its seven rows, which sets its plan to offset beat 8 alone and the model's
+    // window ends to match, then head it as ten rows and walk them again
+    if (dry == 0) begin
+      g = new(column, 0, 64, 7);
+      g.rows = 10;
+      g.expect_records();
+    end else begin
+      g = new(column, column.schema.levels - 1, 64, 2);
+    end
     return g;
   endfunction
 
-  // Lanes 1 and 2 each get the group past its streams, one level on one lane and two on the other, then the
-  // other way round. Each lane must end the group as an offset error at row 64 once its next header waits
-  // behind the group's last beat, and then run the correct two-row group behind it.
-  task automatic errors_past_streams(rfl_schema schemas[2]);
+  // Four rounds, in which every lane gets a group past its streams and then a correct two-row group, and each
+  // lane runs dry on a different stream in each round. Each lane must end the first group as an offset error
+  // on the row being walked once its next header waits behind the group's last beat, and then run the second.
+  task automatic errors_past_streams(rfl_schema schemas[3]);
     rfl_group g;
+    rfl_record last;
     rfl_shape shape;
     rfl_column column;
     int lanes[$];
-    int lane;
-    int depth;
+    int dry;
+    int error_row;
     bit done;
     bit hung;
     int addresses[5];
     bit [31:0] expected[5];
     bit [31:0] value[5];
-    string needed;
+    string needed[4];
     string wrong;
-    lanes = '{1, 2};
+    for (int l = 0; l < Lanes; l++)
+      lanes.push_back(l);
+    needed = '{"level-0 offsets", "level-1 offsets", "level-2 offsets", "leaves"};
     shape = new();
     shape.set(0, 1, 6);
     shape.set(1, 1, 3);
-    for (int round = 0; round < 2; round++) begin
-      foreach (lanes[i]) begin
-        depth = (i + round) % 2;
-        g = past_streams_group(schemas[depth], depth);
-        if (g.records.size() != 1 || g.records[0].row != 64 || g.records[0].flags != FlagOffsetError)
-          fail($sformatf("bench: model gives %0d records for a group past its streams, not one error at row 64",
-                         g.records.size()));
-        agent[lanes[i]].add_group(g);
-        column = random_column(schemas[depth], 2, shape);
-        g = new(column, depth, column.level[0].base, 2);
-        agent[lanes[i]].add_group(g);
+    shape.set(2, 1, 3);
+    for (int round = 0; round < 4; round++) begin
+      for (int lane = 0; lane < Lanes; lane++) begin
+        dry = (lane + round) % 4;
+        error_row = (dry == 0) ? 71 : 64;
+        g = past_streams_group(schemas, dry);
+        last = g.records[g.records.size() - 1];
+        if (g.records.size() != error_row - 63 || last.row != error_row || last.flags != FlagOffsetError)
+          fail($sformatf("bench: model gives %0d records for a group past its %s, not %0d ending at row %0d",
+                         g.records.size(), needed[dry], error_row - 63, error_row));
+        agent[lane].add_group(g);
+        column = random_column(g.column.schema, 2, shape);
+        g = new(column, g.schema_index, column.level[0].base, 2);
+        agent[lane].add_group(g);
       end
 
       // Counters of each lane, and its STATUS bits, which are clear at idle
       wait_lanes_idle(lanes, 8000, done);
       core_cycles(64);
       hung = 0;
-      foreach (lanes[i]) begin
-        lane = lanes[i];
-        needed = "leaves";
-        if ((i + round) % 2 > 0)
-          needed = "level-1 offsets";
+      for (int lane = 0; lane < Lanes; lane++) begin
+        dry = (lane + round) % 4;
         addresses = '{RegRows + 4 * lane, RegGroups + 4 * lane, RegErrors + 4 * lane, RegAbortRow + 4 * lane,
                       RegStatus};
         expected = '{32'(agent[lane].rows_received), 32'(agent[lane].groups_completed),
@@ -2493,13 +2530,13 @@ module dolina_rfl_tb;
         end
         if (!agent[lane].idle()) begin
           hung = 1;
-          fail({$sformatf("lane %0d: group at row 64 whose walk needs %s past its streams ", lane, needed),
+          fail({$sformatf("lane %0d: group at row 64 whose walk needs %s past its streams ", lane, needed[dry]),
                 $sformatf("not ended as an offset error in 8000 core cycles (%0d records due, ",
                           agent[lane].records_due()),
                 $sformatf("STATUS bits 0x%08h, ERRORS 0x%08h)", value[4], value[2])});
         end else if (wrong != "") begin
           fail($sformatf("lane %0d, after a group whose walk needs %s past its streams (address:read/expected):%s",
-                         lane, needed, wrong));
+                         lane, needed[dry], wrong));
         end
       end
       if (hung)
@@ -2864,6 +2901,7 @@ module dolina_rfl_tb;
     rfl_schema pair;
     rfl_schema byte_flat;
     rfl_schema byte_nested;
+    rfl_schema byte_deep;
     rfl_column column;
     rfl_group g;
     rfl_group extra;
@@ -3015,9 +3053,11 @@ module dolina_rfl_tb;
     write_schema(0, byte_flat);
     byte_nested = new(2, 1, 1);
     write_schema(1, byte_nested);
+    byte_deep = new(3, 1, 1);
+    write_schema(2, byte_deep);
 
     // Groups whose walk needs data past their streams
-    errors_past_streams('{byte_flat, byte_nested});
+    errors_past_streams('{byte_flat, byte_nested, byte_deep});
 
     // Data beats judged at their transfer by the credits and codes the fetch engine had seen
     errors_early_copies(2, 0);
