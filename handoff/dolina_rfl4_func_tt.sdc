@@ -23,37 +23,37 @@ set_timing_derate -late 1.0500
 # Mode
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
-# Inputs on core_clk, 450 ps budget, reference register at 206.9 ps late and 172.6 ps early
-set_input_delay -clock core_clk -max 656.8638 [get_ports {s_axis_tdata[*] s_axis_tdest[*] s_axis_tuser[*] s_axis_tvalid}]
-set_input_delay -clock core_clk -min 172.5614 [get_ports {s_axis_tdata[*] s_axis_tdest[*] s_axis_tuser[*] s_axis_tvalid}]
+# Inputs on core_clk, 450 ps budget, reference register at 202.2 ps late and 170.0 ps early
+set_input_delay -clock core_clk -max 652.2161 [get_ports {s_axis_tdata[*] s_axis_tdest[*] s_axis_tuser[*] s_axis_tvalid}]
+set_input_delay -clock core_clk -min 170.0077 [get_ports {s_axis_tdata[*] s_axis_tdest[*] s_axis_tuser[*] s_axis_tvalid}]
 
-# Inputs on core_clk, 555 ps budget, reference register at 206.9 ps late and 172.6 ps early
-set_input_delay -clock core_clk -max 761.8638 [get_ports {scan_in[*]}]
-set_input_delay -clock core_clk -min 172.5614 [get_ports {scan_in[*]}]
+# Inputs on core_clk, 555 ps budget, reference register at 202.2 ps late and 170.0 ps early
+set_input_delay -clock core_clk -max 757.2161 [get_ports {scan_in[*]}]
+set_input_delay -clock core_clk -min 170.0077 [get_ports {scan_in[*]}]
 
-# Inputs on core_clk, 560 ps budget, reference register at 206.9 ps late and 172.6 ps early
-set_input_delay -clock core_clk -max 766.8638 [get_ports {m_axis_tready}]
-set_input_delay -clock core_clk -min 172.5614 [get_ports {m_axis_tready}]
+# Inputs on core_clk, 560 ps budget, reference register at 202.2 ps late and 170.0 ps early
+set_input_delay -clock core_clk -max 762.2161 [get_ports {m_axis_tready}]
+set_input_delay -clock core_clk -min 170.0077 [get_ports {m_axis_tready}]
 
-# Inputs on ring_clk, 3600 ps budget, reference register at 102.1 ps late and 85.1 ps early
-set_input_delay -clock ring_clk -max 3702.0920 [get_ports {ring_in_data[*] ring_in_start ring_in_valid}]
-set_input_delay -clock ring_clk -min 85.1353 [get_ports {ring_in_data[*] ring_in_start ring_in_valid}]
+# Inputs on ring_clk, 3600 ps budget, reference register at 92.1 ps late and 79.3 ps early
+set_input_delay -clock ring_clk -max 3692.1457 [get_ports {ring_in_data[*] ring_in_start ring_in_valid}]
+set_input_delay -clock ring_clk -min 79.2737 [get_ports {ring_in_data[*] ring_in_start ring_in_valid}]
 
-# Outputs on core_clk, 450 ps budget, reference register at 206.9 ps late and 172.6 ps early
-set_output_delay -clock core_clk -max 243.1362 [get_ports {s_axis_credit_lane[*] s_axis_credit_valid s_axis_credit_window[*] s_axis_tready}]
-set_output_delay -clock core_clk -min -172.5614 [get_ports {s_axis_credit_lane[*] s_axis_credit_valid s_axis_credit_window[*] s_axis_tready}]
+# Outputs on core_clk, 450 ps budget, reference register at 202.2 ps late and 170.0 ps early
+set_output_delay -clock core_clk -max 247.7839 [get_ports {s_axis_credit_lane[*] s_axis_credit_valid s_axis_credit_window[*] s_axis_tready}]
+set_output_delay -clock core_clk -min -170.0077 [get_ports {s_axis_credit_lane[*] s_axis_credit_valid s_axis_credit_window[*] s_axis_tready}]
 
-# Outputs on core_clk, 555 ps budget, reference register at 206.9 ps late and 172.6 ps early
-set_output_delay -clock core_clk -max 348.1362 [get_ports {scan_out[*]}]
-set_output_delay -clock core_clk -min -172.5614 [get_ports {scan_out[*]}]
+# Outputs on core_clk, 555 ps budget, reference register at 202.2 ps late and 170.0 ps early
+set_output_delay -clock core_clk -max 352.7839 [get_ports {scan_out[*]}]
+set_output_delay -clock core_clk -min -170.0077 [get_ports {scan_out[*]}]
 
-# Outputs on core_clk, 560 ps budget, reference register at 206.9 ps late and 172.6 ps early
-set_output_delay -clock core_clk -max 353.1362 [get_ports {m_axis_tdata[*] m_axis_tid[*] m_axis_tkeep[*] m_axis_tlast m_axis_tuser[*] m_axis_tvalid}]
-set_output_delay -clock core_clk -min -172.5614 [get_ports {m_axis_tdata[*] m_axis_tid[*] m_axis_tkeep[*] m_axis_tlast m_axis_tuser[*] m_axis_tvalid}]
+# Outputs on core_clk, 560 ps budget, reference register at 202.2 ps late and 170.0 ps early
+set_output_delay -clock core_clk -max 357.7839 [get_ports {m_axis_tdata[*] m_axis_tid[*] m_axis_tkeep[*] m_axis_tlast m_axis_tuser[*] m_axis_tvalid}]
+set_output_delay -clock core_clk -min -170.0077 [get_ports {m_axis_tdata[*] m_axis_tid[*] m_axis_tkeep[*] m_axis_tlast m_axis_tuser[*] m_axis_tvalid}]
 
-# Outputs on ring_clk, 3600 ps budget, reference register at 102.1 ps late and 85.1 ps early
-set_output_delay -clock ring_clk -max 3497.9080 [get_ports {ring_out_data[*] ring_out_start ring_out_valid}]
-set_output_delay -clock ring_clk -min -85.1353 [get_ports {ring_out_data[*] ring_out_start ring_out_valid}]
+# Outputs on ring_clk, 3600 ps budget, reference register at 92.1 ps late and 79.3 ps early
+set_output_delay -clock ring_clk -max 3507.8543 [get_ports {ring_out_data[*] ring_out_start ring_out_valid}]
+set_output_delay -clock ring_clk -min -79.2737 [get_ports {ring_out_data[*] ring_out_start ring_out_valid}]
 
 # Asynchronous reset pins
 set_false_path -from [get_ports {core_rst_n ref_rst_n ring_rst_n}]
