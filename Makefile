@@ -51,7 +51,7 @@ define stage
 endef
 
 # The hand-off views are built by flow/views.mk, included at the end
-.PHONY: test synth floorplan pdn place cts route finish eco eco-drc eco2 eco2-drc signoff power-sources check-floorplan hold-causes alarm-stall clean-pnr
+.PHONY: test synth floorplan pdn place cts route finish eco eco-drc eco2 eco2-drc eco-clock signoff power-sources check-floorplan hold-causes alarm-stall clean-pnr
 
 # The test command of continuous integration
 test:
@@ -120,9 +120,14 @@ eco2-drc: eco2
 	$(call stage,eco2_drc,$(PNR)/6_eco2_drc.odb,flow/eco_drc.tcl,\
 		$(SETUP) flow/eco_drc.tcl flow/detail_route.tcl flow/route_session.tcl $(SDCS) $(PNR)/6_eco2.odb)
 
-finish: eco2-drc
+# Clock nets whose far sinks come near the slew limit get a copy of their driver for those sinks
+eco-clock: eco2-drc
+	$(call stage,eco_clock,$(PNR)/6_clock.odb,flow/eco_clock.tcl,\
+		$(SETUP) flow/eco_clock.tcl flow/detail_route.tcl flow/route_session.tcl $(SDCS) $(PNR)/6_eco2_drc.odb)
+
+finish: eco-clock
 	$(call stage,finish,$(PNR)/6_final.odb,flow/finish.tcl,\
-		$(SETUP) flow/finish.tcl $(SDCS) $(PNR)/6_eco2_drc.odb)
+		$(SETUP) flow/finish.tcl $(SDCS) $(PNR)/6_clock.odb)
 
 check-floorplan:
 	$(OPENROAD) tests/check_floorplan.tcl

@@ -6,7 +6,7 @@ set sdc_func [file normalize [env_or SDC_FUNC $project_root/constraints/func.sdc
 set pnr [pnr_dir]
 
 read_kit
-read_db $pnr/6_eco2_drc.odb
+read_db $pnr/6_clock.odb
 set ::clock_tree_built 1
 read_sdc $sdc_func
 set_propagated_clock [all_clocks]

@@ -13,7 +13,7 @@ design=${3:-dolina_rfl}
 
 files=("synth/$design.v")
 for stage in 2_floorplan 3_pdn 4_place 5_cts_tree 5_cts 6_global 6_route 6_eco 6_eco_drc 6_eco2 \
-        6_eco2_drc 6_final; do
+        6_eco2_drc 6_clock 6_final; do
     files+=("pnr/$stage.odb")
 done
 files+=(pnr/6_final.def pnr/6_final.spef pnr/6_final.gds)
