@@ -8,8 +8,9 @@
 # net's wire. A copy of such a net's driver, fed from the driver's own input, stands at the centre
 # of the sinks over the margin and drives them alone. Moving half of the net instead, with the
 # tree buffers among its sinks, shifted register clocks and took 492 hold buffers. Timing is then
-# repaired as in the ECO passes, and the touched nets are rerouted. A database with no such net
-# passes through unchanged.
+# repaired as in the ECO passes and the touched nets are rerouted, twice, since the gates' new
+# clock wires move their arrival from the placement estimate that the first repair sees (one round
+# left -6.9 ps of setup and -11.1 ps of hold). A database with no such net passes through unchanged.
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] route_session.tcl]
@@ -51,9 +52,18 @@ if {$step eq "run"} {
     extract_to $source_db $::env(ECO_SPEF)
     run_step split
     if {[file exists [pnr_dir]/6_clock_unrouted.odb]} {
-        route_in_session [pnr_dir]/6_clock_unrouted.odb [pnr_dir]/6_clock.odb $reports/clock_drc.rpt \
+        route_in_session [pnr_dir]/6_clock_unrouted.odb [pnr_dir]/6_clock_split.odb $reports/clock_drc.rpt \
             $reports/clock_route
         file delete [pnr_dir]/6_clock_unrouted.odb
+
+        # The new clock wires move the gates' arrival from the placement estimate that the first
+        # repair used, so the routed database is repaired once more, as the second ECO pass does
+        set ::env(ECO_SPEF) [pnr_dir]/6_clock_split.spef
+        extract_to [pnr_dir]/6_clock_split.odb $::env(ECO_SPEF)
+        run_step repair
+        route_in_session [pnr_dir]/6_clock_unrouted.odb [pnr_dir]/6_clock.odb $reports/clock_repair_drc.rpt \
+            $reports/clock_repair_route
+        file delete [pnr_dir]/6_clock_unrouted.odb [pnr_dir]/6_clock_split.odb
         set ::env(ECO_SPEF) [pnr_dir]/6_clock_after.spef
         extract_to [pnr_dir]/6_clock.odb $::env(ECO_SPEF)
         run_step report
@@ -65,7 +75,7 @@ if {$step eq "run"} {
 }
 
 read_kit
-read_db [expr {$step eq "report" ? "[pnr_dir]/6_clock.odb" : $source_db}]
+read_db [dict get [list report [pnr_dir]/6_clock.odb repair [pnr_dir]/6_clock_split.odb split $source_db] $step]
 set_parasitics_model
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(ECO_SPEF)
@@ -120,20 +130,28 @@ if {$step eq "report"} {
 }
 
 # Nets to split
-set over [slow_sinks]
-set handle [open $reports/clock_split.txt w]
-puts $handle "before the split: [dict size $over] clock nets with sinks over $slew_limit ps at SS or FF"
-dict for {name pins} $over {
-    foreach line $pins {
-        puts $handle "  $line"
+if {$step eq "split"} {
+    set over [slow_sinks]
+    set handle [open $reports/clock_split.txt w]
+    puts $handle "before the split: [dict size $over] clock nets with sinks over $slew_limit ps at SS or FF"
+    dict for {name pins} $over {
+        foreach line $pins {
+            puts $handle "  $line"
+        }
     }
+    if {[dict size $over] == 0} {
+        close $handle
+        exit
+    }
+    report_worst_slack -max -digits 1 > $reports/clock_before.txt
+    report_worst_slack -min -digits 1 >> $reports/clock_before.txt
+} else {
+    set over [dict create]
+    set handle [open $reports/clock_split.txt a]
+    puts $handle "second repair, on the routed split"
+    report_worst_slack -max -digits 1 > $reports/clock_repair_before.txt
+    report_worst_slack -min -digits 1 >> $reports/clock_repair_before.txt
 }
-if {[dict size $over] == 0} {
-    close $handle
-    exit
-}
-report_worst_slack -max -digits 1 > $reports/clock_before.txt
-report_worst_slack -min -digits 1 >> $reports/clock_before.txt
 
 remove_fillers
 set before [dict create]
