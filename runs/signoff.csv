@@ -14,16 +14,16 @@ dolina_rfl,synth_cells,63845
 dolina_rfl,timed_endpoints,64925
 dolina_rfl,wire_length_um,617378
 dolina_rfl4,bench_out_beats_per_kcycle,938
-dolina_rfl4,cell_area_um2,13908.3
+dolina_rfl4,cell_area_um2,13864.5
 dolina_rfl4,core_area_um2,47788.7
 dolina_rfl4,die_area_um2,49724
-dolina_rfl4,excepted_endpoints,4200
+dolina_rfl4,excepted_endpoints,4208
 dolina_rfl4,exceptions,25
-dolina_rfl4,hold_slack_ns,0.009854
+dolina_rfl4,hold_slack_ns,0.009934
 dolina_rfl4,max_delays_ns,1.111
 dolina_rfl4,period_ns,1.111
-dolina_rfl4,power_mw,76.6387
-dolina_rfl4,setup_slack_ns,0.015922
-dolina_rfl4,synth_cells,82902
-dolina_rfl4,timed_endpoints,82571
-dolina_rfl4,wire_length_um,828505
+dolina_rfl4,power_mw,76.7647
+dolina_rfl4,setup_slack_ns,0.005548
+dolina_rfl4,synth_cells,82733
+dolina_rfl4,timed_endpoints,82713
+dolina_rfl4,wire_length_um,829328
