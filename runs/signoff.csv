@@ -1,18 +1,18 @@
 name,figure,value
 dolina_rfl,bench_out_beats_per_kcycle,804
-dolina_rfl,cell_area_um2,10883.1
+dolina_rfl,cell_area_um2,10875.2
 dolina_rfl,core_area_um2,36531.4
 dolina_rfl,die_area_um2,38226
-dolina_rfl,excepted_endpoints,3824
+dolina_rfl,excepted_endpoints,3832
 dolina_rfl,exceptions,25
-dolina_rfl,hold_slack_ns,0.009624
+dolina_rfl,hold_slack_ns,0.01002
 dolina_rfl,max_delays_ns,1.111
 dolina_rfl,period_ns,1.111
-dolina_rfl,power_mw,62.1902
-dolina_rfl,setup_slack_ns,0.002453
-dolina_rfl,synth_cells,63845
-dolina_rfl,timed_endpoints,64925
-dolina_rfl,wire_length_um,617378
+dolina_rfl,power_mw,62.2234
+dolina_rfl,setup_slack_ns,0.000424
+dolina_rfl,synth_cells,63171
+dolina_rfl,timed_endpoints,65011
+dolina_rfl,wire_length_um,617867
 dolina_rfl4,bench_out_beats_per_kcycle,938
 dolina_rfl4,cell_area_um2,13864.5
 dolina_rfl4,core_area_um2,47788.7
