@@ -15,7 +15,8 @@ requirements and the clock design, with its cases worked on a trial database of 
 from the requirements and its part of the specification alone, with the outline, the pin counts
 along each edge, the sensor and the buses that pass it, the grid budget with 20 macros, the tree's
 levels and SRAM clock offsets on the larger die and CI time worked through, and rows 33 onwards hold
-its cases.
+its cases. Rows 41 to 43 hold three faults found in the RTL and the sign-off scripts after release
+1.3, with the failing case that showed each.
 
 .. list-table::
    :header-rows: 1
@@ -110,8 +111,7 @@ its cases.
      - 9-bit address, 2-bit type and 4-bit hop count. VSS stacks from the M8 straps beside the
        sensor.
      - ``ring``, power grid run
-     - ``ring`` pass; ``ir`` passes on VDD, VSS and VDDS, and the sensor is the worst VSS point
-       (8.0 mV, 1.15%)
+     - ``ring`` pass; ``ir`` passes on VDD, VSS and VDDS (release 1.4 build: 9.2 mV, 1.31% on VSS)
    * - 12
      - The next group's beats could arrive while the walker still read the current group's windows
        and overwrite them.
@@ -160,7 +160,7 @@ its cases.
        window pairs fit the north band in 217.6 um. Row 22 then moved it to 596 rows by 4,204 sites
        (a 38,226 um2 die).
      - ``die_area_um2`` goal, floorplan check's starting utilization (50% +- 0.2)
-     - pass: ``die_area_um2`` 38,226 um2, utilization 50.14% (release run)
+     - pass: ``die_area_um2`` 38,226 um2, utilization 50.02% (release 1.4 build)
    * - 18
      - The grid budget used the requirements' macro powers alone. Sign-off adds the kit Liberty's
        1.345 pJ on each edge of each SRAM clock, and a leaf window's two ports are busy on about 94%
@@ -170,7 +170,8 @@ its cases.
      - The budget by layer uses sign-off's macro powers at the workload's activity. M7 uses both
        block tracks of every three, and signals over the macros use M5 and M6.
      - ``ir`` check on the routed block, with the drop by layer in the run record
-     - pass: ``ir`` 1.30% on VDD, 1.15% on VSS; drop by layer in the record "Outline, power grid and SRAM clock gates"
+     - pass: ``ir`` 1.12% on VDD, 1.31% on VSS in the release 1.4 build; drop by layer in the record
+       "Outline, power grid and SRAM clock gates"
    * - 19
      - The grid budget took about 8 mA a bump, but the north band has one VDD row, so the VDD bump at
        (61.96, 133.03) carries lane 0's leaf window and most of lane 1's level 0 to level 2 windows,
@@ -332,7 +333,7 @@ its cases.
      - The rule is stated: the bump stands at the sensor's mid-height over its ``VDDS`` strap. The
        own floorplan check holds the distance.
      - own floorplan check on the placed and final derivative
-     - pass: 25.1 um after placement
+     - pass: 25.1 um after placement in release 1.3, 26.1 um on the final database of release 1.4
    * - 37
      - The buses around the sensor were planned on M5 to M7, but M7 holds only the grid and the top
        level's tracks.
@@ -359,4 +360,42 @@ its cases.
      - CI runs the two configurations side by side on half the threads each, and the README gives
        the time of a clean clone.
      - CI
-     - CI passes in 25 minutes on a clean clone beside two sign-off runs, above the 20-minute aim
+     - CI passes in 20 minutes 18 seconds on a clean clone of 13c5042 beside two layout runs, just
+       above the 20-minute aim
+   * - 41
+     - A group whose lists reach past its streams hung the lane: with R0 = 64, N = 2, E0 = 100 and
+       level 0 entries 100, 200 and 150, the walk of row 64 waited for leaves 152 to 199, which the
+       fetch engine never sends, and the next header was never taken. The same with two levels and
+       level 0 entries 10, 30 and 20.
+     - High
+     - Once the next header waits and the lane's gearbox is empty, a step whose window has nothing
+       unread, in flight or queued ends the walk as an offset error on the row being walked
+       (interface, Offset error). A walk that waits while an offset window is full still waits,
+       because the next header cannot come then.
+     - ``errors`` (groups past their streams on two lanes, both lane counts)
+     - pass on both builds: groups that run dry at levels 0 to 2 and at the leaves end as an offset
+       error on the row being walked, and the next group follows; every step fails on the RTL of
+       51c77f0
+   * - 42
+     - Beats were judged when they left the skid buffer: a copy of a validity beat sent at the edge
+       that loaded code 7 into the credit port was taken, a leaf beat without a credit that waited in
+       the skid buffer while the walker freed a slot was written into the window (row 2793 carried
+       four leaves twice), and the protocol-error count came a few cycles late under back-pressure.
+     - High
+     - Each beat is judged in the cycle after its transfer against the code 7s and credits that had
+       reached the fetch engine, and the window's occupancy counts a beat from its transfer until its
+       credit reaches the fetch engine (specification, Pipeline).
+     - ``errors`` (copies around code 7 with and without back-pressure, copies without a credit,
+       the edge of the count)
+     - pass on both builds; on the RTL of 51c77f0 copies at and one edge before the code 7 were
+       taken, copies without a credit were written, and the count came at t+4 or later
+   * - 43
+     - The SLVT share, sensor halo and distance and the reserved M7 tracks were checked before the
+       clock tree, hold repair, the ECO passes and the finish stage, so a reroute could leave an M7
+       shape on a top-level track that no check saw.
+     - Medium
+     - ``make signoff`` runs the floorplan check on the final database and the reserved-track check
+       on the final DEF.
+     - own checks in ``make signoff`` of both configurations
+     - pass on both release 1.4 builds: SLVT 0.4% and 0.5%, halo clear, sensor 4.3 and 26.1 um from
+       the lane logic, no M7 shape on a reserved track in either final DEF

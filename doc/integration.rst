@@ -121,12 +121,12 @@ and package path.
      - Left to the chip
      - Source
    * - ``VDD``
-     - 9.1 mV (1.30%)
-     - 4.9 mV
-     - The ``ir`` check of the release run
+     - 7.8 mV (1.12%)
+     - 6.2 mV
+     - The ``ir`` check of the release 1.4 build
    * - ``VSS``
-     - 8.0 mV (1.15%)
-     - 6.0 mV
+     - 9.2 mV (1.31%)
+     - 4.8 mV
      - as for ``VDD``
    * - ``VDDS``
      - 3.3 mV (0.47%)
@@ -143,9 +143,8 @@ Clocks
 ``core_clk``, ``ring_clk`` and ``ref_clk`` are asynchronous to each other, and the block makes its
 own crossings. The reference clock must be routed to the block for the sensor. Each port drives the
 block's own tree. The insertion delays below are those of the clock report (``tests/clock_report.tcl``)
-on the final database of release 1.2 (build of e5b8534), whose clock leaves run along the scan
-chains, with the port driven by a 4x buffer as in the block's SDC. Release 1.1's tree reached its
-registers about 92 ps later.
+on the final database of release 1.4, whose clock leaves run along the scan chains, with the port
+driven by a 4x buffer as in the block's SDC.
 
 .. list-table::
    :header-rows: 1
@@ -157,16 +156,16 @@ registers about 92 ps later.
      - FF min, mean, max
    * - ``core_clk``
      - 1.111 ns
-     - 201.6, 251.8, 288.2 ps
-     - 127.7, 168.5, 198.8 ps
+     - 204.8, 256.6, 293.5 ps
+     - 131.0, 171.5, 198.0 ps
    * - ``ring_clk``
      - 8 ns
-     - 118.1, 138.4, 157.4 ps
-     - 74.3, 85.7, 97.7 ps
+     - 123.9, 143.5, 158.1 ps
+     - 77.8, 89.2, 98.5 ps
    * - ``ref_clk``
      - 10 ns
-     - 114.6, 126.4, 135.3 ps
-     - 69.4, 76.3, 81.4 ps
+     - 108.6, 124.3, 139.1 ps
+     - 65.3, 74.8, 84.2 ps
 
 These figures include the 4x buffer on the port. The timing models and the integration SDCs
 leave the clock ports undriven, under which the ``core_clk`` mean is about 31 ps earlier at SS and
@@ -313,20 +312,20 @@ reads less slack than the models. The table gives the model's slack less that fl
      - Output setup
      - Output hold
    * - SS
-     - +2.5 to +2.8 ps
-     - +2.5 to +2.8 ps
-     - 0.0 to +0.1 ps
-     - -0.1 to 0.0 ps
+     - +2.6 to +2.9 ps
+     - +2.6 to +3.1 ps
+     - 0.0 to +0.3 ps
+     - -0.3 to 0.0 ps
    * - FF
-     - +1.0 to +1.1 ps
-     - +1.0 to +1.1 ps
-     - 0.0 ps
-     - 0.0 ps
+     - +1.0 to +1.2 ps
+     - +1.0 to +1.2 ps
+     - -0.1 to 0.0 ps
+     - 0.0 to +0.1 ps
 
-A chip that drives a clock port as weakly as that should keep 3 ps of margin at the inputs at SS
+A chip that drives a clock port as weakly as that should keep 3.1 ps of margin at the inputs at SS
 and 1.2 ps at FF. These figures are from the own hand-off check (``tests/check_handoff.sh``, which
-passed) on the views of release 1.2, which ``handoff/`` holds; release 1.1's views read up to 7.8
-ps at SS.
+passed) on the views of release 1.4, which ``handoff/`` holds. The derivative's views read +2.0 to
++2.7 ps at the inputs at SS.
 
 Sensor views
 ============
@@ -427,9 +426,11 @@ grid as above. Its bumps, counted from its origin, are those of its IR analysis.
      - 81.73
      - 1
 
-With those bumps the block drops 1.38% on VDD, 1.13% on VSS and 0.47% on ``VDDS`` of the 2% that
-the chip gives it, and draws 76.64 mW at TT on the workload. The clock report of its final database
-gives these insertion delays, with the port driven by a 4x buffer as in the block's SDC.
+With those bumps the block drops 9.4 mV (1.35%) on VDD, 7.9 mV (1.13%) on VSS and 3.3 mV (0.47%)
+on ``VDDS`` in the ``ir`` check of its release 1.4 build, which leaves 4.6, 6.1 and 10.7 mV of the
+14 mV budget to the chip's bump and package path, and it draws 76.76 mW at TT on the workload. The
+clock report of its final database gives these insertion delays, with the port driven by a 4x
+buffer as in the block's SDC.
 
 .. list-table::
    :header-rows: 1
@@ -441,13 +442,13 @@ gives these insertion delays, with the port driven by a 4x buffer as in the bloc
      - FF min, mean, max
    * - ``core_clk``
      - 1.111 ns
-     - 206.5, 257.9, 291.6 ps
-     - 130.1, 166.6, 195.5 ps
+     - 188.9, 254.9, 297.0 ps
+     - 119.8, 163.3, 199.0 ps
    * - ``ring_clk``
      - 8 ns
-     - 114.0, 135.4, 156.3 ps
-     - 69.9, 83.6, 95.3 ps
+     - 104.1, 125.1, 145.0 ps
+     - 64.0, 75.8, 86.9 ps
    * - ``ref_clk``
      - 10 ns
-     - 105.2, 115.6, 126.0 ps
-     - 62.9, 69.7, 77.3 ps
+     - 118.0, 124.6, 130.6 ps
+     - 72.2, 76.8, 80.3 ps

@@ -1,37 +1,29 @@
 ==========================
-Dolina-RFL release 1.3
+Dolina-RFL release 1.4
 ==========================
 
-Release 1.3 holds two configurations of one RTL and one set of scripts: the three-lane block
-``dolina_rfl``, unchanged from release 1.2, and the four-lane derivative ``dolina_rfl4`` with the 20
-SRAM macros of the plan (specification, Four-lane derivative). Its views are committed beside the
-block's under their own names.
+Release 1.4 holds the two configurations of release 1.3, the three-lane block ``dolina_rfl`` and the
+four-lane derivative ``dolina_rfl4``, from one RTL and one set of scripts, laid out once more after
+three mends:
 
-``dolina_rfl4`` is the build of commit ad1e244. Every stage ran once from an empty build folder at
-eight threads, and ``make signoff DESIGN=dolina_rfl4`` on that build gave SIGNOFF PASS (29 checks
-passed, five not applicable: frozen, antenna, levels, faults, record). Every own check passed after
-it: the floorplan check, the scan shift simulation of the final netlist, the alarm stall on the RTL
-and the final netlist, the clock report and the check of the hand-off views. The run record
-"Four-lane derivative" gives the build, including the one sign-off failure on the way (M6.AUX.3 at
-the sensor's halo, fixed in the finish stage).
+* A group whose lists reach past its data ends as an offset error on the row being walked once the
+  lane's next header waits behind the group's last beat, where the lane used to hang (interface,
+  Offset error).
+* Every input beat is judged in the cycle after its transfer by the code 7s and credits that the
+  fetch engine had seen, however long it then waits in the skid buffer, and a protocol error counts
+  at the second edge after the transfer (interface, Protocol errors).
+* ``make signoff`` holds the final database to the floorplan check (halo, sensor distance, SLVT
+  share, layers, pin sides, chains) and the final DEF to the reserved M7 track check.
 
-``dolina_rfl`` was built again from an empty folder at commit ffbeb19, which changed the shared
-scripts for the derivative. ``make signoff THREADS=8`` ran in one piece and gave SIGNOFF PASS (29
-checks passed, five not applicable), and every own check passed. Every stage database, the final
-DEF and GDS and 20 of the 22 views came out byte-equal to release 1.2's build. The final SPEF and
-the two SPEF views differ in their ``*DATE`` line alone, which the finish stage takes from the
-commit's time (``tests/compare_builds.sh``, ``runs/stage_hashes.txt``). The finish stage of ad1e244
-removed no via from the block, and its final database, DEF and GDS were again equal to release
-1.2's.
+The build gained one stage, ``eco-clock`` (``flow/eco_clock.tcl``), after the second ECO pass. The
+block's first sign-off failed electrical at FF on three SRAM clock gates of lane 0 (0.328 ns of
+clock slew against 0.32 ns), and the stage gives the five gates of that net near the limit a copy of
+the tree buffer at their centre, repairs timing and reroutes. The derivative had no such net, and the
+stage passes its database through unchanged.
 
-A second clean clone (B) built ``dolina_rfl4`` at eight threads, and every stage database, the
-final DEF, SPEF and GDS and all 22 views came out byte-equal to the first build
-(``runs/stage_hashes.txt``). Clone B started at 54f15f2, whose scripts equal ad1e244's through the
-second ECO pass, and was moved to ad1e244 before its finish stage. On commit 4566b16,
-``signoff run signoff/dolina_rfl4.toml --release`` and ``signoff run signoff/dolina_rfl.toml
---release`` each gave SIGNOFF PASS, with 30 checks passed (the record check among them) and four not
-applicable (frozen, antenna, levels, faults). The commits after 4566b16 change the CI script and
-documents, and no stage, view or bench.
+Both configurations were built from an empty folder at eight threads, every stage once, and then
+signed off with ``make signoff``: SIGNOFF PASS for the derivative at 13c5042 (29 passed, five not applicable) and for the block at 426f592 (the same), and every own check passed on both: the floorplan check of the final database, the reserved-track check of the final DEF, the scan shift simulation of the final netlist, the alarm stall on the RTL and the final netlist, the clock report and the check of the hand-off views. The run record "End of group data and judgement at
+transfer" gives the build and its failures on the way.
 
 Views
 =====
@@ -69,9 +61,8 @@ Figures
 =======
 
 From the sign-off runs (``runs/signoff_checks.txt``, ``runs/dolina_rfl4_signoff_checks.txt``,
-``runs/signoff.csv``) and the clock reports (``runs/flow_figures.txt``,
-``runs/dolina_rfl4_flow_figures.txt``). The block's figures are those of release 1.2, which its
-clean build repeated.
+``runs/signoff.csv``), the clock reports and cell counts (``runs/flow_figures.txt``,
+``runs/dolina_rfl4_flow_figures.txt``) and the floorplan checks of the final databases.
 
 .. list-table::
    :header-rows: 1
@@ -80,56 +71,66 @@ clean build repeated.
      - ``dolina_rfl4``
      - ``dolina_rfl``
    * - Setup slack at SS, worst of both modes
-     - +15.9 ps at 1.111 ns
-     - +2.5 ps
+     - +5.5 ps at 1.111 ns
+     - +0.4 ps
    * - Hold slack, worst corner (FF)
      - +9.9 ps
-     - +9.6 ps
+     - +10.0 ps
    * - Clock slew at TT
-     - 53.1 ps (60 allowed)
-     - 54.4 ps
+     - 56.5 ps (60 allowed)
+     - 56.9 ps
    * - Port register skew at SS
-     - 30.7 ps (55.6 allowed)
-     - 30.7 ps
+     - 28.5 ps (55.6 allowed)
+     - 32.8 ps
    * - Static IR drop
-     - 1.38% VDD, 1.13% VSS, 0.47% VDDS (2% allowed)
-     - 1.11%, 1.40%, 0.47%
+     - 1.35% VDD, 1.13% VSS, 0.47% VDDS (2% allowed)
+     - 1.12%, 1.31%, 0.47%
    * - Power at TT on the workload
-     - 76.64 mW
-     - 62.19 mW
+     - 76.76 mW
+     - 62.22 mW
    * - Cell area
-     - 13,908.3 um2
-     - 10,883.1 um2
+     - 13,864.5 um2
+     - 10,875.2 um2
    * - Die
      - 263.844 x 188.46 um, 49,724 um2
      - 231.336 x 165.24 um, 38,226 um2
+   * - Starting utilization
+     - 49.87%
+     - 50.02%
+   * - SLVT share, sensor distance, final database
+     - 0.5%, 26.1 um
+     - 0.4%, 4.3 um
    * - Workload throughput
      - 938 output beats per 1000 cycles (700 required)
      - 804 (500 required)
    * - core_clk insertion delay at SS and FF (mean)
-     - 257.9 ps and 166.6 ps
-     - 251.8 ps and 168.5 ps
+     - 254.9 ps and 163.3 ps
+     - 256.6 ps and 171.5 ps
    * - core_clk skew at SS, all registers
-     - 85.1 ps
-     - 86.6 ps
+     - 108.1 ps
+     - 88.7 ps
    * - Hold buffers
-     - 2,559
-     - 2,742
+     - 2,253
+     - 3,144
    * - Placed standard cells, fill aside
-     - 96,410
-     - 75,132
+     - 95,932
+     - 74,877
 
 Open items
 ==========
 
-* Neither derivative build ran every stage in one ``make signoff``: the first ran them by
-  successive make targets, and clone B changed commit before its finish stage.
+* A walk that waits for data that never comes while an offset window of its lane is full still
+  waits until a core reset (interface, Offset error). No test covers it.
+* The stages through the second ECO pass ran at 94077a3 and the later ones at later commits whose
+  RTL, constraints and stage scripts are the same, so neither configuration ran every stage in one
+  ``make signoff`` at one commit, and each was built once.
 * The release 1.2 aims for the block's hold buffers (1,500), skew (60 ps) and median insertion
-  delay (250 ps) stay open in ``signoff/pending``. They do not bind the derivative.
+  delay (250 ps) stay open in ``signoff/pending``. They do not bind the derivative, whose skew rose
+  to 108.1 ps.
 * The grid script leaves the vias of a strap that grazes the sensor's halo, and the finish stage
   removes them.
 * Scan capture is not simulated. The shift simulation covers every chain of the final netlist.
-* Three mutants survive with no killing test: the block's sensor interface toggle reset value, and
-  on the derivative a byte outside ``m_axis_tkeep`` and the sensor enable during a reference reset
-  (``runs/mutants.rst``).
+* Mutants survive with no killing test: the block's sensor interface toggle reset value and two
+  argued unobservable in the new logic, and on the derivative a byte outside ``m_axis_tkeep``, the
+  sensor enable during a reference reset and the ring node's response flag (``runs/mutants.rst``).
 * Figures through the SRAMs rest on typical-only views and are estimates.

@@ -155,3 +155,66 @@ shows it with the model's sensor. It stays listed.
 
 The mutants check was not run again on the new bench. The workload figure is unchanged, 804 with three
 lanes and 938 with four.
+
+Survivors of the end-of-data step and the judgement at transfer
+===============================================================
+
+The walker's end-of-data step and the ingest's judgement at transfer (review rows 41 and 42) brought
+new logic into the draws. The mutants check on commit 503ff29 (``signoff run ... --only
+lock,design,bench,coverage,mutants -j 3``, default draw) passed on both builds, with three survivors
+in the new logic and one new draw in the ring node:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - What the bench missed
+     - Test added
+   * - ``rfl_walker.sv:332``, the empty descriptor queue in ``level_dry`` inverted (lane 2 of the
+       block) or stuck at 0 (lane 1 of the derivative)
+     - the groups past their streams ran dry at level 1 or at the leaves, never at a row head or at
+       level 2
+     - groups that run dry at level 0 (a ten-row header over one offset beat) and at level 2, on every
+       lane of both builds (errors run)
+   * - ``rfl_walker.sv:454``, lane 1's ``leaf_dry[0]`` stuck at 1 in the step's selection
+     - no check can see it
+     - none; see below
+   * - ``rfl_ingest.sv:398``, lane 2's ``lane_dropping`` stuck at 0 at dispatch
+     - no check can see it
+     - none; see below
+   * - ``rfl_ring_node.sv:277``, the derivative's response flag cleared at word 1 of the frame that
+       carries the response instead of word 2 (control draw)
+     - no run breaks a frame that carries a response
+     - none yet; see below
+
+With the first mutant applied to the RTL (the queue test inverted in all three levels), the errors
+run fails on both builds with one line for each lane and level, for example::
+
+    lane 2: group at row 64 whose walk needs level-1 offsets past its streams not ended as an offset error in 8000 core cycles (3 records due, STATUS bits 0x00000300, ERRORS 0x00010028)
+
+and the same check on commit 52a021d, with the new groups, killed both ``level_dry`` mutants.
+
+The ring node's mutant drops the pending response when the frame that carries it breaks after word 1,
+where the interface (Register ring, Frames) has the node send the response again in a later empty
+frame. A step was tried in the ring run that follows a read with eight empty frames broken after word
+1. With the mutant applied to the RTL the run failed, but on the design it failed too, because the
+bench's frame monitor never saw the response in a broken frame, so the step did not place the
+response where it meant to and was not kept. The survivor stays listed without a killing test.
+
+A leaf step that is due and not ready has ``leaf_ready`` low, and ``leaf_ready`` is registered from
+the fill that the field will have after the edge, so it is low exactly when that fill is 0 or less.
+``leaf_dry`` is that same fill test, so it is 1 whenever the selection reads it, and holding it at 1
+changes nothing.
+
+``lane_dropping`` at dispatch matters only in the one cycle in which the walker is in its ABORT
+state, since the group is inactive from the next edge. A beat taken at its transfer and dispatched
+in that cycle would then be pushed into the gearbox, but the gearbox's reset on the abort wins over
+the push, its credit comes back with the abandoned group's beats either way (the occupancy counted
+it at its transfer), and the window pointer that the push moves is loaded again when the next header
+is taken. A validity beat loaded in that cycle is replaced before the next group uses its block,
+since a validity beat must precede the offset beats of its block.
+
+The check on commit 52a021d caught 27 of 30 over all modules and 20 of 20 in control logic on the
+block (survivors: the sensor interface's toggle reset and the two argued above), and 28 of 30 and 19
+of 20 on the derivative (survivors: the packer's tail byte and the sensor enable argued in the section
+before, and the ring node's response flag).

@@ -9,7 +9,8 @@ run did not produce.
 RTL freeze: the RTL is frozen at commit 1b8aa09 ("Serve the arbiter's lane from the last-picked
 register"), the RTL of the record "The committed flow end to end", whose sign-off run passes
 rtl, equiv, bench, coverage and mutants. Later RTL changes need a reason from a report, a review
-row or a failing test.
+row or a failing test: the SRAM clock gates (power report), and the walker's end-of-data step and
+the ingest's judgement at transfer (failing steps of the errors run, review rows 41 and 42).
 
 .. list-table::
    :header-rows: 1
@@ -347,3 +348,66 @@ row or a failing test.
      - 0 (drc passes)
      - 13,908.3, 10,883.1
      - Four-lane derivative
+   * - Release 1.4, ``dolina_rfl`` placement (build of 94077a3)
+     - placement
+     - -0.1
+     - -0.2
+     - -12.9 (ideal)
+     - --
+     - --
+     - 19,799 (with macros)
+     - End of group data and judgement at transfer
+   * - Release 1.4, ``dolina_rfl`` global route
+     - global route
+     - +1.4
+     - 0
+     - +10.1
+     - 0
+     - --
+     - --
+     - End of group data and judgement at transfer
+   * - Release 1.4, ``dolina_rfl`` first sign-off (second ECO pass's database)
+     - sign-off (SIGNOFF FAIL on electrical: 3 SRAM gate clock pins over 0.32 ns at FF)
+     - +1.1
+     - 0
+     - +10.0
+     - 0
+     - 0 (drc passes)
+     - 10,857.2
+     - End of group data and judgement at transfer
+   * - Release 1.4, ``dolina_rfl`` after ``eco-clock``
+     - sign-off (SIGNOFF PASS, 29 passed), every own check passes
+     - +0.4
+     - 0
+     - +10.0
+     - 0
+     - 0 (drc passes)
+     - 10,875.2
+     - End of group data and judgement at transfer
+   * - Release 1.4, ``dolina_rfl4`` placement (build of 94077a3)
+     - placement
+     - -5.2
+     - -18.2
+     - -8.7 (ideal)
+     - --
+     - --
+     - 25,819 (with macros)
+     - End of group data and judgement at transfer
+   * - Release 1.4, ``dolina_rfl4`` global route
+     - global route
+     - +1.5
+     - 0
+     - +10.0
+     - 0
+     - --
+     - --
+     - End of group data and judgement at transfer
+   * - Release 1.4, ``dolina_rfl4``, make signoff at 13c5042
+     - sign-off (SIGNOFF PASS, 29 passed), every own check passes
+     - +5.5
+     - 0
+     - +9.9
+     - 0
+     - 0 (drc passes)
+     - 13,864.5
+     - End of group data and judgement at transfer

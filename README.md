@@ -9,68 +9,63 @@ sensor at 100 MHz. The chip places the block eight times.
 
 ![Routed dolina_rfl](runs/route.png)
 
-The picture is the routed block of release 1.2 (build of e5b8534, `flow/picture.tcl`): offset and
-leaf windows at the west end of the north and south bands, paired face to face, staging buffers at
-the east end, and the sensor with its own supply in the middle band.
+The picture is the routed block of release 1.4 (its final database, `flow/picture.tcl`): offset
+and leaf windows at the west end of the north and south bands, paired face to face, staging buffers
+at the east end, and the sensor with its own supply in the middle band.
 
-Release 1.3 adds a four-lane derivative, `dolina_rfl4`, built from the same RTL and scripts with
-`make DESIGN=dolina_rfl4`: 20 SRAM macros, 82,902 cells after synthesis and a die of 263.844 x
-188.46 um (section "Four-lane derivative" below). Both configurations pass sign-off, and their
-hand-off views pass their own check. The release note is `doc/release.rst`.
+Release 1.4 holds the same two configurations as release 1.3, the three-lane block and the four-lane
+derivative `dolina_rfl4` (section "Four-lane derivative" below), laid out once more after three
+mends. A lane whose group lists reach past the group's data now ends the group as an offset error
+instead of hanging, every input beat is judged by the code 7s and credits that the fetch engine had
+seen at its transfer, and `make signoff` holds the final database and DEF to the floorplan and
+reserved-track checks. The build also gained a stage, `eco-clock`, which gave three SRAM clock gates
+of the block's lane 0 their own copy of a tree buffer after sign-off found their clock slew over
+the Liberty limit. The run record "End of group data and judgement at transfer" gives the build,
+and the release note is `doc/release.rst`.
 
-The three-lane block is release 1.2's. A clean build of it at commit ffbeb19, which changed the
-shared scripts for the derivative, ran `make signoff THREADS=8` in one piece from an empty folder
-and gave SIGNOFF PASS (29 checks passed, five not applicable), with every own check passing. Every
-stage database, the final DEF and GDS and 20 of the 22 views are byte-equal to release 1.2's build
-(`runs/stage_hashes.txt`, written by `tests/compare_builds.sh`). The final SPEF and the two SPEF
-views differ in their `*DATE` line alone, which the finish stage sets from the commit's time.
-Release 1.2 was the build of e5b8534, and the record "Clock tree at one depth" tells how the block
-got there.
+Both configurations were built from an empty folder at eight threads, and `make signoff` gave
+SIGNOFF PASS for each (29 checks passed, five not applicable), with every own check passing. The
+block's first sign-off, before the `eco-clock` stage existed, failed electrical alone. The stage
+was then written and ran on the block twice (the first version left -6.9 ps of setup after its
+reroute), and every other stage ran once.
 
-Against release 1.1, the clock tree is new: every register sits one leaf driver below the
-builder's tree, with a gate copy per leaf, and each leaf is a run of consecutive places on one scan
-chain. The mean `core_clk` insertion delay at SS fell from 344.1 to 251.8 ps, skew from 102.2 to
-86.6 ps, hold buffers from 3,693 to 2,742, clock power from 5.38 to 3.42 mW and total power from
-64.07 to 62.19 mW. Release 1.2's aims for skew (60 ps), median insertion delay (250 ps) and hold
-buffers (1,500) are not met and stay in `signoff/pending` with their figures.
-
-The RTL is frozen at commit 1b8aa09 ("Serve the arbiter's lane from the last-picked register"),
-with one change since, for a reason from the power report: a clock gate in front of every SRAM
-clock. The derivative adds only its top, `rtl/dolina_rfl4.sv`.
+The RTL was frozen at commit 1b8aa09 ("Serve the arbiter's lane from the last-picked register").
+Three changes followed, each for a reason from a report or a failing test: a clock gate in front of
+every SRAM clock (power report), the walker's end-of-data step and the ingest's judgement at
+transfer (tests of the errors run). The derivative adds only its top, `rtl/dolina_rfl4.sv`.
 
 ## Targets and results
 
-Figures of `dolina_rfl` come from `make signoff THREADS=8` in a clean clone at commit ffbeb19
-("three-lane build" below), which built every stage from an empty folder in one piece and repeated
-release 1.2's databases and views, except where the last column names a record.
-`runs/signoff_checks.txt`, `runs/signoff.csv` and `runs/flow_figures.txt` hold that run. Paths
-through the SRAMs rest on their typical-only views and are estimates. The block is one flat level,
-so flat timing across a hierarchy does not apply.
+Figures of `dolina_rfl` come from `make signoff THREADS=8` on the build of release 1.4 ("three-lane
+build"), built from an empty folder at eight threads through the second ECO pass at 94077a3, with
+the `eco-clock` stage, finish and views at commit 20047d6 and sign-off at 426f592 (`runs/signoff_checks.txt`,
+`runs/signoff.csv`, `runs/flow_figures.txt`). Paths through the SRAMs rest on their typical-only views
+and are estimates. The block is one flat level, so flat timing across a hierarchy does not apply.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 33 ps uncertainty | 1.111 ns | setup slack +2.5 ps, both modes, every corner | three-lane build |
-| Hold at SS, TT and FF, both modes | met | +9.6 ps worst (FF), +15.2 ps at SS | three-lane build |
-| Clock-pin slew (60 ps at TT), port register skew (5% of the period) | met | 54.4 ps, 30.7 ps against 55.6 ps | three-lane build |
-| Slew, capacitance | Liberty's and the SDC's | electrical passes | three-lane build |
+| Core clock at SS, 5% OCV, 33 ps uncertainty | 1.111 ns | setup slack +0.4 ps, both modes, every corner | three-lane build |
+| Hold at SS, TT and FF, both modes | met | +10.0 ps worst (FF), +23.2 ps at SS | three-lane build |
+| Clock-pin slew (60 ps at TT), port register skew (5% of the period) | met | 56.9 ps, 32.8 ps against 55.6 ps | three-lane build |
+| Slew, capacitance | Liberty's and the SDC's | electrical passes (three SRAM gate clock pins at 0.328 ns at FF before the `eco-clock` stage) | three-lane build, record "End of group data and judgement at transfer" |
 | Comparison with the RTL, equivalence | every register | rtl and equiv pass | three-lane build |
 | DRC, LVS, routing | clean | drc, lvs and routing pass (LVS traces metal to the cells' pins; ASAP7 has no deck) | three-lane build |
-| Static IR drop | 2% on VDD, VSS and VDDS | 1.11% VDD, 1.40% VSS, 0.47% VDDS | three-lane build |
-| Power at TT, workload | reported | 62.19 mW (92.51 mW before the SRAM clock gates) | three-lane build |
+| Static IR drop | 2% on VDD, VSS and VDDS | 1.12% VDD, 1.31% VSS, 0.47% VDDS | three-lane build |
+| Power at TT, workload | reported | 62.22 mW (92.51 mW before the SRAM clock gates) | three-lane build |
 | Port budgets (450 ps in, 560 ps out, 3.6 ns ring) | in the SDC | sdc, constrained and exceptions pass | three-lane build |
 | Die area | at most 38,320 um2 | 38,226 um2 (231.336 x 165.24 um) | three-lane build |
-| Outline, starting utilization | 1:1.4, 50% | 1:1.400, 50.14% | own floorplan check |
-| Placed cells | about 49,000 | 63,845 cells after synthesis; 75,132 placed standard cells in the final database: 64,032 synthesized cells (ties split per load), 5,476 taps, 2,270 repair buffers, 479 clock gate copies, 130 tree buffers, 2,742 hold buffers, 3 lockup latches, with 16 macros and 131,011 fill and decap cells aside | three-lane build, `tests/cell_counts.tcl` |
+| Outline, starting utilization | 1:1.4, 50% | 1:1.400, 50.02% | own floorplan check |
+| Placed cells | about 49,000 | 63,171 cells after synthesis; 74,877 placed standard cells in the final database: 63,359 synthesized cells (ties split per load), 5,476 taps, 2,290 repair buffers, 474 clock gate copies, 131 tree buffers, 3,144 hold buffers, 3 lockup latches, with 16 macros and 130,514 fill and decap cells aside | three-lane build, `tests/cell_counts.tcl` |
 | Lane count | 4, or 3 if large | 3 (63,457 cells at the first synthesis, 82,287 with four) | First synthesis and the lane count |
-| SLVT share | at most 35% | 0.2% | own floorplan check |
-| Scan | 8 chains within 5% | 8 chains of 1,874 or 1,875 flops, shift simulation of the final netlist passes | own checks |
-| Sensor | within 30 um of the lane logic, 3 um halo | 3.6 um, halo clear | own floorplan check |
-| Layers | M1 to M7, every third M7 track free, M8 and M9 power | signals on M2 to M7, no M7 shape on a reserved track | route stage, own checks |
-| Droop alarm stall | at most 6 core cycles | passes on the RTL and the final netlist | Droop alarm stall in simulation |
+| SLVT share | at most 35% | 0.4% of the final database's cells | own floorplan check of the final database |
+| Scan | 8 chains within 5% | 8 chains of 1,877 or 1,878 flops, shift simulation of the final netlist passes | own checks |
+| Sensor | within 30 um of the lane logic, 3 um halo | 4.3 um in the final database, halo clear | own floorplan check of the final database |
+| Layers | M1 to M7, every third M7 track free, M8 and M9 power | signals on M2 to M7, no M7 shape on a reserved track in the final DEF | route stage, own checks |
+| Droop alarm stall | at most 6 core cycles | last window write at edge 2, ready low from edge 4, passes on the RTL and the final netlist | Droop alarm stall in simulation |
 | Gate simulation | every run on both netlists | 24 of 24 items | three-lane build |
 | Workload throughput | 500 output beats per 1000 cycles | 804 | three-lane build |
 | Bench, coverage | all runs pass, 90% | 17 of 17 items, 100% of lines, 99.7% of branches | three-lane build |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | three-lane build |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | three-lane build |
 | Hand-off views | equal to the built ones, own check | rebuilt passes; own check passes, every port within 0.1 ps of flat timing at SS and FF | three-lane build, Hand-off models against flat timing |
 
 ## Four-lane derivative
@@ -86,40 +81,41 @@ bands and grid, and the run record "Four-lane derivative" gives its build.
 
 ![Routed dolina_rfl4](runs/dolina_rfl4_route.png)
 
-Figures come from `make signoff DESIGN=dolina_rfl4 THREADS=8` on the build of commit ad1e244
-("derivative build"), in which every stage ran once from an empty folder at eight threads
+Figures come from `make signoff DESIGN=dolina_rfl4 THREADS=8` on the build of release 1.4
+("derivative build"), in which every stage ran once from an empty folder at eight threads, the last
+three (`eco-clock`, finish, views) and sign-off at commit 13c5042
 (`runs/dolina_rfl4_signoff_checks.txt`, `runs/dolina_rfl4_flow_figures.txt`, `runs/signoff.csv`).
 The block's release 1.2 aims for skew, insertion delay and hold buffers do not bind it, and its
 figures stand beside the block's.
 
 | Target | Required | `dolina_rfl4` | `dolina_rfl` |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 33 ps uncertainty, both modes | met at 1.111 ns | +15.9 ps | +2.5 ps |
-| Hold at SS, TT and FF, 8 ps uncertainty | met | +9.9 ps (FF), +21.6 ps (SS) | +9.6 ps, +15.2 ps |
+| Setup at SS, 5% OCV, 33 ps uncertainty, both modes | met at 1.111 ns | +5.5 ps | +0.4 ps |
+| Hold at SS, TT and FF, 8 ps uncertainty | met | +9.9 ps (FF), +24.6 ps (SS) | +10.0 ps, +23.2 ps |
 | Port budgets, ring and reference clocks, scan shift at 100 MHz | as the block's | sdc, constrained, exceptions, slack pass | the same |
-| Clock slew at TT, port register skew | 60 ps, 55.6 ps | 53.1 ps, 30.7 ps | 54.4 ps, 30.7 ps |
-| Outline | 1:1.4, 50% starting utilization | 263.844 x 188.46 um (1:1.400), 49.92% (own floorplan check) | 231.336 x 165.24 um, 50.14% |
-| Static IR | at most 2% | 1.38% VDD, 1.13% VSS, 0.47% VDDS | 1.11%, 1.40%, 0.47% |
-| Layers | M1 to M7, every third M7 track free, M8 and M9 power | routing and top layers pass, no M7 shape on a reserved track | the same |
-| SLVT share | at most 35% | 0.2% | 0.2% |
-| Scan | 8 chains within 5%, shift simulation of the final netlist | 8 chains of 2,386 or 2,387 flops, simulation passes | 1,874 or 1,875 flops, passes |
-| Sensor | within 30 um of the lane logic, 3 um halo, own rail | 25.1 um, halo clear, VDDS on its own straps | 3.6 um |
-| Alarm stall | within 6 core cycles, RTL and final netlist | last window write at edge 2, ready low from edge 4, both pass | passes |
+| Clock slew at TT, port register skew | 60 ps, 55.6 ps | 56.5 ps, 28.5 ps | 56.9 ps, 32.8 ps |
+| Slew and capacitance | Liberty's and the SDC's | electrical passes | electrical passes (three SRAM gate clock pins at 0.328 ns at FF before the `eco-clock` stage) |
+| Outline | 1:1.4, 50% starting utilization | 263.844 x 188.46 um (1:1.400), 49.87% (own floorplan check) | 231.336 x 165.24 um, 50.02% |
+| Static IR | at most 2% | 1.35% VDD, 1.13% VSS, 0.47% VDDS | 1.12% VDD, 1.31% VSS, 0.47% VDDS |
+| Layers | M1 to M7, every third M7 track free, M8 and M9 power | routing and top layers pass, no M7 shape on a reserved track in the final DEF | the same |
+| SLVT share | at most 35% | 0.5% of the final database's cells | 0.4% of the final database's cells |
+| Scan | 8 chains within 5%, shift simulation of the final netlist | 8 chains of 2,390 or 2,391 flops, simulation passes | 8 chains of 1,877 or 1,878 flops, shift simulation of the final netlist passes |
+| Sensor | within 30 um of the lane logic, 3 um halo, own rail | 26.1 um in the final database, halo clear, VDDS on its own straps | 4.3 um in the final database, halo clear |
+| Alarm stall | within 6 core cycles, RTL and final netlist | last window write at edge 2, ready low from edge 4, both pass | last window write at edge 2, ready low from edge 4, passes on the RTL and the final netlist |
 | Workload | at least 700 (block: 500) output beats per 1000 cycles | 938 | 804 |
-| Hand-off views | `rebuilt` and the own check pass | both pass | both pass |
-| Two clean builds of one commit | byte-equal final DEF and views | every database, DEF, SPEF, GDS and all 22 views equal (clone B, see below) | 20 of 22 views and every database equal to release 1.2's, the SPEF dates aside |
-| Cells after synthesis, placed | reported | 82,902; 96,410 placed standard cells (83,150 synthesized, 6,783 taps, 3,173 repair buffers, 569 gate copies, 173 tree buffers, 2,559 hold buffers, 3 lockup latches) | 63,845; 75,132 |
-| core_clk insertion at SS (mean, median of the tree stage), skew | reported | 257.9 ps, 278 ps, 85.1 ps | 251.8 ps, 260 ps, 86.6 ps |
-| Power at TT on the workload, cell area | reported | 76.64 mW, 13,908.3 um2 | 62.19 mW, 10,883.1 um2 |
-| Mutants, coverage | 26 of 30, 14 of 20; 90% | 27 of 30, 20 of 20; 100% of lines, 99.7% of branches | 29 of 30, 20 of 20; the same |
+| Hand-off views | `rebuilt` and the own check pass | both pass | rebuilt passes; own check passes, every port within 0.1 ps of flat timing at SS and FF |
+| Cells after synthesis, placed | reported | 82,733; 95,932 placed standard cells (82,979 synthesized, 6,783 taps, 3,169 repair buffers, 581 gate copies, 164 tree buffers, 2,253 hold buffers, 3 lockup latches) | 63,171; 74,877 |
+| core_clk insertion at SS (mean, median of the tree stage), skew | reported | 254.9 ps, 274 ps, 108.1 ps | 256.6 ps, 253 ps, 88.7 ps |
+| Power at TT on the workload, cell area | reported | 76.76 mW, 13,864.5 um2 | 62.22 mW, 10,875.2 um2 |
+| Mutants, coverage | 26 of 30, 14 of 20; 90% | 28 of 30, 19 of 20; 100% of lines, 99.7% of branches | 27 of 30, 20 of 20; 100% of lines, 99.7% of branches |
 
-A second clone (B) built the derivative from an empty folder at eight threads, and every stage
-database, the final DEF, SPEF and GDS and all 22 views came out byte-equal to the derivative build
-(`runs/stage_hashes.txt`). Clone B started at 54f15f2, whose scripts equal ad1e244's through the
-second ECO pass, and its checkout was moved to ad1e244 before the finish stage, which it then ran
-with the views. `signoff run signoff/dolina_rfl4.toml --release` and `signoff run
-signoff/dolina_rfl.toml --release` on commit 4566b16 each gave SIGNOFF PASS (30 passed, four not
-applicable: frozen, antenna, levels, faults).
+The derivative's skew at SS rose from 85.1 to 108.1 ps against release 1.3. Its earliest register
+now lands at 188.9 ps, 17.6 ps earlier, and its latest at 297.0 ps, 5.4 ps later, in the tree built
+for the new netlist. Hold buffers fell from 2,559 to 2,253.
+
+Release 1.3 built the derivative twice (the second clone, B, byte-equal to the first in every
+database, the final DEF, SPEF, GDS and all 22 views). Release 1.4 was built once for each
+configuration.
 
 ## Hand-off views
 
@@ -167,20 +163,23 @@ that the committed IR feed points (`signoff/power_sources.toml`,
 `signoff/dolina_rfl4_power_sources.toml`) match the power grid, and `signoff run --early` on the
 placed database. Beside them it runs the sensor view check, the four-state reset check and the
 reserved M7 track check on its cases, and after them the clock report and the floorplan check on
-their bad inputs. CI took 25 minutes on a clean clone of 46e3951 (13 checks passed), beside two
-sign-off runs and a build, so it runs above its 20-minute aim.
+their bad inputs. CI took 20 minutes 18 seconds on a clean clone of 13c5042 with an empty HOME (13
+checks passed), beside two layout runs, just above its 20-minute aim.
 
 `make finish` adds the clock tree (leaf drivers, the builder's tree over them, the trim and the
 SRAM clock gates, as `flow/cts.tcl` and the specification's Clock tree explain), global and detailed routing (which stops on a global-route overflow,
 on timing far from closure, or on an M7 shape on a top-level track), the ECO against extracted
 parasitics, a reroute of the nets at the router's last markers, the same two steps again on the
-rerouted database (`eco2`, `eco2-drc`), and finish (database, DEF, SPEF, GDS). `make views`
+rerouted database (`eco2`, `eco2-drc`), a copy of a clock net's driver for the sinks that come
+near the slew limit (`eco-clock`, `flow/eco_clock.tcl`), and finish (database, DEF, SPEF, GDS). `make views`
 writes the hand-off views from the final database (`flow/views.tcl`: netlist, abstract LEF with
 the reserved M7 tracks open, a late and an early timing model a corner, integration SDCs by mode
 and corner, SPEF and GDS; `flow/pin_order.tcl`: one pin table an edge), and
 `make check-handoff` holds them to the netlist, the final DEF and the flat timing
 (`tests/check_handoff.sh`, with its bad inputs). `make signoff` runs the sign-off
-command with `--record` and then the own checks on the final database: the floorplan check,
+command with `--record` and then the own checks on the final database: the floorplan check
+(halo, sensor distance, SLVT share, layers, pin sides, tracks and chains, `reports/floorplan_final.txt`),
+the reserved M7 track check of the final DEF (`reports/reserved_tracks_final.txt`),
 the scan shift simulation of the final netlist, the droop alarm stall on the RTL and the final
 netlist (`tests/alarm_stall.sh`, record "Droop alarm stall in simulation"), and the clock report
 (`tests/clock_report.tcl`: insertion delay and skew of each clock at both corners, and the port
@@ -215,39 +214,39 @@ whose detailed routing alone took 41 minutes.
 
 ## Open items
 
-- Neither of the derivative's two builds ran every stage in one `make signoff`: the first ran
-  them by successive make targets, and clone B was moved from 54f15f2 to ad1e244 before its
-  finish stage. Their results are byte-equal, and the block's clean build ran in one piece.
+- A walk that waits for data that never comes while an offset window of its lane is full still
+  waits until a core reset, because the fetch engine then has no credit for the rest of that
+  level's stream and cannot send the next header that would end the group (interface, Offset
+  error). It needs a list that reaches past its group's data while an offset stream of the group
+  has more entries left to send than its window can take. No test covers it.
+- Neither configuration ran every stage in one `make signoff` at one commit. The stages through
+  the second ECO pass ran at 94077a3, `eco-clock`, finish and views at 13c5042 (derivative) and
+  20047d6 (block), and sign-off at 13c5042 and 426f592. The RTL, constraints and the scripts of
+  those stages are the same at all of these commits, and at 20047d6 the derivative's `eco-clock`
+  ran again and left finish up to date. Release 1.4 was built once for each configuration, so no
+  second build was compared with it.
 - The grid script leaves the M6 to M7 vias of a strap that grazes the sensor's halo, and the
   finish stage removes them (140 in the derivative, none in the block). The grid script should
   drop them where it cuts the straps, which would rebuild every stage of both configurations.
-- On the derivative two mutants survive with no killing test: a byte outside `m_axis_tkeep` on a
-  row's last beat, which the interface leaves free, and the sensor enable during a reference
-  reset, whose codes never reach a register that the ring reads (`runs/mutants.rst`).
-
-- Hold buffers: 2,742 in release 1.2 against the aim of 1,500 (3,693 in release 1.1; row
-  `hold_buffers`). About 994 pad SRAM inputs and 1,211 gated bank data, by class in
-  `runs/hold_causes_release_1_2_final.txt`.
-- core_clk skew: 86.6 ps at SS over all registers in the own clock report against the aim of
-  60 ps (row `core_clk_skew`), after four tree structures. Port register skew passes at 30.7 ps
-  against 55.6 ps.
-- core_clk median insertion delay at SS: 258.8 ps on the final database against the aim of
-  250 ps (row `core_clk_insertion`); the mean is 251.8 ps.
-- The SRAM clocks of lanes 0 and 1 land 25 to 70 ps later than their offsets at SS, since the
-  tree levels near the macros are 25 to 50 ps apart and the net choice leaves out the new wire to
-  the gate (review row 25). Timing each candidate connected (trial S) took a minute a candidate and
-  was stopped; a delay cell ahead of the gate is not tried.
+- Mutants without a killing test (`runs/mutants.rst`): on the block, the sensor interface's toggle
+  reset value (`rtl/rfl_sensor_if.sv:46`), which no port can show from a legal power-up state, and
+  two in the new logic argued unobservable (`leaf_dry` stuck at 1, `lane_dropping` stuck at 0 at
+  dispatch); on the derivative, a byte outside `m_axis_tkeep`, the sensor enable during a
+  reference reset, and the ring node's response flag cleared at word 1 of a broken response frame,
+  for which a ring step was tried and not kept.
+- Hold buffers: 3,144 in release 1.4 against the aim of 1,500 (2,742 in release 1.2; row `hold_buffers`).
+- core_clk skew: 88.7 ps at SS over all registers in the own clock report against the aim of
+  60 ps (row `core_clk_skew`), after four tree structures. Port register skew passes.
+- core_clk insertion delay at SS: 253 ps for the median of the tree stage, and a mean of 256.6 ps on the final database against the aim of 250 ps for the median (row
+  `core_clk_insertion`).
+- The derivative's core_clk skew at SS rose to 108.1 ps (85.1 ps in release 1.3); the block's
+  aims do not bind it.
 - The timing models are characterized at the port budgets' drivers and loads, and take each clock
   edge as the chip delivers it at the port. With the block SDC's own `BUFx4f` on the clock ports,
-  flat timing reads up to 2.8 ps less input slack at SS than the models, so the integration
-  notes ask a chip that drives its clock ports that weakly to keep 3 ps of margin at the inputs.
-- A clean rebuild of release 1.1 fails `rebuilt`, since its clock tree stage mirrored cells
-  differently from build to build; release 1.2 replaces it.
+  flat timing reads up to 3.1 ps less input slack at SS than the models, so the integration notes
+  ask a chip that drives its clock ports that weakly to keep 3 ps of margin at the inputs.
 - The bench holds `scan_en` at 0. The scan shift simulation covers shift alone, through every chain
   of the final netlist, and no simulation covers capture (row `bench_scan_shift`).
-- One mutant survives in all draws: the sensor interface's toggle reset value
-  (`rtl/rfl_sensor_if.sv:46`), which runs/mutants.rst argues no port can show from a legal
-  power-up state. It has no killing test.
 - The drc check reads 82 of the die's 408 windows a run, by sign-off's rule.
 - Paths through the SRAMs rest on their typical-only views, so those figures are estimates.
 - The flow's constraint check allows one named OpenSTA warning (the sensor's asynchronous alarm
@@ -255,3 +254,5 @@ whose detailed routing alone took 41 minutes.
 - In shift mode the timer passes no clock edge through a clock gate whose test enable is held
   at 1, so the flow's own shift timing sees only the ungated registers. Sign-off times the gated
   registers in shift mode itself (review row 23).
+- No script or patch of an earlier ECO or metal change is left over: every ECO stage of the flow
+  runs in the build.
