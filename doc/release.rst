@@ -23,7 +23,9 @@ stage passes its database through unchanged.
 
 Both configurations were built from an empty folder at eight threads, every stage once, and then
 signed off with ``make signoff``: SIGNOFF PASS for the derivative at 13c5042 (29 passed, five not applicable) and for the block at 426f592 (the same), and every own check passed on both: the floorplan check of the final database, the reserved-track check of the final DEF, the scan shift simulation of the final netlist, the alarm stall on the RTL and the final netlist, the clock report and the check of the hand-off views. The run record "End of group data and judgement at
-transfer" gives the build and its failures on the way.
+transfer" gives the build and its failures on the way. On commit 454cc59, ``signoff run
+signoff/dolina_rfl.toml --release`` and ``signoff run signoff/dolina_rfl4.toml --release`` each gave
+SIGNOFF PASS (30 passed, four not applicable: frozen, antenna, levels, faults).
 
 Views
 =====

@@ -411,3 +411,12 @@ the ingest's judgement at transfer (failing steps of the errors run, review rows
      - 0 (drc passes)
      - 13,864.5
      - End of group data and judgement at transfer
+   * - Release 1.4, ``signoff run --release`` on 454cc59, both configurations
+     - sign-off (SIGNOFF PASS, 30 passed, each)
+     - +5.5 (``dolina_rfl4``), +0.4
+     - 0
+     - +9.9, +10.0
+     - 0
+     - 0 (drc passes)
+     - 13,864.5, 10,875.2
+     - End of group data and judgement at transfer

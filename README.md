@@ -27,7 +27,8 @@ Both configurations were built from an empty folder at eight threads, and `make 
 SIGNOFF PASS for each (29 checks passed, five not applicable), with every own check passing. The
 block's first sign-off, before the `eco-clock` stage existed, failed electrical alone. The stage
 was then written and ran on the block twice (the first version left -6.9 ps of setup after its
-reroute), and every other stage ran once.
+reroute), and every other stage ran once. On commit 454cc59, `signoff run --release` gave SIGNOFF
+PASS for each configuration (30 passed, four not applicable: frozen, antenna, levels, faults).
 
 The RTL was frozen at commit 1b8aa09 ("Serve the arbiter's lane from the last-picked register").
 Three changes followed, each for a reason from a report or a failing test: a clock gate in front of
@@ -163,8 +164,8 @@ that the committed IR feed points (`signoff/power_sources.toml`,
 `signoff/dolina_rfl4_power_sources.toml`) match the power grid, and `signoff run --early` on the
 placed database. Beside them it runs the sensor view check, the four-state reset check and the
 reserved M7 track check on its cases, and after them the clock report and the floorplan check on
-their bad inputs. CI took 20 minutes 18 seconds on a clean clone of 13c5042 with an empty HOME (13
-checks passed), beside two layout runs, just above its 20-minute aim.
+their bad inputs. CI took 19 minutes 18 seconds on a clean clone of 454cc59 with an empty HOME (13
+checks passed), beside two sign-off runs, within its 20-minute aim.
 
 `make finish` adds the clock tree (leaf drivers, the builder's tree over them, the trim and the
 SRAM clock gates, as `flow/cts.tcl` and the specification's Clock tree explain), global and detailed routing (which stops on a global-route overflow,
