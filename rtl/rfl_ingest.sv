@@ -689,8 +689,9 @@ module rfl_ingest #(
         end
 
         // Pending credits. A finished or abandoned group turns every beat not yet credited into a credit at
-        // once: the occupancy less the credits on their way to the port. The lane's credit reset waits
-        // until every one of them has gone out.
+        // once: the occupancy less the credits on their way to the port. A beat credited straight from the
+        // input register in that cycle is counted into the occupancy only at this edge, so it is added here.
+        // The lane's credit reset waits until every one of them has gone out.
         assign pending_change = rst | group_start[l] | group_abort[l] | (|free_valid[l]) | drop_credit[l]
                               | (|grant_q[l][WINDOWS-1:0]);
 
@@ -709,6 +710,7 @@ module rfl_ingest #(
                     credits_q[w] <= '0;
                 end else if (group_abort[l] | group_start[l]) begin
                     credits_q[w] <= beats_q[w]
+                                  + {5'd0, drop_credit[l] & ~head_from_skid & (head_window == 3'(w))}
                                   - {5'd0, grant_q[l][w]}
                                   - {5'd0, s_axis_credit_valid & (s_axis_credit_lane == 2'(l))
                                            & (s_axis_credit_window == 3'(w))}
