@@ -703,24 +703,44 @@ module rfl_ingest #(
         );
 
         logic [WINDOWS-1:0][5:0] credits_q;
+        logic [WINDOWS-1:0][5:0] credits_next;
+        logic                    refill;
+
+        assign refill = group_abort[l] | group_start[l];
+
+        // One adder a window, from the occupancy on a refill and from the running count otherwise
+        for (genvar w = 0; w < WINDOWS; w++) begin : gen_credit
+            logic       dropped;
+            logic       at_port;
+            logic       seen;
+            logic [5:0] base;
+            logic [1:0] gained;
+            logic [1:0] sent;
+
+            assign dropped = drop_credit[l] & (head_window == 3'(w));
+            assign at_port = s_axis_credit_valid & (s_axis_credit_lane == 2'(l)) & (s_axis_credit_window == 3'(w));
+            assign seen    = seen_valid_q & (seen_lane_q == 2'(l)) & (seen_window_q == 3'(w));
+
+            always_comb begin
+                if (refill) begin
+                    base   = beats_q[w];
+                    gained = {1'b0, dropped & ~head_from_skid};
+                    sent   = {1'b0, grant_q[l][w]} + {1'b0, at_port} + {1'b0, seen};
+                end else begin
+                    base   = credits_q[w];
+                    gained = {1'b0, free_valid[l][w] & free_counted[l]} + {1'b0, dropped};
+                    sent   = {1'b0, grant_q[l][w]};
+                end
+            end
+
+            assign credits_next[w] = base + {4'd0, gained} - {4'd0, sent};
+        end
 
         always_ff @(posedge pending_clk) begin
-            for (int w = 0; w < WINDOWS; w++) begin
-                if (rst) begin
-                    credits_q[w] <= '0;
-                end else if (group_abort[l] | group_start[l]) begin
-                    credits_q[w] <= beats_q[w]
-                                  + {5'd0, drop_credit[l] & ~head_from_skid & (head_window == 3'(w))}
-                                  - {5'd0, grant_q[l][w]}
-                                  - {5'd0, s_axis_credit_valid & (s_axis_credit_lane == 2'(l))
-                                           & (s_axis_credit_window == 3'(w))}
-                                  - {5'd0, seen_valid_q & (seen_lane_q == 2'(l)) & (seen_window_q == 3'(w))};
-                end else begin
-                    credits_q[w] <= credits_q[w]
-                                  + {5'd0, free_valid[l][w] & free_counted[l]}
-                                  + {5'd0, drop_credit[l] & (head_window == 3'(w))}
-                                  - {5'd0, grant_q[l][w]};
-                end
+            if (rst) begin
+                credits_q <= '0;
+            end else begin
+                credits_q <= credits_next;
             end
         end
 
