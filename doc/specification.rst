@@ -432,7 +432,7 @@ SRAM clock arrival
 
 Each SRAM clock gate stands beside its macro's clock pin as an ICGx5, and its clock pin hangs on
 the tree net that lands the macro's edge nearest an offset from the registers' median at SS. An early
-SRAM edge pays the macro's 50 ps input hold (plus 8 ps uncertainty and the repair's 10 ps margin) and
+SRAM edge pays the macro's 50 ps input hold (plus 8 ps uncertainty and the repair's 6 ps margin) and
 lengthens its read time, and it costs write setup. The offsets come from the release 1.1 tree before
 hold repair, where the macros were clocked 0 to 55 ps after the median at SS (0 to 31 ps at FF):
 

@@ -55,13 +55,14 @@ if {[env_or CTS_STEP tree] eq "repair"} {
     repair_design -slew_margin 10 -cap_margin 10
 
     # Repair
-    # Hold gets 10 ps over the uncertainty, since flat timing across the block's edge has
-    # read 4 to 6 ps worse than the block alone. The kit's delay cells (HB*xp67) are
+    # Hold gets 6 ps over the uncertainty, since flat timing across the block's edge has
+    # read 4 to 6 ps worse than the block alone. A 10 ps margin took 2,345 buffers here
+    # on release 1.4's tree, and 6 ps took 1,839. The kit's delay cells (HB*xp67) are
     # freed for this step only, since chains of BUFx2 at the SRAM inputs ran into the
     # repair's buffer limit (RSZ-0060).
     unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_$vt_primary]
     repair_timing -setup -repair_tns 100 -setup_margin 0 -max_passes 20 -verbose
-    repair_timing -hold -hold_margin 10 -max_buffer_percent 20 -verbose
+    repair_timing -hold -hold_margin 6 -max_buffer_percent 20 -verbose
     mark_dont_use
     # No optimize_mirroring here: two builds of one commit mirrored different cells after the
     # same legalisation, and every later stage parted from there.

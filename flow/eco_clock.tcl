@@ -205,7 +205,7 @@ close $handle
 # Repair as in the ECO passes, then legalisation of the new and moved cells alone
 repair_timing -setup -setup_margin 0 -verbose
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_$vt_primary]
-repair_timing -hold -hold_margin 10 -verbose
+repair_timing -hold -hold_margin 6 -verbose
 mark_dont_use
 set locked {}
 foreach inst [$block getInsts] {

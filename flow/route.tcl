@@ -48,7 +48,7 @@ global_route -end_incremental -congestion_report_file $reports/route_congestion_
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -setup_margin 0 -max_passes 20 -verbose
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_$vt_primary]
-repair_timing -hold -hold_margin 10 -max_buffer_percent 20 -verbose
+repair_timing -hold -hold_margin 6 -max_buffer_percent 20 -verbose
 mark_dont_use
 global_route -start_incremental
 detailed_placement

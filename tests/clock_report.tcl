@@ -1,8 +1,11 @@
 # Clock report of a dolina_rfl database: insertion delay and skew of each clock at the
 # slow and fast corners, and the spread of the port registers around the clock's mean.
 #
-#   CLOCK_DB=build/pnr/6_final.odb [CLOCK_PARASITICS=extract|placement]
-#       [CLOCK_REPORT=file] openroad -no_init -exit tests/clock_report.tcl
+#   CLOCK_DB=build/pnr/6_final.odb [CLOCK_PARASITICS=extract|spef|placement]
+#       [CLOCK_SPEF=file] [CLOCK_REPORT=file] openroad -no_init -exit tests/clock_report.tcl
+#
+# With spef the timer reads the database's own SPEF (default: the .spef beside the
+# database), as sign-off does.
 #
 # The port registers are those with a timed path from an input port (clocks, resets and
 # scan ports aside) or to an output port. The specification's limit for them is 5% of the
@@ -33,6 +36,13 @@ switch -- $parasitics {
         write_spef $spef_file
         read_spef $spef_file
         file delete $spef_file
+    }
+    spef {
+        set spef_file [env_or CLOCK_SPEF [file rootname $db_file].spef]
+        if {![file exists $spef_file]} {
+            utl::error FLW 702 "no SPEF for $db_file: $spef_file"
+        }
+        read_spef $spef_file
     }
     placement {
         estimate_parasitics -placement
@@ -151,8 +161,8 @@ foreach clock [all_clocks] {
 }
 set handle [open $report_file w]
 puts $handle "Clock report of $db_file ($parasitics parasitics)"
-puts $handle [format "%-9s %-5s %6s %8s %8s %8s %8s %6s %8s %8s" \
-    clock corner regs min_ps mean_ps max_ps skew_ps ports port_ps limit_ps]
+puts $handle [format "%-9s %-5s %6s %8s %8s %8s %8s %8s %6s %8s %8s" \
+    clock corner regs min_ps mean_ps median_ps max_ps skew_ps ports port_ps limit_ps]
 foreach clock [lsort [lmap c [all_clocks] {get_name $c}]] {
     if {![dict exists $latencies $clock]} {
         lappend failures "$clock reaches no register"
@@ -172,6 +182,13 @@ foreach clock [lsort [lmap c [all_clocks] {get_name $c}]] {
             }
         }
         set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+        set sorted [lsort -real $all]
+        set middle [expr {[llength $sorted] / 2}]
+        if {[llength $sorted] % 2} {
+            set median [lindex $sorted $middle]
+        } else {
+            set median [expr {([lindex $sorted [expr {$middle - 1}]] + [lindex $sorted $middle]) / 2.0}]
+        }
         set least [tcl::mathfunc::min {*}$all]
         set most [tcl::mathfunc::max {*}$all]
         set worst 0.0
@@ -183,8 +200,8 @@ foreach clock [lsort [lmap c [all_clocks] {get_name $c}]] {
                 set worst_pin $name
             }
         }
-        puts $handle [format "%-9s %-5s %6d %8.1f %8.1f %8.1f %8.1f %6d %8.1f %8.1f  %s" \
-            $clock $corner [llength $all] $least $mean $most [expr {$most - $least}] \
+        puts $handle [format "%-9s %-5s %6d %8.1f %8.1f %8.1f %8.1f %8.1f %6d %8.1f %8.1f  %s" \
+            $clock $corner [llength $all] $least $mean $median $most [expr {$most - $least}] \
             [llength $ports] $worst $limit $worst_pin]
         if {$worst > $limit} {
             lappend failures [format "%s at %s: port register %s is %.1f ps from the mean, limit %.1f ps" \
