@@ -139,7 +139,8 @@ proc leaf_clusters {sinks size span} {
 
 # Scan chain position of every register and lockup latch: chain index times 100,000 plus
 # the place along the chain, walked from each scan_in port through SI (a flop) or D (a lockup
-# latch) and out through QN or Q, past any buffer that placement put on the way.
+# latch) and out through QN or Q, past any buffer that placement put on the way. A long link
+# can carry several: placement put four on one between the arbiter and lane 0's walker.
 proc chain_positions {} {
     set block [ord::get_db_block]
     set positions [dict create]
@@ -153,7 +154,7 @@ proc chain_positions {} {
         while {$net ne "NULL"} {
             set next NULL
             set frontier [list $net]
-            for {set depth 0} {$depth < 4 && $next eq "NULL" && [llength $frontier]} {incr depth} {
+            for {set depth 0} {$depth < 16 && $next eq "NULL" && [llength $frontier]} {incr depth} {
                 set deeper {}
                 foreach candidate $frontier {
                     foreach iterm [$candidate getITerms] {
