@@ -156,7 +156,7 @@ signoff: finish views power-sources
 		|| { tail -12 $(BUILD)/reports/reserved_tracks_final.txt; exit 1; }
 	tests/scan_shift_check.sh $(VIEWS)/$(DESIGN).v $(BUILD)/reports/scan_chains.txt
 	tests/alarm_stall.sh $(VIEWS)/$(DESIGN).v $(BUILD)/alarm_stall
-	CLOCK_DB=$(PNR)/6_final.odb $(OPENROAD) tests/clock_report.tcl > $(BUILD)/logs/clock_report.log 2>&1 \
+	CLOCK_DB=$(PNR)/6_final.odb CLOCK_PARASITICS=spef $(OPENROAD) tests/clock_report.tcl > $(BUILD)/logs/clock_report.log 2>&1 \
 		|| { tail -20 $(BUILD)/logs/clock_report.log; exit 1; }
 	@mkdir -p $(BUILD)/reports
 	CELLS_DB=$(PNR)/6_final.odb $(OPENROAD) tests/cell_counts.tcl > $(BUILD)/logs/cell_counts.log 2>&1 \

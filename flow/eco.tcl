@@ -228,15 +228,14 @@ dict for {name slews} $slow_leaves {
 }
 close $handle
 
-# Clock leaves far from the median
+# Early clock leaves
 # The tree stage trims the leaves on placement wires, and once routed a few small leaves still
-# set the skew: in release 1.4 three registers on an ICGx1 landed 52 ps before the median at
-# SS and a BUFx5 leaf 36 ps after it. In the first pass a leaf driver whose earliest register
-# lands more than 40 ps before the median gets a BUFx2 ahead of its clock pin, about 12 ps at
-# SS, and one whose latest register lands more than 30 ps after it moves one size up. The
-# first pass's hold and setup repair follows, and the second pass only lists them.
-set early_limit 40.0
-set late_limit 30.0
+# set the skew: in release 1.4 three registers on an ICGx1 landed 52 ps before the median at SS.
+# In the first pass a leaf driver whose earliest register lands more than 30 ps before the
+# median gets a BUFx2 ahead of its clock pin, about 9 ps at SS, and the pass's hold and setup
+# repair follows. Late leaves are left alone: moved a size up, twenty of them loaded their tree
+# nets and the latest register came 5 ps later. The second pass only lists the early leaves.
+set early_limit 30.0
 set skew_report $reports/${pass}_clock_skew.txt
 set handle [open $skew_report w]
 set arrivals [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk]
@@ -252,15 +251,14 @@ dict for {pin corners} $arrivals {
 }
 set times [lsort -real $times]
 set median [lindex $times [expr {[llength $times] / 2}]]
-puts $handle [format "core_clk at SS: %d registers, min %.1f, median %.1f, max %.1f ps; leaves earlier than %.0f ps or later than %.0f ps" \
-    [llength $times] [lindex $times 0] $median [lindex $times end] [expr {$median - $early_limit}] [expr {$median + $late_limit}]]
-set delayed 0
+puts $handle [format "core_clk at SS: %d registers, min %.1f, median %.1f, max %.1f ps; leaves earlier than %.1f ps" \
+    [llength $times] [lindex $times 0] $median [lindex $times end] [expr {$median - $early_limit}]]
 dict for {name values} $leaf_times {
     set earliest [expr {[tcl::mathfunc::min {*}$values] - $median}]
-    set latest [expr {[tcl::mathfunc::max {*}$values] - $median}]
-    if {$earliest >= -$early_limit && $latest <= $late_limit} {
+    if {$earliest >= -$early_limit} {
         continue
     }
+    set latest [expr {[tcl::mathfunc::max {*}$values] - $median}]
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
         set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
@@ -274,38 +272,19 @@ dict for {name values} $leaf_times {
         puts $handle "$figures  $master, not changed in this pass"
         continue
     }
-    if {$earliest < -$early_limit && $latest <= $late_limit} {
-        set input [$inst findITerm [expr {[string match ICG* $master] ? "CLK" : "A"}]]
-        set clock_net [$input getNet]
-        set delay [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_$vt_primary] \
-            "[$inst getName]_skew_delay"]
-        set net [odb::dbNet_create $block "[$inst getName]_skew_delay"]
-        $net setSigType CLOCK
-        [$delay findITerm A] connect $clock_net
-        [$delay findITerm Y] connect $net
-        $input disconnect
-        $input connect $net
-        $delay setLocation {*}[$inst getLocation]
-        $delay setPlacementStatus PLACED
-        incr delayed
-        puts $handle "$figures  $master, BUFx2 ahead of its clock pin"
-        continue
-    }
-    if {$latest > $late_limit && $earliest >= -$early_limit} {
-        if {![regexp {^([A-Za-z0-9]+)_(ASAP7_75t_.*)$} $master -> size suffix]} {
-            continue
-        }
-        set position [lsearch -exact $leaf_sizes $size]
-        set next [lindex $leaf_sizes [expr {$position + 1}]]
-        if {$position < 0 || $next eq "" || [string range $next 0 2] ne [string range $size 0 2]} {
-            puts $handle "$figures  $master, no larger size"
-            continue
-        }
-        $inst swapMaster [[ord::get_db] findMaster ${next}_$suffix]
-        puts $handle "$figures  $master -> ${next}_$suffix"
-        continue
-    }
-    puts $handle "$figures  $master, both ends outside, not changed"
+    set input [$inst findITerm [expr {[string match ICG* $master] ? "CLK" : "A"}]]
+    set clock_net [$input getNet]
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_$vt_primary] \
+        "[$inst getName]_skew_delay"]
+    set net [odb::dbNet_create $block "[$inst getName]_skew_delay"]
+    $net setSigType CLOCK
+    [$delay findITerm A] connect $clock_net
+    [$delay findITerm Y] connect $net
+    $input disconnect
+    $input connect $net
+    $delay setLocation {*}[$inst getLocation]
+    $delay setPlacementStatus PLACED
+    puts $handle "$figures  $master, BUFx2 ahead of its clock pin"
 }
 close $handle
 puts [exec cat $skew_report]

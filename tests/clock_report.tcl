@@ -137,6 +137,15 @@ while {[llength $queue]} {
     }
 }
 
+proc median_of {values} {
+    set sorted [lsort -real $values]
+    set middle [expr {[llength $sorted] / 2}]
+    if {[llength $sorted] % 2} {
+        return [lindex $sorted $middle]
+    }
+    return [expr {([lindex $sorted [expr {$middle - 1}]] + [lindex $sorted $middle]) / 2.0}]
+}
+
 set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
 set failures {}
 
@@ -182,13 +191,7 @@ foreach clock [lsort [lmap c [all_clocks] {get_name $c}]] {
             }
         }
         set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
-        set sorted [lsort -real $all]
-        set middle [expr {[llength $sorted] / 2}]
-        if {[llength $sorted] % 2} {
-            set median [lindex $sorted $middle]
-        } else {
-            set median [expr {([lindex $sorted [expr {$middle - 1}]] + [lindex $sorted $middle]) / 2.0}]
-        }
+        set median [median_of $all]
         set least [tcl::mathfunc::min {*}$all]
         set most [tcl::mathfunc::max {*}$all]
         set worst 0.0
@@ -209,6 +212,14 @@ foreach clock [lsort [lmap c [all_clocks] {get_name $c}]] {
         }
     }
 }
+# Medians without the SDC's derates, the measure of the release 1.2 record
+unset_timing_derate
+set plain {}
+dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    set median [median_of [lmap {pin corners} $pins {expr {1e12 * [dict get $corners slow]}}]]
+    lappend plain [format "%s %.1f ps" $clock $median]
+}
+puts $handle "median at SS without the SDC's derates: [join [lsort $plain] {, }]"
 foreach failure $failures {
     puts $handle "FAIL $failure"
 }
