@@ -69,8 +69,8 @@ proc load_parasitics {spef} {
 }
 
 # The parasitics go in before the SDC, as in sign-off's timing, because the port budgets count
-# from a register that the SDC picks by its clock arrival. Read the other way round, the first
-# run picked another register and hid a 1.8 ps hold miss at scan_in[3] that sign-off found.
+# from a register that the SDC picks by its clock arrival, and read the other way round it picks
+# another register than sign-off does.
 read_kit
 read_db [pnr_dir]/[expr {$step eq "report" ? "6_$pass" : $source_db}].odb
 set_parasitics_model
@@ -106,17 +106,14 @@ global_route -start_incremental
 
 # Clock leaves
 # A leaf driver whose registers see more than 70 ps of clock slew at SS, about 56 ps at TT,
-# moves up a size. Once routed, the widest leaves of the packers' head registers reached 71 ps
-# at TT on an ICGx5, above the 60 ps limit, though the tree's own pass had them within bounds
-# on placement wires. This runs in the first pass only: resized in the second, seven leaves
-# moved clock edges after the last hold repair and left a scan input 3.5 ps short at FF.
+# moves up a size, since routed wires can take the widest leaves past the 60 ps limit at TT that
+# the tree stage held on placement wires. This runs in the first pass only, because a resize
+# moves clock edges, and after the second pass no hold repair would follow it.
 #
 # A leaf whose wire adds over 8 ps of slew between the gate's output and its farthest register
 # is split instead of resized. Wire slew does not scale down from SS to TT as a driver's does,
-# and a reroute can lengthen it: a leaf of the arbiter's head registers read 73.8 ps at SS
-# with 65.1 ps at the gate before the ECO, was resized to ICGx6p67DC and rerouted, and then
-# gave 72.0 ps at SS and 63.3 ps at TT at its far end, against the 60 ps limit, with 32.8 ps
-# at the gate. A split leaf's registers are cut in two across the longer side of their box,
+# and a reroute can lengthen it, so a larger gate does not bring the far end within the limit.
+# A split leaf's registers are cut in two across the longer side of their box,
 # and a copy of the gate, with the same clock, enable and test enable, drives the half
 # farther from it. Both gates stand at their half's centre, and the nets of both halves are
 # rerouted. The second pass only lists the leaves that it would have changed.
@@ -230,11 +227,11 @@ close $handle
 
 # Early clock leaves
 # The tree stage trims the leaves on placement wires, and once routed a few small leaves still
-# set the skew: in release 1.4 three registers on an ICGx1 landed 52 ps before the median at SS.
-# In the first pass a leaf driver whose earliest register lands more than 30 ps before the
-# median gets a BUFx2 ahead of its clock pin, about 9 ps at SS, and the pass's hold and setup
-# repair follows. Late leaves are left alone: moved a size up, twenty of them loaded their tree
-# nets and the latest register came 5 ps later. The second pass only lists the early leaves.
+# land far before the median at SS. In the first pass a leaf driver whose earliest register lands
+# more than 30 ps before the median gets a BUFx2 ahead of its clock pin, about 9 ps at SS, and the
+# pass's hold and setup repair follows. Late leaves are left alone, because a larger leaf driver
+# loads its tree net and delays the neighbouring leaves by as much. The second pass only lists the
+# early leaves.
 set early_limit 30.0
 set skew_report $reports/${pass}_clock_skew.txt
 set handle [open $skew_report w]

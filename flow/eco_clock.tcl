@@ -1,16 +1,14 @@
 # Split of clock tree nets whose far sinks come near the slew limit, on the second ECO pass's
 # database
 #
-# The block's build of the end-of-data and transfer-judgement RTL left three SRAM clock gates of
-# lane 0 at 0.328 ns of clock slew at FF, against the 0.32 ns that every kit Liberty allows
-# (sign-off's electrical check). They hang on one level-2 tree net with seven more SRAM gates
-# along the west end of the north band, already driven by the largest buffer, so the slew is the
-# net's wire. A copy of such a net's driver, fed from the driver's own input, stands at the centre
-# of the sinks over the margin and drives them alone. Moving half of the net instead, with the
-# tree buffers among its sinks, shifted register clocks and took 492 hold buffers. Timing is then
-# repaired as in the ECO passes and the touched nets are rerouted, twice, since the gates' new
-# clock wires move their arrival from the placement estimate that the first repair sees (one round
-# left -6.9 ps of setup and -11.1 ps of hold). A database with no such net passes through unchanged.
+# A tree net that reaches SRAM clock gates far along a band can leave its far sinks over the
+# 0.32 ns of clock slew that the kit's Liberty allows at FF, even from the largest buffer, since the
+# slew is the net's wire. A copy of such a net's driver, fed from the driver's own input, stands at
+# the centre of the sinks over the margin and drives them alone. The tree buffers on the net stay
+# where they are, so no register clock moves. Timing is then repaired as in the ECO passes and the
+# touched nets are rerouted, twice, since the gates' new clock wires move their arrival from the
+# placement estimate that the first repair sees. A database with no such net passes through
+# unchanged.
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] route_session.tcl]
