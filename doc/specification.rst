@@ -108,7 +108,10 @@ register took it. The beat's fate (taken, dropped and credited, or dropped) trav
 protocol error is counted at the second edge after the transfer. The beat is then dispatched in order,
 one a cycle, to its lane's header register, validity register or gearbox. When dispatch is held up,
 beats wait in the skid buffer. A taken data beat that finds its group abandoned or ended by then is
-dropped and credited. A gearbox writes an offset beat into its window as eight entries and a leaf beat
+dropped and credited. When a group ends or is abandoned, every beat that the fetch engine still
+counts against a window of the lane becomes a pending credit at once, the beat dropped and credited
+in that very cycle included, and the lane's pending credits leave one a cycle, window after window
+in turn. A gearbox writes an offset beat into its window as eight entries and a leaf beat
 as four words, one a cycle.
 
 The walker turns each list level's offset window into a stream of list descriptors. Every pair of

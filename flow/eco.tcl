@@ -230,19 +230,24 @@ close $handle
 # land far before the median at SS. In the first pass a leaf driver whose earliest register lands
 # more than 30 ps before the median gets a BUFx2 ahead of its clock pin, about 9 ps at SS, and the
 # pass's hold and setup repair follows. Late leaves are left alone, because a larger leaf driver
-# loads its tree net and delays the neighbouring leaves by as much. The second pass only lists the
-# early leaves.
+# loads its tree net and delays the neighbouring leaves by as much. The halves of a leaf split
+# above have no wires yet, so they are left out. The second pass only lists the early leaves.
 set early_limit 30.0
 set skew_report $reports/${pass}_clock_skew.txt
 set handle [open $skew_report w]
 set arrivals [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk]
+set split_names [dict create]
+foreach net $split_nets {
+    dict set split_names [string map {\\ {}} [$net getName]] 1
+}
 set times {}
 set leaf_times [dict create]
 dict for {pin corners} $arrivals {
     set time [expr {1e12 * [dict get $corners slow]}]
     lappend times $time
-    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
-    if {[llength $driver] == 1} {
+    set net [get_nets -of_objects $pin]
+    set driver [get_pins -of_objects $net -filter "direction==output"]
+    if {[llength $driver] == 1 && ![dict exists $split_names [get_full_name $net]]} {
         dict lappend leaf_times [get_full_name [get_cells -of_objects $driver]] $time
     }
 }
