@@ -430,6 +430,34 @@ foreach port {core_clk ring_clk ref_clk} {
     }
 }
 
+# Root buffers at their ports
+# The builder puts each root buffer at its tree's centre, so the port's own driver (the SDC's
+# BUFx4f) charges the wire from the die edge to the middle of the core. The core clock's port
+# sits on the south edge, about 120 um from that centre, and its driver took 48 ps with a
+# 117 ps slew at the root buffer. Each root buffer moves to the core's edge beside its port,
+# where it drives the long wire itself: on placement wires every core_clk register then
+# arrives about 13 ps earlier at SS.
+set core [$block getCoreArea]
+foreach port {core_clk ring_clk ref_clk} {
+    set bterm [$block findBTerm $port]
+    set roots {}
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend roots [$iterm getInst]
+        }
+    }
+    if {[llength $roots] != 1 || ![string match BUF* [[[lindex $roots 0] getMaster] getName]]} {
+        utl::error FLW 405 "clock port $port does not drive one root buffer"
+    }
+    set root [lindex $roots 0]
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - [[$root getMaster] getWidth])}]
+    set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - [[$root getMaster] getHeight])}]
+    $root setLocation $x $y
+    puts [format "cts: root buffer %s of %s moved to (%.2f, %.2f) um" [$root getName] $port \
+        [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
 # Leaf drivers trimmed to the median
 # The builder's leaf buffers drive different loads, and so do the leaf drivers, so the
 # leaves land up to 40 ps apart. A leaf driver whose registers arrive more than 6 ps off
