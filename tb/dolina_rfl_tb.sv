@@ -233,6 +233,7 @@ module dolina_rfl_tb;
   longint inject_release;
   int credit_watch;
   int credit_log[$];
+  longint credit_edges[$];
   longint beats_in;
   longint beats_out;
   longint last_progress;
@@ -443,8 +444,10 @@ module dolina_rfl_tb;
       fail($sformatf("credit for lane %0d, only %0d lanes", lane, Lanes));
       return;
     end
-    if (lane == credit_watch)
+    if (lane == credit_watch) begin
       credit_log.push_back(int'(s_axis_credit_window));
+      credit_edges.push_back(core_cycle);
+    end
     if (int'(s_axis_credit_window) == WindowReset)
       reset_seen[lane] = core_cycle;
     problem = agent[lane].take_credit(int'(s_axis_credit_window));
@@ -2385,6 +2388,250 @@ module dolina_rfl_tb;
       end
   endtask
 
+  // Groups that the walk abandons while leaf beats keep coming, on one level with two 1-byte fields, blocks of
+  // ten groups on every lane. Row 0 holds n leaves, row 1 ends k entries below its start, and each field's
+  // leaf stream runs AbandonLeaves elements. Both leaf regions fill while the level-0 beats are held back. The
+  // bench then places the level-0 beats 0 to 9 edges after a mark on a tenth edge, and leaf beats on every
+  // fifth edge as credits allow, so that the lane's input path is empty whenever a leaf beat arrives. A block
+  // runs one draw of n, k and the first leaf with the ten delays, which moves the walk's end through every
+  // phase of the leaf beats. Once the offset error record has arrived, the rest of field 0 goes in, then the
+  // rest of field 1, and the next header waits until the checks below are done.
+  //
+  // Turns: the group was abandoned before its record left, so from then on the credits of every beat in its
+  // windows were due, and the codes of a lane take turns (Dolina-RFL interface, Windows and credits). While
+  // the rest of one field goes in and until its credits are back, the other field sends nothing, so a credit
+  // that the other window owes is due: the field's own window may come at most AbandonRun times in a row
+  // while the other owes one. The run allows for credits already on their way to the port at the abandon.
+  //
+  // Return: after the last data beat the credits leave one a cycle, so the agent must hold every credit of
+  // the lane again within 64 core cycles plus the credits then due.
+  //
+  // Reach: the group's level-0 offset beat holds entries of rows that are never walked, so its credit comes
+  // with the abandon, as the group's first window-0 credit. A leaf beat that transferred AbandonReach edges
+  // before that credit was seen arrived in the cycle of the walk's end. The distance is this design's
+  // pipeline from the judgement of a beat to the credit port, not a rule of the interface, so a lane on
+  // which no group gets such a beat fails the step as not having reached the case.
+  localparam int AbandonDelays = 10;
+  localparam int AbandonGap = 5;
+  localparam int AbandonRun = 3;
+  localparam int AbandonLeaves = 160;
+  localparam int AbandonReach = 4;
+
+  task automatic errors_abandon_credits(rfl_schema schema, int index, int blocks);
+    rfl_column column;
+    rfl_group g;
+    rfl_beat b;
+    rfl_beat paced[$];
+    longint paced_due[$];
+    longint unsigned row;
+    longint unsigned base;
+    longint mark;
+    longint due;
+    longint offset_credit;
+    int n;
+    int k;
+    int field;
+    int first;
+    int own;
+    int other;
+    int owed;
+    int run;
+    int worst;
+    int waited;
+    int limit;
+    int credits_due;
+    int groups_run;
+    int groups_reached;
+    int groups_late;
+    int groups_turns;
+    bit full;
+    string what;
+    string problem;
+    for (int lane = 0; lane < Lanes; lane++) begin
+      groups_run = 0;
+      groups_reached = 0;
+      groups_late = 0;
+      groups_turns = 0;
+      gather_begin($sformatf("lane %0d, credits of groups abandoned while leaf beats come", lane));
+      for (int group = 0; group < blocks * AbandonDelays; group++) begin
+        if (group % AbandonDelays == 0) begin
+          n = int'(rng.range(16, 44));
+          k = int'(rng.range(1, 8));
+          base = longint'(rng.range(0, 3000));
+        end
+        row = 640000 + 1000 * longint'(lane) + 8 * longint'(group);
+        column = new(schema, row, 0, 0, base);
+        column.push_list(0, 32'(n));
+        column.push_list(0, 0);
+        column.level[0].set_entry(row + 2, 32'(base) + 32'(n - k));
+        column.push_list(0, 32'(AbandonLeaves - n + k));
+        column.fill_leaves(rng);
+        g = new(column, index, row, 3);
+        what = $sformatf("lane %0d, group at row %0d (n %0d, k %0d, level 0 at delay %0d)", lane, row, n, k,
+                         group % AbandonDelays);
+        if (g.records.size() != 2 || g.records[1].flags != FlagOffsetError)
+          fail($sformatf("bench: %s: the model gives %0d records, not a row and an offset error at row 1", what,
+                         g.records.size()));
+
+        // Both leaf regions fill with the level-0 beats held back
+        for (int s = 0; s < 7; s++)
+          agent[lane].stream_hold[s] = (s != 3 && s != 4);
+        agent[lane].add_group(g);
+        wait_started(lane, agent[lane].groups.size());
+        waited = 0;
+        while ((agent[lane].credit[3] != 0 || agent[lane].credit[4] != 0 || beat_waiting) && waited < 2000) begin
+          @(posedge core_clk);
+          waited++;
+        end
+        agent[lane].stream_hold[3] = 1;
+        agent[lane].stream_hold[4] = 1;
+        if (agent[lane].credit[3] != 0 || agent[lane].credit[4] != 0) begin
+          fail($sformatf("bench: %s: leaf regions not full in 2000 core cycles", what));
+          break;
+        end
+
+        // Level 0 after its delay and leaf beats on every fifth edge, placed by the bench, until the offset
+        // error record has arrived. The lane has written every leaf beat by the mark, since at most four wait
+        // in its input path, four cycles each, and the first beat placed can reach edge mark + 3.
+        core_cycles(16);
+        while (core_cycle % AbandonDelays != 0)
+          @(posedge core_clk);
+        mark = core_cycle + 3 + group % AbandonDelays;
+        paced.delete();
+        paced_due.delete();
+        field = 0;
+        credit_log.delete();
+        credit_edges.delete();
+        credit_watch = lane;
+        transfer_log_start();
+        waited = 0;
+        while ((!agent[lane].all_received() || placed.size() != 0 || beat_waiting) && waited < 4000) begin
+          @(posedge core_clk);
+          waited++;
+          due = core_cycle + 2;
+          b = null;
+          if (!agent[lane].all_received() && due >= mark && agent[lane].stream[0].size() != 0) begin
+            b = agent[lane].take_beat(0);
+          end else if (!agent[lane].all_received() && due % AbandonGap == 0) begin
+            for (int i = 0; i < 2 && b == null; i++) begin
+              if (agent[lane].stream[3 + field].size() != 0 && agent[lane].credit[3 + field] > 0)
+                b = agent[lane].take_beat(3 + field);
+              field = 1 - field;
+            end
+          end
+          if (b != null) begin
+            place_at(b, due);
+            paced.push_back(b);
+            paced_due.push_back(due);
+          end
+        end
+        transfer_logging = 0;
+        if (!agent[lane].all_received()) begin
+          credit_watch = -1;
+          fail($sformatf("%s: no offset error record in 4000 core cycles (%0d records due)", what,
+                         agent[lane].records_due()));
+          clear_hung_lanes();
+          break;
+        end
+        foreach (paced[i])
+          if (transfer_edge(paced[i]) != paced_due[i]) begin
+            fail($sformatf("bench: %s: beat placed for edge %0d transferred at edge %0d", what, paced_due[i],
+                           transfer_edge(paced[i])));
+            break;
+          end
+
+        // The rest of field 0, then of field 1. After each field's last beat the bench waits for its window's
+        // credits, and after field 1 for every credit of the lane, within 64 core cycles plus the credits then
+        // due. The turns of the two leaf windows are judged over each field's span of the credit port.
+        for (int f = 0; f < 2; f++) begin
+          own = 3 + f;
+          other = 4 - f;
+          first = credit_log.size();
+          agent[lane].stream_hold[own] = 0;
+          waited = 0;
+          while ((agent[lane].stream[own].size() != 0 || beat_waiting) && waited < 4000) begin
+            @(posedge core_clk);
+            waited++;
+          end
+          credits_due = 0;
+          for (int w = 0; w < 7; w++)
+            if (f == 1 || w == own)
+              credits_due += agent[lane].capacity[w] - agent[lane].credit[w];
+          limit = 64 + credits_due;
+          waited = 0;
+          do begin
+            full = 1;
+            for (int w = 0; w < 7; w++)
+              if ((f == 1 || w == own) && agent[lane].credit[w] != agent[lane].capacity[w])
+                full = 0;
+            if (!full) begin
+              @(posedge core_clk);
+              waited++;
+            end
+          end while (!full && waited < limit);
+
+          // From the end back: the other window owes what it owes now, and one more before each of its credits
+          owed = agent[lane].capacity[other] - agent[lane].credit[other];
+          run = 0;
+          worst = 0;
+          for (int i = credit_log.size() - 1; i >= first; i--) begin
+            if (credit_log[i] == other) begin
+              owed++;
+              run = 0;
+            end else if (credit_log[i] == own) begin
+              run++;
+              if (owed > 0 && run > worst)
+                worst = run;
+            end
+          end
+          if (worst > AbandonRun) begin
+            groups_turns++;
+            fail($sformatf("%s: window %0d credit returned %0d times in a row after the rest of field %0d went in, %s",
+                           what, own, worst, f, $sformatf("with window %0d owing a credit of the abandoned group",
+                                                          other)));
+          end
+        end
+        credit_watch = -1;
+
+        // Whether a leaf beat arrived in the cycle of the walk's end
+        offset_credit = -1;
+        foreach (credit_log[i])
+          if (credit_log[i] == 0 && offset_credit < 0)
+            offset_credit = credit_edges[i];
+        foreach (paced[i])
+          if (paced[i].window() >= 3 && paced_due[i] + AbandonReach == offset_credit) begin
+            groups_reached++;
+            break;
+          end
+
+        // Every credit back before the next header
+        if (!full) begin
+          groups_late++;
+          problem = "";
+          for (int w = 0; w < 7; w++)
+            if (agent[lane].credit[w] != agent[lane].capacity[w])
+              problem = {problem, $sformatf(" window %0d has %0d of %0d", w, agent[lane].credit[w],
+                                            agent[lane].capacity[w])};
+          fail($sformatf("%s: %0d core cycles after the group's last data beat, with %0d credits due then,%s", what,
+                         limit, credits_due, problem));
+        end
+        groups_run++;
+      end
+      for (int s = 0; s < 7; s++)
+        agent[lane].stream_hold[s] = 0;
+      gather_end();
+      note({$sformatf("lane %0d: %0d groups abandoned at row 1 with leaf beats coming, ", lane, groups_run),
+            $sformatf("%0d of them with a leaf beat in the cycle of the walk's end; ", groups_reached),
+            $sformatf("credits late in %0d, turns broken in %0d", groups_late, groups_turns)});
+      if (groups_run < blocks * AbandonDelays)
+        fail($sformatf("lane %0d: %0d of %0d groups abandoned while leaf beats come were run", lane, groups_run,
+                       blocks * AbandonDelays));
+      else if (groups_reached == 0)
+        fail($sformatf("bench: lane %0d: in none of %0d groups did a leaf beat transfer %0d edges before %s", lane,
+                       groups_run, AbandonReach, "the group's first window-0 credit, at the walk's end"));
+    end
+  endtask
+
   // A hung lane comes back only through a core reset. Groups that have not ended are dropped rather than sent
   // again, so the run goes on with the counters cleared.
   task automatic clear_hung_lanes();
@@ -2899,6 +3146,7 @@ module dolina_rfl_tb;
     rfl_schema nested;
     rfl_schema deep;
     rfl_schema pair;
+    rfl_schema byte_pair;
     rfl_schema byte_flat;
     rfl_schema byte_nested;
     rfl_schema byte_deep;
@@ -2955,6 +3203,11 @@ module dolina_rfl_tb;
     write_schema(3, pair);
     for (int l = 0; l < Lanes; l++)
       errors_credit_turns(l, pair, 3);
+
+    // Credits of groups abandoned while leaf beats come, on every lane
+    byte_pair = new(1, 2, 1, 1);
+    write_schema(4, byte_pair);
+    errors_abandon_credits(byte_pair, 4, 1);
 
     // Data beats for lane 3: a three-lane build drops them without a count, a four-lane build counts them. Its
     // lane 3 first ends a group normally, since after the abandoned group above it would drop and credit them.
