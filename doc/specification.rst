@@ -418,10 +418,15 @@ buffer, one level of the builder's tree and its leaf buffer, three buffers on ev
 SLVT (BUFx12f and BUFx16f), 36 cells in all. ``-balance_levels`` is obsolete in this version of the
 builder and is not set, and dummy loads are not used.
 
-The expected insertion delay at SS is the sum of five stages: about 50 ps from the port through the
-neighbour's driver to the root buffer, 35 ps in the root buffer, 45 ps in the tree's level, 60 to 100
-ps in the builder's leaf buffer and 50 ps in the leaf driver, about 240 to 280 ps, against 338 ps in
-release 1.1. The integration notes give the measured figures.
+The builder puts each root buffer at its tree's centre. The core clock's port is on the south edge,
+about 120 um from that centre, and the neighbour's driver (the SDC's ``BUFx4f``) would then charge the
+whole wire and hand the root buffer a slew of over 100 ps. So each root buffer moves to the core's edge
+beside its port after the builder and drives the long wire itself.
+
+The expected insertion delay at SS is the sum of five stages: about 25 ps from the port through the
+neighbour's driver to the root buffer, 45 ps in the root buffer and its wire, 45 ps in the tree's
+level, 60 to 100 ps in the builder's leaf buffer and 50 ps in the leaf driver, about 225 to 265 ps,
+against 338 ps in release 1.1. The integration notes give the measured figures.
 
 The builder's leaf buffers drive different loads, and so do the leaf drivers, so leaves would land up
 to 40 ps apart. After the tree, each leaf driver whose registers arrive more than 8 ps off the
@@ -429,6 +434,12 @@ clock's median at SS moves one size down (early) or up (late), for three rounds 
 moves in one direction only and never below one strength unit for five registers. A last pass then
 moves up any leaf driver whose registers see more than 65 ps of clock slew at SS (about 52 ps at
 TT), since an ICGx1 left on 11 registers gave 84 ps at TT against the 60 ps limit.
+
+Routed wires move the leaves again, and a few small leaves on ICGx1 gates land far before the rest.
+The first ECO pass, on extracted parasitics, puts a BUFx2 (about 9 ps at SS) ahead of the clock pin
+of every leaf driver whose earliest register lands more than 30 ps before the median at SS. Late
+leaves are left alone, because a larger leaf driver loads its tree net and delays its neighbours by as
+much.
 
 SRAM clock arrival
 ------------------

@@ -228,11 +228,13 @@ close $handle
 # Early clock leaves
 # The tree stage trims the leaves on placement wires, and once routed a few small leaves still
 # land far before the median at SS. In the first pass a leaf driver whose earliest register lands
-# more than 30 ps before the median gets a BUFx2 ahead of its clock pin, about 9 ps at SS, and the
-# pass's hold and setup repair follows. Late leaves are left alone, because a larger leaf driver
-# loads its tree net and delays the neighbouring leaves by as much. The halves of a leaf split
-# above have no wires yet, so they are left out. The second pass only lists the early leaves.
+# more than 30 ps before the median gets a chain of BUFx2 ahead of its clock pin, one for every
+# 9 ps past that and four at most, and the pass's hold and setup repair follows. Late leaves are
+# left alone, because a larger leaf driver loads its tree net and delays the neighbouring leaves
+# by as much. The halves of a leaf split above have no wires yet, so they are left out. The
+# second pass only lists the early leaves.
 set early_limit 30.0
+set delay_step 9.0
 set skew_report $reports/${pass}_clock_skew.txt
 set handle [open $skew_report w]
 set arrivals [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk]
@@ -275,18 +277,21 @@ dict for {name values} $leaf_times {
         continue
     }
     set input [$inst findITerm [expr {[string match ICG* $master] ? "CLK" : "A"}]]
-    set clock_net [$input getNet]
-    set delay [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_$vt_primary] \
-        "[$inst getName]_skew_delay"]
-    set net [odb::dbNet_create $block "[$inst getName]_skew_delay"]
-    $net setSigType CLOCK
-    [$delay findITerm A] connect $clock_net
-    [$delay findITerm Y] connect $net
-    $input disconnect
-    $input connect $net
-    $delay setLocation {*}[$inst getLocation]
-    $delay setPlacementStatus PLACED
-    puts $handle "$figures  $master, BUFx2 ahead of its clock pin"
+    set count [expr {min(4, int(ceil((-$earliest - $early_limit) / $delay_step)))}]
+    for {set index 1} {$index <= $count} {incr index} {
+        set clock_net [$input getNet]
+        set delay [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_$vt_primary] \
+            "[$inst getName]_skew_delay$index"]
+        set net [odb::dbNet_create $block "[$inst getName]_skew_delay$index"]
+        $net setSigType CLOCK
+        [$delay findITerm A] connect $clock_net
+        [$delay findITerm Y] connect $net
+        $input disconnect
+        $input connect $net
+        $delay setLocation {*}[$inst getLocation]
+        $delay setPlacementStatus PLACED
+    }
+    puts $handle "$figures  $master, $count BUFx2 ahead of its clock pin"
 }
 close $handle
 puts [exec cat $skew_report]
