@@ -23,37 +23,37 @@ set_timing_derate -late 1.0500
 # Mode
 set_case_analysis 1 [get_ports {core_rst_n ref_rst_n ring_rst_n scan_en test_mode}]
 
-# Inputs on core_clk, 450 ps budget, reference register at 268.0 ps late and 226.0 ps early
-set_input_delay -clock core_clk -max 717.9995 [get_ports {s_axis_tdata[*] s_axis_tdest[*] s_axis_tuser[*] s_axis_tvalid}]
-set_input_delay -clock core_clk -min 225.9757 [get_ports {s_axis_tdata[*] s_axis_tdest[*] s_axis_tuser[*] s_axis_tvalid}]
+# Inputs on core_clk, 450 ps budget, reference register at 298.7 ps late and 250.3 ps early
+set_input_delay -clock core_clk -max 748.7455 [get_ports {s_axis_tdata[*] s_axis_tdest[*] s_axis_tuser[*] s_axis_tvalid}]
+set_input_delay -clock core_clk -min 250.2900 [get_ports {s_axis_tdata[*] s_axis_tdest[*] s_axis_tuser[*] s_axis_tvalid}]
 
-# Inputs on core_clk, 560 ps budget, reference register at 268.0 ps late and 226.0 ps early
-set_input_delay -clock core_clk -max 827.9995 [get_ports {m_axis_tready}]
-set_input_delay -clock core_clk -min 225.9757 [get_ports {m_axis_tready}]
+# Inputs on core_clk, 560 ps budget, reference register at 298.7 ps late and 250.3 ps early
+set_input_delay -clock core_clk -max 858.7455 [get_ports {m_axis_tready}]
+set_input_delay -clock core_clk -min 250.2900 [get_ports {m_axis_tready}]
 
-# Inputs on core_clk, 5000 ps budget, reference register at 268.0 ps late and 226.0 ps early
-set_input_delay -clock core_clk -max 5267.9995 [get_ports {scan_in[*]}]
-set_input_delay -clock core_clk -min 225.9757 [get_ports {scan_in[*]}]
+# Inputs on core_clk, 5000 ps budget, reference register at 298.7 ps late and 250.3 ps early
+set_input_delay -clock core_clk -max 5298.7455 [get_ports {scan_in[*]}]
+set_input_delay -clock core_clk -min 250.2900 [get_ports {scan_in[*]}]
 
-# Inputs on ring_clk, 3600 ps budget, reference register at 130.0 ps late and 109.4 ps early
-set_input_delay -clock ring_clk -max 3729.9905 [get_ports {ring_in_data[*] ring_in_start ring_in_valid}]
-set_input_delay -clock ring_clk -min 109.3579 [get_ports {ring_in_data[*] ring_in_start ring_in_valid}]
+# Inputs on ring_clk, 3600 ps budget, reference register at 131.9 ps late and 112.3 ps early
+set_input_delay -clock ring_clk -max 3731.9404 [get_ports {ring_in_data[*] ring_in_start ring_in_valid}]
+set_input_delay -clock ring_clk -min 112.2830 [get_ports {ring_in_data[*] ring_in_start ring_in_valid}]
 
-# Outputs on core_clk, 450 ps budget, reference register at 268.0 ps late and 226.0 ps early
-set_output_delay -clock core_clk -max 182.0005 [get_ports {s_axis_credit_lane[*] s_axis_credit_valid s_axis_credit_window[*] s_axis_tready}]
-set_output_delay -clock core_clk -min -225.9757 [get_ports {s_axis_credit_lane[*] s_axis_credit_valid s_axis_credit_window[*] s_axis_tready}]
+# Outputs on core_clk, 450 ps budget, reference register at 298.7 ps late and 250.3 ps early
+set_output_delay -clock core_clk -max 151.2545 [get_ports {s_axis_credit_lane[*] s_axis_credit_valid s_axis_credit_window[*] s_axis_tready}]
+set_output_delay -clock core_clk -min -250.2900 [get_ports {s_axis_credit_lane[*] s_axis_credit_valid s_axis_credit_window[*] s_axis_tready}]
 
-# Outputs on core_clk, 560 ps budget, reference register at 268.0 ps late and 226.0 ps early
-set_output_delay -clock core_clk -max 292.0005 [get_ports {m_axis_tdata[*] m_axis_tid[*] m_axis_tkeep[*] m_axis_tlast m_axis_tuser[*] m_axis_tvalid}]
-set_output_delay -clock core_clk -min -225.9757 [get_ports {m_axis_tdata[*] m_axis_tid[*] m_axis_tkeep[*] m_axis_tlast m_axis_tuser[*] m_axis_tvalid}]
+# Outputs on core_clk, 560 ps budget, reference register at 298.7 ps late and 250.3 ps early
+set_output_delay -clock core_clk -max 261.2545 [get_ports {m_axis_tdata[*] m_axis_tid[*] m_axis_tkeep[*] m_axis_tlast m_axis_tuser[*] m_axis_tvalid}]
+set_output_delay -clock core_clk -min -250.2900 [get_ports {m_axis_tdata[*] m_axis_tid[*] m_axis_tkeep[*] m_axis_tlast m_axis_tuser[*] m_axis_tvalid}]
 
-# Outputs on core_clk, 5000 ps budget, reference register at 268.0 ps late and 226.0 ps early
-set_output_delay -clock core_clk -max 4732.0005 [get_ports {scan_out[*]}]
-set_output_delay -clock core_clk -min -225.9757 [get_ports {scan_out[*]}]
+# Outputs on core_clk, 5000 ps budget, reference register at 298.7 ps late and 250.3 ps early
+set_output_delay -clock core_clk -max 4701.2545 [get_ports {scan_out[*]}]
+set_output_delay -clock core_clk -min -250.2900 [get_ports {scan_out[*]}]
 
-# Outputs on ring_clk, 3600 ps budget, reference register at 130.0 ps late and 109.4 ps early
-set_output_delay -clock ring_clk -max 3470.0095 [get_ports {ring_out_data[*] ring_out_start ring_out_valid}]
-set_output_delay -clock ring_clk -min -109.3579 [get_ports {ring_out_data[*] ring_out_start ring_out_valid}]
+# Outputs on ring_clk, 3600 ps budget, reference register at 131.9 ps late and 112.3 ps early
+set_output_delay -clock ring_clk -max 3468.0596 [get_ports {ring_out_data[*] ring_out_start ring_out_valid}]
+set_output_delay -clock ring_clk -min -112.2830 [get_ports {ring_out_data[*] ring_out_start ring_out_valid}]
 
 # Neighbours' drivers and loads
 set_driving_cell -lib_cell BUFx4f_ASAP7_75t_L -pin Y [get_ports {core_rst_n m_axis_tready ref_rst_n ring_in_data[*] ring_in_start ring_in_valid ring_rst_n s_axis_tdata[*] s_axis_tdest[*] s_axis_tuser[*] s_axis_tvalid scan_en scan_in[*] test_mode}]
