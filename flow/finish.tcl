@@ -79,6 +79,22 @@ foreach net_name {VDD VSS} {
 }
 puts "Removed $removed_vias grid vias without a strap beside the sensor's halo"
 
+# Nets named like a cell
+# The SPEF's name map holds nets and cells in one list, so a net that bears a cell's name has its
+# inner nodes read as that cell's pins and loses its parasitics in every timer. The ECO's delay
+# chains name each net after its buffer, so such a net takes the suffix _net here.
+set renamed 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$block findInst [$net getName]] ne "NULL"} {
+        set name [$net getName]
+        if {![$net rename ${name}_net]} {
+            utl::error FLW 601 "finish: net $name not renamed"
+        }
+        incr renamed
+    }
+}
+puts "Renamed $renamed nets that bore a cell's name"
+
 # Database and DEF
 # They are written before extraction, which drops the router's patches.
 write_db $pnr/6_final.odb
