@@ -7,8 +7,8 @@
 # the centre of the sinks over the margin and drives them alone. The tree buffers on the net stay
 # where they are, so no register clock moves. Timing is then repaired as in the ECO passes and the
 # touched nets are rerouted, twice, since the gates' new clock wires move their arrival from the
-# placement estimate that the first repair sees. A database with no such net passes through
-# unchanged.
+# placement estimate that the first repair sees. A database with no such net, or whose split would
+# leave a worse slew than before, passes through unchanged.
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] route_session.tcl]
@@ -65,6 +65,19 @@ if {$step eq "run"} {
         set ::env(ECO_SPEF) [pnr_dir]/6_clock_after.spef
         extract_to [pnr_dir]/6_clock.odb $::env(ECO_SPEF)
         run_step report
+
+        # A split is kept only if it lowers the worst clock sink slew. The copy hangs on its driver's
+        # input net, and where that net is long the new branch can slow every sink on it.
+        set handle [open $reports/clock_worst.txt r]
+        lassign [read $handle] - worst_before - worst_after
+        close $handle
+        if {$worst_after >= $worst_before} {
+            file copy -force $source_db [pnr_dir]/6_clock.odb
+            set handle [open $reports/clock_split.txt a]
+            puts $handle [format "split not kept: worst clock sink slew %.1f ps after it, %.1f ps before" \
+                $worst_after $worst_before]
+            close $handle
+        }
     } else {
         file copy -force $source_db [pnr_dir]/6_clock.odb
     }
@@ -86,8 +99,9 @@ unset_case_analysis [get_ports scan_en]
 set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
 
-# Sinks of clock nets over the margin, by net
+# Sinks of clock nets over the margin, by net, and the worst sink slew of all clock nets
 set over_pins [dict create]
+set worst_slew 0.0
 proc slow_sinks {} {
     set found [dict create]
     foreach net [$::block getNets] {
@@ -103,6 +117,7 @@ proc slow_sinks {} {
                 error "eco_clock: no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
             }
             set slew [get_property $pin slew_max]
+            set ::worst_slew [expr {max($::worst_slew, $slew)}]
             if {$slew > $::slew_limit} {
                 dict lappend found [$net getName] [format "%-64s %6.1f ps" [get_full_name $pin] $slew]
                 dict set ::over_pins [$iterm getInst] [[$iterm getMTerm] getName] 1
@@ -115,6 +130,9 @@ proc slow_sinks {} {
 if {$step eq "report"} {
     set handle [open $reports/clock_split.txt a]
     set after [slow_sinks]
+    set worst_handle [open $reports/clock_worst.txt a]
+    puts $worst_handle [format "after %.1f" $worst_slew]
+    close $worst_handle
     puts $handle "after the split: [dict size $after] clock nets with sinks over $slew_limit ps"
     dict for {name pins} $after {
         foreach line $pins {
@@ -130,6 +148,9 @@ if {$step eq "report"} {
 # Nets to split
 if {$step eq "split"} {
     set over [slow_sinks]
+    set worst_handle [open $reports/clock_worst.txt w]
+    puts $worst_handle [format "before %.1f" $worst_slew]
+    close $worst_handle
     set handle [open $reports/clock_split.txt w]
     puts $handle "before the split: [dict size $over] clock nets with sinks over $slew_limit ps at SS or FF"
     dict for {name pins} $over {
