@@ -1,14 +1,15 @@
-# Split of clock tree nets whose far sinks come near the slew limit, on the second ECO pass's
-# database
+# Split of clock nets whose sinks come near their slew limit, on the second ECO pass's database
 #
 # A tree net that reaches SRAM clock gates far along a band can leave its far sinks over the
-# 0.32 ns of clock slew that the kit's Liberty allows at FF, even from the largest buffer, since the
-# slew is the net's wire. A copy of such a net's driver, fed from the driver's own input, stands at
-# the centre of the sinks over the margin and drives them alone. The tree buffers on the net stay
-# where they are, so no register clock moves. Timing is then repaired as in the ECO passes and the
-# touched nets are rerouted, twice, since the gates' new clock wires move their arrival from the
-# placement estimate that the first repair sees. A database with no such net, or whose split would
-# leave a worse slew than before, passes through unchanged.
+# 0.32 ns of clock slew that the kit's Liberty allows at FF, since the slew is the net's wire. A
+# copy of such a net's driver, fed from the driver's own input, stands at the centre of the sinks
+# over the margin and drives them alone. A leaf whose registers see more than 70 ps at SS, about
+# 56 ps at TT against sign-off's 60 ps, is cut in two instead, and a copy of its gate or buffer
+# drives the half farther from it. No copy is made where the driver's input is itself slow, since
+# the new branch would slow every sink of that net. Timing is then repaired as in the ECO passes
+# and the touched nets are rerouted, twice, since the new clock wires move the arrival from the
+# placement estimate that the first repair sees. The splits are kept only if fewer sinks end over
+# their limit, and a database with no such net passes through unchanged.
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] route_session.tcl]
@@ -19,8 +20,11 @@ set stage_script [file normalize [info script]]
 set source_db [pnr_dir]/6_eco2_drc.odb
 set step [env_or ECO_STEP run]
 
-# Pins over 95% of the 320 ps limit count, the margin that the ECO's repair_design keeps
+# Pins over 95% of the 320 ps limit count, the margin that the ECO's repair_design keeps. A
+# register's clock pin counts over 70 ps at SS, about 56 ps at TT against sign-off's 60 ps.
 set slew_limit 304.0
+set register_limit 70.0
+set input_limit 200.0
 
 # Extraction, in a session of its own (see flow/eco.tcl)
 if {$step eq "extract"} {
@@ -66,16 +70,17 @@ if {$step eq "run"} {
         extract_to [pnr_dir]/6_clock.odb $::env(ECO_SPEF)
         run_step report
 
-        # A split is kept only if it lowers the worst clock sink slew. The copy hangs on its driver's
-        # input net, and where that net is long the new branch can slow every sink on it.
+        # The splits are kept only if fewer clock sinks are over their limit than before, and no
+        # more of them are gates, macros or tree buffers
         set handle [open $reports/clock_worst.txt r]
-        lassign [read $handle] - worst_before - worst_after
+        lassign [read $handle] - registers_before others_before - registers_after others_after
         close $handle
-        if {$worst_after >= $worst_before} {
+        if {$registers_after + $others_after >= $registers_before + $others_before
+                || $others_after > $others_before} {
             file copy -force $source_db [pnr_dir]/6_clock.odb
             set handle [open $reports/clock_split.txt a]
-            puts $handle [format "split not kept: worst clock sink slew %.1f ps after it, %.1f ps before" \
-                $worst_after $worst_before]
+            puts $handle [format "splits not kept: %d register and %d other clock sinks over their limit after them, %d and %d before" \
+                $registers_after $others_after $registers_before $others_before]
             close $handle
         }
     } else {
@@ -99,9 +104,13 @@ unset_case_analysis [get_ports scan_en]
 set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
 
-# Sinks of clock nets over the margin, by net, and the worst sink slew of all clock nets
+# Sinks of clock nets over their limit, by net, and how many there are
 set over_pins [dict create]
-set worst_slew 0.0
+set over_registers 0
+set over_others 0
+proc register_master {master} {
+    return [regexp {^(DFF|SDF|ASYNC_DFF|DHL|DLL)} [$master getName]]
+}
 proc slow_sinks {} {
     set found [dict create]
     foreach net [$::block getNets] {
@@ -117,10 +126,11 @@ proc slow_sinks {} {
                 error "eco_clock: no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
             }
             set slew [get_property $pin slew_max]
-            set ::worst_slew [expr {max($::worst_slew, $slew)}]
-            if {$slew > $::slew_limit} {
+            set limit [expr {[register_master [[$iterm getInst] getMaster]] ? $::register_limit : $::slew_limit}]
+            if {$slew > $limit} {
                 dict lappend found [$net getName] [format "%-64s %6.1f ps" [get_full_name $pin] $slew]
                 dict set ::over_pins [$iterm getInst] [[$iterm getMTerm] getName] 1
+                incr ::[expr {$limit == $::register_limit ? "over_registers" : "over_others"}]
             }
         }
     }
@@ -131,7 +141,7 @@ if {$step eq "report"} {
     set handle [open $reports/clock_split.txt a]
     set after [slow_sinks]
     set worst_handle [open $reports/clock_worst.txt a]
-    puts $worst_handle [format "after %.1f" $worst_slew]
+    puts $worst_handle "after $over_registers $over_others"
     close $worst_handle
     puts $handle "after the split: [dict size $after] clock nets with sinks over $slew_limit ps"
     dict for {name pins} $after {
@@ -149,7 +159,7 @@ if {$step eq "report"} {
 if {$step eq "split"} {
     set over [slow_sinks]
     set worst_handle [open $reports/clock_worst.txt w]
-    puts $worst_handle [format "before %.1f" $worst_slew]
+    puts $worst_handle "before $over_registers $over_others"
     close $worst_handle
     set handle [open $reports/clock_split.txt w]
     puts $handle "before the split: [dict size $over] clock nets with sinks over $slew_limit ps at SS or FF"
@@ -188,36 +198,83 @@ dict for {name pins} $over {
             set driver_term $iterm
         }
     }
-    if {$driver_term eq "" || ![string match BUF* [[[$driver_term getInst] getMaster] getName]]} {
-        puts $handle "$name: driver is not a buffer, not split"
+    set driver [expr {$driver_term eq "" ? "NULL" : [$driver_term getInst]}]
+    set master [expr {$driver eq "NULL" ? "" : [[$driver getMaster] getName]}]
+    if {![string match BUF* $master] && ![string match ICG* $master]} {
+        puts $handle "$name: driver is not a buffer or a clock gate, not split"
         continue
     }
-    set driver [$driver_term getInst]
-    set moved {}
-    set cx 0.0
-    set cy 0.0
+    set inputs [expr {[string match ICG* $master] ? {CLK ENA SE} : {A}}]
+    set clock_input [$driver findITerm [lindex $inputs 0]]
+
+    # A copy fed from a slow net would load that net and slow every sink on it
+    set input_slew [get_property [get_pins "[$driver getName]/[lindex $inputs 0]"] slew_max]
+    if {$input_slew > $input_limit} {
+        puts $handle [format "%s: driver input at %.1f ps, over %.1f ps, not split" $name $input_slew $input_limit]
+        continue
+    }
+
+    # A leaf of registers is cut in two across the longer side of its box, and the copy takes the
+    # half farther from the driver. Other nets give the copy their sinks over the limit.
+    set sinks {}
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [dict exists $over_pins [$iterm getInst] [[$iterm getMTerm] getName]]} {
+        if {[$iterm isInputSignal]} {
             lassign [$iterm getAvgXY] found x y
-            lappend moved $iterm
-            set cx [expr {$cx + $x}]
-            set cy [expr {$cy + $y}]
+            lappend sinks [list $iterm [expr {round($x)}] [expr {round($y)}]]
         }
     }
-    set centre [list [expr {round($cx / [llength $moved])}] [expr {round($cy / [llength $moved])}]]
+    set leaf [expr {[llength [lmap item $sinks {
+        expr {[register_master [[[lindex $item 0] getInst] getMaster]] ? 1 : [continue]}}]] == [llength $sinks]}]
+    if {$leaf} {
+        set xs [lmap item $sinks {lindex $item 1}]
+        set ys [lmap item $sinks {lindex $item 2}]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+            >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+        set sorted [lsort -integer -index $axis $sinks]
+        set cut [expr {[llength $sorted] / 2}]
+        set halves [list [lrange $sorted 0 [expr {$cut - 1}]] [lrange $sorted $cut end]]
+    } else {
+        set halves [list {} [lmap item $sinks {
+            expr {[dict exists $over_pins [[lindex $item 0] getInst] [[[lindex $item 0] getMTerm] getName]]
+                ? $item : [continue]}}]]
+    }
+    set centres {}
+    foreach half $halves {
+        set cx 0.0
+        set cy 0.0
+        foreach item $half {
+            set cx [expr {$cx + [lindex $item 1] / double([llength $half])}]
+            set cy [expr {$cy + [lindex $item 2] / double([llength $half])}]
+        }
+        lappend centres [list [expr {round($cx)}] [expr {round($cy)}]]
+    }
+    set far 1
+    if {$leaf} {
+        lassign [$driver getLocation] dx dy
+        if {abs([lindex $centres 0 0] - $dx) + abs([lindex $centres 0 1] - $dy)
+                > abs([lindex $centres 1 0] - $dx) + abs([lindex $centres 1 1] - $dy)} {
+            set far 0
+        }
+    }
     set copy [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_split"]
     set copy_net [odb::dbNet_create $block "${name}_split"]
     $copy_net setSigType CLOCK
-    [$copy findITerm A] connect [[$driver findITerm A] getNet]
-    [$copy findITerm Y] connect $copy_net
-    foreach iterm $moved {
+    foreach pin_name $inputs {
+        [$copy findITerm $pin_name] connect [[$driver findITerm $pin_name] getNet]
+    }
+    [$copy findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]] connect $copy_net
+    foreach item [lindex $halves $far] {
+        set iterm [lindex $item 0]
         $iterm disconnect
         $iterm connect $copy_net
     }
-    $copy setLocation {*}$centre
+    $copy setLocation {*}[lindex $centres $far]
     $copy setPlacementStatus PLACED
-    lappend split_nets $net $copy_net [[$driver findITerm A] getNet]
-    puts $handle "$name: [llength $moved] sinks to [$copy getName]"
+    if {$leaf} {
+        $driver setLocation {*}[lindex $centres [expr {1 - $far}]]
+    }
+    lappend split_nets $net $copy_net [$clock_input getNet]
+    puts $handle "$name: [llength [lindex $halves $far]] sinks to [$copy getName]"
 }
 close $handle
 
