@@ -24,7 +24,7 @@ set step [env_or ECO_STEP run]
 # register's clock pin counts over 70 ps at SS, about 56 ps at TT against sign-off's 60 ps.
 set slew_limit 304.0
 set register_limit 70.0
-set input_limit 200.0
+set input_limit 150.0
 
 # Extraction, in a session of its own (see flow/eco.tcl)
 if {$step eq "extract"} {
