@@ -23,33 +23,33 @@ set_timing_derate -late 1.0500
 # Mode
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
-# Inputs on core_clk, 450 ps budget, reference register at 212.3 ps late and 176.9 ps early
-set_input_delay -clock core_clk -max 662.2950 [get_ports {s_axis_tdata[*] s_axis_tdest[*] s_axis_tuser[*] s_axis_tvalid}]
-set_input_delay -clock core_clk -min 176.9230 [get_ports {s_axis_tdata[*] s_axis_tdest[*] s_axis_tuser[*] s_axis_tvalid}]
+# Inputs on core_clk, 450 ps budget, reference register at 211.0 ps late and 177.8 ps early
+set_input_delay -clock core_clk -max 661.0405 [get_ports {s_axis_tdata[*] s_axis_tdest[*] s_axis_tuser[*] s_axis_tvalid}]
+set_input_delay -clock core_clk -min 177.8318 [get_ports {s_axis_tdata[*] s_axis_tdest[*] s_axis_tuser[*] s_axis_tvalid}]
 
-# Inputs on core_clk, 555 ps budget, reference register at 212.3 ps late and 176.9 ps early
-set_input_delay -clock core_clk -max 767.2950 [get_ports {scan_in[*]}]
-set_input_delay -clock core_clk -min 176.9230 [get_ports {scan_in[*]}]
+# Inputs on core_clk, 555 ps budget, reference register at 211.0 ps late and 177.8 ps early
+set_input_delay -clock core_clk -max 766.0405 [get_ports {scan_in[*]}]
+set_input_delay -clock core_clk -min 177.8318 [get_ports {scan_in[*]}]
 
-# Inputs on core_clk, 560 ps budget, reference register at 212.3 ps late and 176.9 ps early
-set_input_delay -clock core_clk -max 772.2950 [get_ports {m_axis_tready}]
-set_input_delay -clock core_clk -min 176.9230 [get_ports {m_axis_tready}]
+# Inputs on core_clk, 560 ps budget, reference register at 211.0 ps late and 177.8 ps early
+set_input_delay -clock core_clk -max 771.0405 [get_ports {m_axis_tready}]
+set_input_delay -clock core_clk -min 177.8318 [get_ports {m_axis_tready}]
 
 # Inputs on ring_clk, 3600 ps budget, reference register at 84.0 ps late and 71.1 ps early
 set_input_delay -clock ring_clk -max 3684.0125 [get_ports {ring_in_data[*] ring_in_start ring_in_valid}]
 set_input_delay -clock ring_clk -min 71.0517 [get_ports {ring_in_data[*] ring_in_start ring_in_valid}]
 
-# Outputs on core_clk, 450 ps budget, reference register at 212.3 ps late and 176.9 ps early
-set_output_delay -clock core_clk -max 237.7050 [get_ports {s_axis_credit_lane[*] s_axis_credit_valid s_axis_credit_window[*] s_axis_tready}]
-set_output_delay -clock core_clk -min -176.9230 [get_ports {s_axis_credit_lane[*] s_axis_credit_valid s_axis_credit_window[*] s_axis_tready}]
+# Outputs on core_clk, 450 ps budget, reference register at 211.0 ps late and 177.8 ps early
+set_output_delay -clock core_clk -max 238.9595 [get_ports {s_axis_credit_lane[*] s_axis_credit_valid s_axis_credit_window[*] s_axis_tready}]
+set_output_delay -clock core_clk -min -177.8318 [get_ports {s_axis_credit_lane[*] s_axis_credit_valid s_axis_credit_window[*] s_axis_tready}]
 
-# Outputs on core_clk, 555 ps budget, reference register at 212.3 ps late and 176.9 ps early
-set_output_delay -clock core_clk -max 342.7050 [get_ports {scan_out[*]}]
-set_output_delay -clock core_clk -min -176.9230 [get_ports {scan_out[*]}]
+# Outputs on core_clk, 555 ps budget, reference register at 211.0 ps late and 177.8 ps early
+set_output_delay -clock core_clk -max 343.9595 [get_ports {scan_out[*]}]
+set_output_delay -clock core_clk -min -177.8318 [get_ports {scan_out[*]}]
 
-# Outputs on core_clk, 560 ps budget, reference register at 212.3 ps late and 176.9 ps early
-set_output_delay -clock core_clk -max 347.7050 [get_ports {m_axis_tdata[*] m_axis_tid[*] m_axis_tkeep[*] m_axis_tlast m_axis_tuser[*] m_axis_tvalid}]
-set_output_delay -clock core_clk -min -176.9230 [get_ports {m_axis_tdata[*] m_axis_tid[*] m_axis_tkeep[*] m_axis_tlast m_axis_tuser[*] m_axis_tvalid}]
+# Outputs on core_clk, 560 ps budget, reference register at 211.0 ps late and 177.8 ps early
+set_output_delay -clock core_clk -max 348.9595 [get_ports {m_axis_tdata[*] m_axis_tid[*] m_axis_tkeep[*] m_axis_tlast m_axis_tuser[*] m_axis_tvalid}]
+set_output_delay -clock core_clk -min -177.8318 [get_ports {m_axis_tdata[*] m_axis_tid[*] m_axis_tkeep[*] m_axis_tlast m_axis_tuser[*] m_axis_tvalid}]
 
 # Outputs on ring_clk, 3600 ps budget, reference register at 84.0 ps late and 71.1 ps early
 set_output_delay -clock ring_clk -max 3515.9875 [get_ports {ring_out_data[*] ring_out_start ring_out_valid}]

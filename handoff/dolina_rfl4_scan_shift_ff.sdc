@@ -23,33 +23,33 @@ set_timing_derate -late 1.0500
 # Mode
 set_case_analysis 1 [get_ports {core_rst_n ref_rst_n ring_rst_n scan_en test_mode}]
 
-# Inputs on core_clk, 450 ps budget, reference register at 214.6 ps late and 182.6 ps early
-set_input_delay -clock core_clk -max 664.6163 [get_ports {s_axis_tdata[*] s_axis_tdest[*] s_axis_tuser[*] s_axis_tvalid}]
-set_input_delay -clock core_clk -min 182.5720 [get_ports {s_axis_tdata[*] s_axis_tdest[*] s_axis_tuser[*] s_axis_tvalid}]
+# Inputs on core_clk, 450 ps budget, reference register at 214.9 ps late and 182.8 ps early
+set_input_delay -clock core_clk -max 664.8863 [get_ports {s_axis_tdata[*] s_axis_tdest[*] s_axis_tuser[*] s_axis_tvalid}]
+set_input_delay -clock core_clk -min 182.8159 [get_ports {s_axis_tdata[*] s_axis_tdest[*] s_axis_tuser[*] s_axis_tvalid}]
 
-# Inputs on core_clk, 560 ps budget, reference register at 214.6 ps late and 182.6 ps early
-set_input_delay -clock core_clk -max 774.6163 [get_ports {m_axis_tready}]
-set_input_delay -clock core_clk -min 182.5720 [get_ports {m_axis_tready}]
+# Inputs on core_clk, 560 ps budget, reference register at 214.9 ps late and 182.8 ps early
+set_input_delay -clock core_clk -max 774.8863 [get_ports {m_axis_tready}]
+set_input_delay -clock core_clk -min 182.8159 [get_ports {m_axis_tready}]
 
-# Inputs on core_clk, 5000 ps budget, reference register at 214.6 ps late and 182.6 ps early
-set_input_delay -clock core_clk -max 5214.6163 [get_ports {scan_in[*]}]
-set_input_delay -clock core_clk -min 182.5720 [get_ports {scan_in[*]}]
+# Inputs on core_clk, 5000 ps budget, reference register at 214.9 ps late and 182.8 ps early
+set_input_delay -clock core_clk -max 5214.8863 [get_ports {scan_in[*]}]
+set_input_delay -clock core_clk -min 182.8159 [get_ports {scan_in[*]}]
 
 # Inputs on ring_clk, 3600 ps budget, reference register at 88.1 ps late and 75.6 ps early
 set_input_delay -clock ring_clk -max 3688.1315 [get_ports {ring_in_data[*] ring_in_start ring_in_valid}]
 set_input_delay -clock ring_clk -min 75.5776 [get_ports {ring_in_data[*] ring_in_start ring_in_valid}]
 
-# Outputs on core_clk, 450 ps budget, reference register at 214.6 ps late and 182.6 ps early
-set_output_delay -clock core_clk -max 235.3837 [get_ports {s_axis_credit_lane[*] s_axis_credit_valid s_axis_credit_window[*] s_axis_tready}]
-set_output_delay -clock core_clk -min -182.5720 [get_ports {s_axis_credit_lane[*] s_axis_credit_valid s_axis_credit_window[*] s_axis_tready}]
+# Outputs on core_clk, 450 ps budget, reference register at 214.9 ps late and 182.8 ps early
+set_output_delay -clock core_clk -max 235.1137 [get_ports {s_axis_credit_lane[*] s_axis_credit_valid s_axis_credit_window[*] s_axis_tready}]
+set_output_delay -clock core_clk -min -182.8159 [get_ports {s_axis_credit_lane[*] s_axis_credit_valid s_axis_credit_window[*] s_axis_tready}]
 
-# Outputs on core_clk, 560 ps budget, reference register at 214.6 ps late and 182.6 ps early
-set_output_delay -clock core_clk -max 345.3837 [get_ports {m_axis_tdata[*] m_axis_tid[*] m_axis_tkeep[*] m_axis_tlast m_axis_tuser[*] m_axis_tvalid}]
-set_output_delay -clock core_clk -min -182.5720 [get_ports {m_axis_tdata[*] m_axis_tid[*] m_axis_tkeep[*] m_axis_tlast m_axis_tuser[*] m_axis_tvalid}]
+# Outputs on core_clk, 560 ps budget, reference register at 214.9 ps late and 182.8 ps early
+set_output_delay -clock core_clk -max 345.1137 [get_ports {m_axis_tdata[*] m_axis_tid[*] m_axis_tkeep[*] m_axis_tlast m_axis_tuser[*] m_axis_tvalid}]
+set_output_delay -clock core_clk -min -182.8159 [get_ports {m_axis_tdata[*] m_axis_tid[*] m_axis_tkeep[*] m_axis_tlast m_axis_tuser[*] m_axis_tvalid}]
 
-# Outputs on core_clk, 5000 ps budget, reference register at 214.6 ps late and 182.6 ps early
-set_output_delay -clock core_clk -max 4785.3837 [get_ports {scan_out[*]}]
-set_output_delay -clock core_clk -min -182.5720 [get_ports {scan_out[*]}]
+# Outputs on core_clk, 5000 ps budget, reference register at 214.9 ps late and 182.8 ps early
+set_output_delay -clock core_clk -max 4785.1137 [get_ports {scan_out[*]}]
+set_output_delay -clock core_clk -min -182.8159 [get_ports {scan_out[*]}]
 
 # Outputs on ring_clk, 3600 ps budget, reference register at 88.1 ps late and 75.6 ps early
 set_output_delay -clock ring_clk -max 3511.8685 [get_ports {ring_out_data[*] ring_out_start ring_out_valid}]
