@@ -127,7 +127,8 @@ eco-clock: eco2-drc
 
 finish: eco-clock
 	$(call stage,finish,$(PNR)/6_final.odb,flow/finish.tcl,\
-		$(SETUP) flow/finish.tcl $(SDCS) $(PNR)/6_clock.odb)
+		$(SETUP) flow/finish.tcl flow/route_session.tcl flow/detail_route.tcl $(SDCS) $(PNR)/6_clock.odb \
+		$(wildcard eco/$(DESIGN)_reroute.txt))
 
 check-floorplan:
 	$(OPENROAD) tests/check_floorplan.tcl

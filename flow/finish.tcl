@@ -1,12 +1,24 @@
 # Final database, DEF, parasitics and GDS
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] route_session.tcl]
 
 set sdc_func [file normalize [env_or SDC_FUNC $project_root/constraints/func.sdc]]
 set pnr [pnr_dir]
 
+# Nets rerouted by name
+# Sign-off's deck judges via corners that the router does not see. The nets at such a marker are
+# listed in eco/DESIGN_reroute.txt, one "net:NAME" with the marker each, and lose their wires and
+# are routed again in a session of their own before the final database is written.
+set source_db $pnr/6_clock.odb
+set reroute_list $project_root/eco/${design}_reroute.txt
+if {[file exists $reroute_list]} {
+    route_in_session $source_db $pnr/6_reroute.odb [report_dir]/reroute_drc.rpt [report_dir]/reroute $reroute_list
+    set source_db $pnr/6_reroute.odb
+}
+
 read_kit
-read_db $pnr/6_clock.odb
+read_db $source_db
 set ::clock_tree_built 1
 read_sdc $sdc_func
 set_propagated_clock [all_clocks]

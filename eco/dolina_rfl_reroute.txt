@@ -1,0 +1,3 @@
+# V1.S.2 (V1 corner to corner under 23 nm) at (161.67, 121.33) um in sign-off's drc of the release
+# 1.5 block at 8895b23: the V1 of this net at (161.685, 121.311) um and a V1 beside it
+net:clknet_leaf_10_core_clk
