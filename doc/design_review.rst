@@ -111,7 +111,7 @@ its cases. Rows 41 to 43 hold three faults found in the RTL and the sign-off scr
      - 9-bit address, 2-bit type and 4-bit hop count. VSS stacks from the M8 straps beside the
        sensor.
      - ``ring``, power grid run
-     - ``ring`` pass; ``ir`` passes on VDD, VSS and VDDS (release 1.4 build: 9.2 mV, 1.31% on VSS)
+     - ``ring`` pass; ``ir`` passes on VDD, VSS and VDDS (release 1.5 build: 8.0 mV, 1.15% on VSS)
    * - 12
      - The next group's beats could arrive while the walker still read the current group's windows
        and overwrite them.
@@ -160,7 +160,7 @@ its cases. Rows 41 to 43 hold three faults found in the RTL and the sign-off scr
        window pairs fit the north band in 217.6 um. Row 22 then moved it to 596 rows by 4,204 sites
        (a 38,226 um2 die).
      - ``die_area_um2`` goal, floorplan check's starting utilization (50% +- 0.2)
-     - pass: ``die_area_um2`` 38,226 um2, utilization 50.02% (release 1.4 build)
+     - pass: ``die_area_um2`` 38,226 um2, utilization 49.98% (release 1.5 build)
    * - 18
      - The grid budget used the requirements' macro powers alone. Sign-off adds the kit Liberty's
        1.345 pJ on each edge of each SRAM clock, and a leaf window's two ports are busy on about 94%
@@ -170,7 +170,7 @@ its cases. Rows 41 to 43 hold three faults found in the RTL and the sign-off scr
      - The budget by layer uses sign-off's macro powers at the workload's activity. M7 uses both
        block tracks of every three, and signals over the macros use M5 and M6.
      - ``ir`` check on the routed block, with the drop by layer in the run record
-     - pass: ``ir`` 1.12% on VDD, 1.31% on VSS in the release 1.4 build; drop by layer in the record
+     - pass: ``ir`` 1.24% on VDD, 1.15% on VSS in the release 1.5 build; drop by layer in the record
        "Outline, power grid and SRAM clock gates"
    * - 19
      - The grid budget took about 8 mA a bump, but the north band has one VDD row, so the VDD bump at
@@ -333,7 +333,7 @@ its cases. Rows 41 to 43 hold three faults found in the RTL and the sign-off scr
      - The rule is stated: the bump stands at the sensor's mid-height over its ``VDDS`` strap. The
        own floorplan check holds the distance.
      - own floorplan check on the placed and final derivative
-     - pass: 25.1 um after placement in release 1.3, 26.1 um on the final database of release 1.4
+     - pass: 25.1 um after placement in release 1.3, 26.2 um on the final database of release 1.5
    * - 37
      - The buses around the sensor were planned on M5 to M7, but M7 holds only the grid and the top
        level's tracks.
@@ -396,5 +396,28 @@ its cases. Rows 41 to 43 hold three faults found in the RTL and the sign-off scr
      - ``make signoff`` runs the floorplan check on the final database and the reserved-track check
        on the final DEF.
      - own checks in ``make signoff`` of both configurations
-     - pass on both release 1.4 builds: SLVT 0.4% and 0.5%, halo clear, sensor 4.3 and 26.1 um from
-       the lane logic, no M7 shape on a reserved track in either final DEF
+     - pass on both release 1.5 builds: SLVT 0.4% and 0.4%, halo clear, sensor 5.5 and 26.2 um
+       from the lane logic, no M7 shape on a reserved track in either final DEF
+   * - 44
+     - A beat judged in the cycle in which its group is abandoned, and credited straight from the
+       input register, entered the occupancy at the same edge at which the pending credits were set
+       from it, so its credit waited for the next header: in a group whose level 0 arrives while both
+       leaf regions are full and leaf beats come every fifth cycle, the lane returned code 3 after
+       code 3 with a code 4 credit due, about 870 cycles late.
+     - Medium
+     - The refill of the pending credits adds the beat credited from the input register in that
+       cycle, and a beat from the skid buffer, already in the occupancy, is not added again
+       (specification, Pipeline).
+     - ``errors`` (groups abandoned while leaf beats come, every lane, both lane counts)
+     - pass on both builds; the step fails on the ingest of 60f5557 on both builds
+   * - 45
+     - The core clock's root buffer stood at the tree's centre, about 120 um from its port on the
+       south edge, so the port's driver took 48.4 ps into 23.5 fF and handed the root buffer a
+       117 ps slew; the root net, now long, reads 166 ps at the level-1 buffers.
+     - Low
+     - Each root buffer stands beside its port. ``eco-clock`` makes no copy fed from a net whose
+       input reads over 150 ps, and cuts leaves whose registers see over 70 ps at SS.
+     - the tree stage's clock report and the clock report of each final database; ``clocks`` and
+       ``electrical`` at sign-off
+     - pass on both release 1.5 builds: core_clk median 234.9 ps (block) and 269.4 ps (derivative)
+       at SS, clock slew at TT 56.6 and 57.5 ps

@@ -121,12 +121,12 @@ and package path.
      - Left to the chip
      - Source
    * - ``VDD``
-     - 7.8 mV (1.12%)
-     - 6.2 mV
-     - The ``ir`` check of the release 1.4 build
+     - 8.7 mV (1.24%)
+     - 5.3 mV
+     - The ``ir`` check of the release 1.5 build
    * - ``VSS``
-     - 9.2 mV (1.31%)
-     - 4.8 mV
+     - 8.0 mV (1.15%)
+     - 6.0 mV
      - as for ``VDD``
    * - ``VDDS``
      - 3.3 mV (0.47%)
@@ -143,8 +143,8 @@ Clocks
 ``core_clk``, ``ring_clk`` and ``ref_clk`` are asynchronous to each other, and the block makes its
 own crossings. The reference clock must be routed to the block for the sensor. Each port drives the
 block's own tree. The insertion delays below are those of the clock report (``tests/clock_report.tcl``)
-on the final database of release 1.4, whose clock leaves run along the scan chains, with the port
-driven by a 4x buffer as in the block's SDC.
+on the final database of release 1.5 with its SPEF, whose clock leaves run along the scan chains,
+with the port driven by a 4x buffer as in the block's SDC.
 
 .. list-table::
    :header-rows: 1
@@ -156,20 +156,22 @@ driven by a 4x buffer as in the block's SDC.
      - FF min, mean, max
    * - ``core_clk``
      - 1.111 ns
-     - 204.8, 256.6, 293.5 ps
-     - 131.0, 171.5, 198.0 ps
+     - 196.3, 233.7, 270.1 ps
+     - 133.6, 163.4, 194.8 ps
    * - ``ring_clk``
      - 8 ns
-     - 123.9, 143.5, 158.1 ps
-     - 77.8, 89.2, 98.5 ps
+     - 108.3, 129.1, 146.5 ps
+     - 72.3, 84.4, 95.2 ps
    * - ``ref_clk``
      - 10 ns
-     - 108.6, 124.3, 139.1 ps
-     - 65.3, 74.8, 84.2 ps
+     - 101.0, 118.3, 136.5 ps
+     - 66.5, 76.5, 87.5 ps
 
-These figures include the 4x buffer on the port. The timing models and the integration SDCs
-leave the clock ports undriven, under which the ``core_clk`` mean is about 31 ps earlier at SS and
-13 ps earlier at FF (measured on the build of b69c902, whose root is the same). The chip's tree must clock the neighbours' registers at the block's mean
+These figures include the 4x buffer on the port. Each tree's root buffer stands beside its port,
+so the port drives only a short wire. The timing models and the integration SDCs leave the clock
+ports undriven, under which the ``core_clk`` mean is 6.2 ps earlier at SS and 2.8 ps earlier at FF
+(233.7 and 227.5 ps at SS, 163.4 and 160.6 ps at FF, on the final database of release 1.5 with its
+SPEF). The chip's tree must clock the neighbours' registers at the block's mean
 register arrival, since every port budget counts from it. The timing models also give each clock pin's minimum and maximum
 insertion delay as clock tree paths.
 
@@ -312,20 +314,20 @@ reads less slack than the models. The table gives the model's slack less that fl
      - Output setup
      - Output hold
    * - SS
-     - +2.6 to +2.9 ps
-     - +2.6 to +3.1 ps
-     - 0.0 to +0.3 ps
-     - -0.3 to 0.0 ps
+     - +1.8 ps
+     - +1.8 ps
+     - 0.0 ps
+     - 0.0 ps
    * - FF
-     - +1.0 to +1.2 ps
-     - +1.0 to +1.2 ps
-     - -0.1 to 0.0 ps
-     - 0.0 to +0.1 ps
+     - +0.9 ps
+     - +0.9 ps
+     - 0.0 ps
+     - 0.0 ps
 
-A chip that drives a clock port as weakly as that should keep 3.1 ps of margin at the inputs at SS
-and 1.2 ps at FF. These figures are from the own hand-off check (``tests/check_handoff.sh``, which
-passed) on the views of release 1.4, which ``handoff/`` holds. The derivative's views read +2.0 to
-+2.7 ps at the inputs at SS.
+A chip that drives a clock port as weakly as that should keep 1.8 ps of margin at the inputs at SS
+and 0.9 ps at FF. These figures are from the own hand-off check (``tests/check_handoff.sh``, which
+passed) on the views of release 1.5, which ``handoff/`` holds. The derivative's views read +1.8 to
++1.9 ps at the inputs at SS and +0.9 ps at FF.
 
 Sensor views
 ============
@@ -426,9 +428,9 @@ grid as above. Its bumps, counted from its origin, are those of its IR analysis.
      - 81.73
      - 1
 
-With those bumps the block drops 9.4 mV (1.35%) on VDD, 7.9 mV (1.13%) on VSS and 3.3 mV (0.47%)
-on ``VDDS`` in the ``ir`` check of its release 1.4 build, which leaves 4.6, 6.1 and 10.7 mV of the
-14 mV budget to the chip's bump and package path, and it draws 76.76 mW at TT on the workload. The
+With those bumps the block drops 7.4 mV (1.06%) on VDD, 7.9 mV (1.13%) on VSS and 3.3 mV (0.47%)
+on ``VDDS`` in the ``ir`` check of its release 1.5 build, which leaves 6.6, 6.1 and 10.7 mV of the
+14 mV budget to the chip's bump and package path, and it draws 76.96 mW at TT on the workload. The
 clock report of its final database gives these insertion delays, with the port driven by a 4x
 buffer as in the block's SDC.
 
@@ -442,13 +444,13 @@ buffer as in the block's SDC.
      - FF min, mean, max
    * - ``core_clk``
      - 1.111 ns
-     - 188.9, 254.9, 297.0 ps
-     - 119.8, 163.3, 199.0 ps
+     - 235.0, 270.1, 309.9 ps
+     - 157.7, 188.1, 221.7 ps
    * - ``ring_clk``
      - 8 ns
-     - 104.1, 125.1, 145.0 ps
-     - 64.0, 75.8, 86.9 ps
+     - 102.7, 120.2, 140.8 ps
+     - 66.1, 77.1, 89.8 ps
    * - ``ref_clk``
      - 10 ns
-     - 118.0, 124.6, 130.6 ps
-     - 72.2, 76.8, 80.3 ps
+     - 96.0, 112.3, 124.7 ps
+     - 62.2, 72.3, 79.8 ps

@@ -491,8 +491,12 @@ covers what the offset leaves.
 A gate's clock wire can be long, since the gate stands at its macro and its tree net serves a whole
 band. After the ECO passes, the ``eco-clock`` stage gives any clock net whose sinks read over 304 ps
 of slew at SS or FF (95% of the kit's 320 ps limit) a copy of its driver, placed at those sinks'
-centre and fed from the driver's input, repairs timing twice and reroutes. In the block this takes
-lane 0's five window gates off the level-2 net that serves the west end of the north band.
+centre and fed from the driver's input, repairs timing twice and reroutes. It also cuts in two any
+leaf whose registers see more than 70 ps of clock slew at SS, about 56 ps at TT, and a copy of the
+leaf's gate drives the far half. It makes no copy fed from a net that already reads over 150 ps,
+since the new branch would slow every sink of that net, and keeps its changes only if fewer clock
+sinks end over their limit. In the block of release 1.5 the root net reads 166 ps at the level-1
+buffers, so lane 0's five window gates stay on their net at 305 to 315 ps, under the 320 ps limit.
 
 Floorplan
 =========
@@ -801,8 +805,7 @@ of macros: 12 offset windows (8.93 x 42 um), 4 leaf windows (8.36 x 33.6 um), 4 
 47,700 um2 at 50% starting utilization. With the block's 2.16 um margins and a die of 1:1.4, whole
 rows and sites give 682 rows by 4,806 sites, a core of 259.524 x 184.14 um (47,789 um2) and a die of
 263.844 x 188.46 um (49,724 um2, 1:1.400). The netlist's cells and macros take 49.51% of that core,
-and 49.92% with the taps, which the floorplan check holds to 50% within 0.2 points. The release 1.4
-netlist, with the ingest's judgement at transfer, has 82,733 cells and reads 49.87%. There is no die
+and 49.92% with the taps, which the floorplan check holds to 50% within 0.2 points. The release 1.5 netlist has 83,314 cells and reads 50.03%. There is no die
 area limit for the derivative, and the outline is held by the floorplan check alone.
 
 The bands follow the plan. Lanes 0 and 1 fill the north band exactly as in the block, and lanes 2
@@ -817,7 +820,7 @@ The north and south pins sit over the packer channel, as in the block.
 The sensor is placed by the block's method. The trial placement put the lane logic's centroid at
 (137.1, 94.7) um, and the nearest free bump site for ``VDDS`` moved the sensor 13.8 um, to (131.96,
 71.76) um. The centroid of the lane cells lies 26.1 um from the sensor's centre on the final
-database of release 1.4, within the 30 um that the requirements allow.
+database of release 1.5, within the 30 um that the requirements allow.
 
 The power grid is the block's, from the same script, on the larger die: 20 VDD and 20 VSS bumps land
 on the block, each on an M9 strap of its own net, and ``VDDS`` takes one free site over the sensor.

@@ -10,7 +10,8 @@ RTL freeze: the RTL is frozen at commit 1b8aa09 ("Serve the arbiter's lane from 
 register"), the RTL of the record "The committed flow end to end", whose sign-off run passes
 rtl, equiv, bench, coverage and mutants. Later RTL changes need a reason from a report, a review
 row or a failing test: the SRAM clock gates (power report), and the walker's end-of-data step and
-the ingest's judgement at transfer (failing steps of the errors run, review rows 41 and 42).
+the ingest's judgement at transfer (failing steps of the errors run, review rows 41 and 42), and the
+credit at the abandon edge (a failing step of the errors run, review row 44).
 
 .. list-table::
    :header-rows: 1
@@ -420,3 +421,57 @@ the ingest's judgement at transfer (failing steps of the errors run, review rows
      - 0 (drc passes)
      - 13,864.5, 10,875.2
      - End of group data and judgement at transfer
+   * - Release 1.5, ``dolina_rfl4`` global route (tree with its root at the port)
+     - global route
+     - -1.0
+     - 0
+     - +6.0
+     - 0
+     - --
+     - --
+     - Credit at the abandon edge and the clock root at its port
+   * - Release 1.5, ``dolina_rfl4``, first sign-off at 7c59129 (before the leaf cuts)
+     - sign-off (SIGNOFF FAIL on clocks: 25 clock pins over 60 ps at TT, 69.8 ps worst)
+     - --
+     - --
+     - --
+     - 0
+     - 0 (drc passes)
+     - --
+     - Credit at the abandon edge and the clock root at its port
+   * - Release 1.5, ``dolina_rfl4``, make signoff at 1d5dfe3
+     - sign-off (SIGNOFF PASS, 29 passed), every own check passes
+     - +4.3
+     - 0
+     - +6.0
+     - 0
+     - 0 (drc passes)
+     - 13,893.8
+     - Credit at the abandon edge and the clock root at its port
+   * - Release 1.5, ``dolina_rfl`` global route (tree with its root at the port)
+     - global route
+     - 0.0
+     - 0
+     - +6.0
+     - 0
+     - --
+     - --
+     - Credit at the abandon edge and the clock root at its port
+   * - Release 1.5, ``dolina_rfl``, sign-off at 8895b23 (before the reroute)
+     - sign-off (SIGNOFF FAIL on drc: one V1.S.2 marker at (161.67, 121.33) um)
+     - +6.0
+     - 0
+     - +5.6
+     - 0
+     - 1
+     - 10,839.9
+     - Credit at the abandon edge and the clock root at its port
+   * - Release 1.5, ``dolina_rfl``, make signoff at 2aa1c15
+     - sign-off (SIGNOFF PASS, 29 passed), every own check passes
+     - +5.5
+     - 0
+     - +5.6
+     - 0
+     - 0 (drc passes)
+     - 10,839.9
+     - Credit at the abandon edge and the clock root at its port

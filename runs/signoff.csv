@@ -1,29 +1,29 @@
 name,figure,value
 dolina_rfl,bench_out_beats_per_kcycle,804
-dolina_rfl,cell_area_um2,10875.2
+dolina_rfl,cell_area_um2,10839.9
 dolina_rfl,core_area_um2,36531.4
 dolina_rfl,die_area_um2,38226
-dolina_rfl,excepted_endpoints,3832
+dolina_rfl,excepted_endpoints,3776
 dolina_rfl,exceptions,25
-dolina_rfl,hold_slack_ns,0.01002
+dolina_rfl,hold_slack_ns,0.005559
 dolina_rfl,max_delays_ns,1.111
 dolina_rfl,period_ns,1.111
-dolina_rfl,power_mw,62.2234
-dolina_rfl,setup_slack_ns,0.000424
-dolina_rfl,synth_cells,63171
-dolina_rfl,timed_endpoints,65011
-dolina_rfl,wire_length_um,617867
+dolina_rfl,power_mw,62.2529
+dolina_rfl,setup_slack_ns,0.005523
+dolina_rfl,synth_cells,63409
+dolina_rfl,timed_endpoints,64967
+dolina_rfl,wire_length_um,615749
 dolina_rfl4,bench_out_beats_per_kcycle,938
-dolina_rfl4,cell_area_um2,13864.5
+dolina_rfl4,cell_area_um2,13893.8
 dolina_rfl4,core_area_um2,47788.7
 dolina_rfl4,die_area_um2,49724
-dolina_rfl4,excepted_endpoints,4208
+dolina_rfl4,excepted_endpoints,4228
 dolina_rfl4,exceptions,25
-dolina_rfl4,hold_slack_ns,0.009934
+dolina_rfl4,hold_slack_ns,0.005973
 dolina_rfl4,max_delays_ns,1.111
 dolina_rfl4,period_ns,1.111
-dolina_rfl4,power_mw,76.7647
-dolina_rfl4,setup_slack_ns,0.005548
-dolina_rfl4,synth_cells,82733
-dolina_rfl4,timed_endpoints,82713
-dolina_rfl4,wire_length_um,829328
+dolina_rfl4,power_mw,76.9555
+dolina_rfl4,setup_slack_ns,0.004284
+dolina_rfl4,synth_cells,83293
+dolina_rfl4,timed_endpoints,82743
+dolina_rfl4,wire_length_um,832080

@@ -9,58 +9,57 @@ sensor at 100 MHz. The chip places the block eight times.
 
 ![Routed dolina_rfl](runs/route.png)
 
-The picture is the routed block of release 1.4 (its final database, `flow/picture.tcl`): offset
+The picture is the routed block of release 1.5 (its final database, `flow/picture.tcl`): offset
 and leaf windows at the west end of the north and south bands, paired face to face, staging buffers
 at the east end, and the sensor with its own supply in the middle band.
 
-Release 1.4 holds the same two configurations as release 1.3, the three-lane block and the four-lane
-derivative `dolina_rfl4` (section "Four-lane derivative" below), laid out once more after three
-mends. A lane whose group lists reach past the group's data now ends the group as an offset error
-instead of hanging, every input beat is judged by the code 7s and credits that the fetch engine had
-seen at its transfer, and `make signoff` holds the final database and DEF to the floorplan and
-reserved-track checks. The build also gained a stage, `eco-clock`, which gave three SRAM clock gates
-of the block's lane 0 their own copy of a tree buffer after sign-off found their clock slew over
-the Liberty limit. The run record "End of group data and judgement at transfer" gives the build,
-and the release note is `doc/release.rst`.
+Release 1.5 holds two configurations from one RTL and one set of scripts: the three-lane block and
+the four-lane derivative `dolina_rfl4` (section "Four-lane derivative" below). The ingest now
+returns the credit of a beat judged in the very cycle in which its group is abandoned together with
+the group's other credits (interface, Offset error). The layout places each clock tree's root buffer
+beside its port, puts delay buffers ahead of the earliest clock leaves in the first ECO pass, and
+repairs hold to 6 ps over the uncertainty. The release note is `doc/release.rst`, and the run record
+"Credit at the abandon edge and the clock root at its port" gives the builds.
 
-Both configurations were built from an empty folder at eight threads, and `make signoff` gave
-SIGNOFF PASS for each (29 checks passed, five not applicable), with every own check passing. The
-block's first sign-off, before the `eco-clock` stage existed, failed electrical alone. The stage
-was then written and ran on the block twice (the first version left -6.9 ps of setup after its
-reroute), and every other stage ran once. On commit 454cc59, `signoff run --release` gave SIGNOFF
-PASS for each configuration (30 passed, four not applicable: frozen, antenna, levels, faults).
+Both configurations were built from an empty folder at eight threads. `make signoff` found every
+stage up to date and gave SIGNOFF PASS for the block at commit 2aa1c15 and for the
+derivative at commit 1d5dfe3 (29 checks passed, five not applicable), with every own check passing.
+The derivative's stages ran from the inputs of commit 435dab8. The commit after it, 3393a9f, adds a
+reroute list that only the block has, and changes the finish stage's script, so that stage and the
+views of the derivative would run again at later commits, from the same routed database.
 
 The RTL was frozen at commit 1b8aa09 ("Serve the arbiter's lane from the last-picked register").
-Three changes followed, each for a reason from a report or a failing test: a clock gate in front of
+Four changes followed, each for a reason from a report or a failing test: a clock gate in front of
 every SRAM clock (power report), the walker's end-of-data step and the ingest's judgement at
-transfer (tests of the errors run). The derivative adds only its top, `rtl/dolina_rfl4.sv`.
+transfer (tests of the errors run), and the credit at the abandon edge (a test of the errors run).
+The derivative adds only its top, `rtl/dolina_rfl4.sv`.
 
 ## Targets and results
 
-Figures of `dolina_rfl` come from `make signoff THREADS=8` on the build of release 1.4 ("three-lane
-build"), built from an empty folder at eight threads through the second ECO pass at 94077a3, with
-the `eco-clock` stage, finish and views at commit 20047d6 and sign-off at 426f592 (`runs/signoff_checks.txt`,
-`runs/signoff.csv`, `runs/flow_figures.txt`). Paths through the SRAMs rest on their typical-only views
-and are estimates. The block is one flat level, so flat timing across a hierarchy does not apply.
+Figures of `dolina_rfl` come from `make signoff THREADS=8` at commit 2aa1c15 on the
+release 1.5 build ("three-lane build"), whose stages all ran from an empty folder at eight threads
+with the inputs of commit 3393a9f (`runs/signoff_checks.txt`, `runs/signoff.csv`,
+`runs/flow_figures.txt`). Paths through the SRAMs rest on their typical-only views and are
+estimates. The block is one flat level, so flat timing across a hierarchy does not apply.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 33 ps uncertainty | 1.111 ns | setup slack +0.4 ps, both modes, every corner | three-lane build |
-| Hold at SS, TT and FF, both modes | met | +10.0 ps worst (FF), +23.2 ps at SS | three-lane build |
-| Clock-pin slew (60 ps at TT), port register skew (5% of the period) | met | 56.9 ps, 32.8 ps against 55.6 ps | three-lane build |
-| Slew, capacitance | Liberty's and the SDC's | electrical passes (three SRAM gate clock pins at 0.328 ns at FF before the `eco-clock` stage) | three-lane build, record "End of group data and judgement at transfer" |
+| Core clock at SS, 5% OCV, 33 ps uncertainty | 1.111 ns | setup slack +5.5 ps, both modes, every corner | three-lane build |
+| Hold at SS, TT and FF, both modes | met | +5.6 ps worst (FF), +17.4 ps at SS | three-lane build |
+| Clock-pin slew (60 ps at TT), port register skew (5% of the period) | met | 56.6 ps, 29.6 ps against 55.6 ps | three-lane build |
+| Slew, capacitance | Liberty's and the SDC's | electrical passes | three-lane build |
 | Comparison with the RTL, equivalence | every register | rtl and equiv pass | three-lane build |
 | DRC, LVS, routing | clean | drc, lvs and routing pass (LVS traces metal to the cells' pins; ASAP7 has no deck) | three-lane build |
-| Static IR drop | 2% on VDD, VSS and VDDS | 1.12% VDD, 1.31% VSS, 0.47% VDDS | three-lane build |
-| Power at TT, workload | reported | 62.22 mW (92.51 mW before the SRAM clock gates) | three-lane build |
+| Static IR drop | 2% on VDD, VSS and VDDS | 1.24% VDD, 1.15% VSS, 0.47% VDDS | three-lane build |
+| Power at TT, workload | reported | 62.25 mW | three-lane build |
 | Port budgets (450 ps in, 560 ps out, 3.6 ns ring) | in the SDC | sdc, constrained and exceptions pass | three-lane build |
 | Die area | at most 38,320 um2 | 38,226 um2 (231.336 x 165.24 um) | three-lane build |
-| Outline, starting utilization | 1:1.4, 50% | 1:1.400, 50.02% | own floorplan check |
-| Placed cells | about 49,000 | 63,171 cells after synthesis; 74,877 placed standard cells in the final database: 63,359 synthesized cells (ties split per load), 5,476 taps, 2,290 repair buffers, 474 clock gate copies, 131 tree buffers, 3,144 hold buffers, 3 lockup latches, with 16 macros and 130,514 fill and decap cells aside | three-lane build, `tests/cell_counts.tcl` |
+| Outline, starting utilization | 1:1.4, 50% | 1:1.400, 49.98% | own floorplan check |
+| Placed cells | about 49,000 | 63,425 cells after synthesis; 74,902 placed standard cells in the final database: 63,661 synthesized cells (ties split per load), 5,476 taps, 2,308 repair buffers, 450 clock gate copies, 135 tree buffers, 2,869 hold buffers, 3 lockup latches, with 16 macros and 130,609 fill and decap cells aside | three-lane build, `tests/cell_counts.tcl` |
 | Lane count | 4, or 3 if large | 3 (63,457 cells at the first synthesis, 82,287 with four) | First synthesis and the lane count |
 | SLVT share | at most 35% | 0.4% of the final database's cells | own floorplan check of the final database |
 | Scan | 8 chains within 5% | 8 chains of 1,877 or 1,878 flops, shift simulation of the final netlist passes | own checks |
-| Sensor | within 30 um of the lane logic, 3 um halo | 4.3 um in the final database, halo clear | own floorplan check of the final database |
+| Sensor | within 30 um of the lane logic, 3 um halo | 5.5 um in the final database, halo clear | own floorplan check of the final database |
 | Layers | M1 to M7, every third M7 track free, M8 and M9 power | signals on M2 to M7, no M7 shape on a reserved track in the final DEF | route stage, own checks |
 | Droop alarm stall | at most 6 core cycles | last window write at edge 2, ready low from edge 4, passes on the RTL and the final netlist | Droop alarm stall in simulation |
 | Gate simulation | every run on both netlists | 24 of 24 items | three-lane build |
@@ -68,6 +67,9 @@ and are estimates. The block is one flat level, so flat timing across a hierarch
 | Bench, coverage | all runs pass, 90% | 17 of 17 items, 100% of lines, 99.7% of branches | three-lane build |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | three-lane build |
 | Hand-off views | equal to the built ones, own check | rebuilt passes; own check passes, every port within 0.1 ps of flat timing at SS and FF | three-lane build, Hand-off models against flat timing |
+| core_clk skew at SS, all registers (aim) | 60 ps | 73.7 ps (release 1.2: 86.6 ps) | clock report of the final database |
+| core_clk median insertion at SS (aim) | 250 ps | 234.9 ps on the final database with its SPEF (release 1.2: 258.8 ps) | clock report of the final database |
+| Hold buffers (aim) | 1,500 | 2,869 (release 1.2: 2,742) | `tests/cell_counts.tcl` |
 
 ## Four-lane derivative
 
@@ -78,45 +80,37 @@ the same scripts build it with `make DESIGN=dolina_rfl4` into `build/dolina_rfl4
 configuration is `signoff/dolina_rfl4.toml`, with the specification's limits in
 `signoff/dolina_rfl4.limits.toml`, and its bench runs from `design_rfl4.json`, whose defines set
 the top and the lane count. The specification's Four-lane derivative section derives its outline,
-bands and grid, and the run record "Four-lane derivative" gives its build.
+bands and grid, and the run record "Four-lane derivative" gives its first build.
 
 ![Routed dolina_rfl4](runs/dolina_rfl4_route.png)
 
-Figures come from `make signoff DESIGN=dolina_rfl4 THREADS=8` on the build of release 1.4
-("derivative build"), in which every stage ran once from an empty folder at eight threads, the last
-three (`eco-clock`, finish, views) and sign-off at commit 13c5042
-(`runs/dolina_rfl4_signoff_checks.txt`, `runs/dolina_rfl4_flow_figures.txt`, `runs/signoff.csv`).
-The block's release 1.2 aims for skew, insertion delay and hold buffers do not bind it, and its
-figures stand beside the block's.
+Figures come from `make signoff DESIGN=dolina_rfl4 THREADS=8` at commit 1d5dfe3 on the
+release 1.5 build ("derivative build"), whose stages all ran from an empty folder at eight threads
+with the inputs of commit 435dab8 (`runs/dolina_rfl4_signoff_checks.txt`,
+`runs/dolina_rfl4_flow_figures.txt`, `runs/signoff.csv`). The block's aims for skew, insertion
+delay and hold buffers do not bind the derivative, and its figures stand beside the block's.
 
 | Target | Required | `dolina_rfl4` | `dolina_rfl` |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 33 ps uncertainty, both modes | met at 1.111 ns | +5.5 ps | +0.4 ps |
-| Hold at SS, TT and FF, 8 ps uncertainty | met | +9.9 ps (FF), +24.6 ps (SS) | +10.0 ps, +23.2 ps |
+| Setup at SS, 5% OCV, 33 ps uncertainty, both modes | met at 1.111 ns | +4.3 ps | +5.5 ps |
+| Hold at SS, TT and FF, 8 ps uncertainty | met | +6.0 ps (FF), +17.4 ps (SS) | +5.6 ps, +17.4 ps |
 | Port budgets, ring and reference clocks, scan shift at 100 MHz | as the block's | sdc, constrained, exceptions, slack pass | the same |
-| Clock slew at TT, port register skew | 60 ps, 55.6 ps | 56.5 ps, 28.5 ps | 56.9 ps, 32.8 ps |
-| Slew and capacitance | Liberty's and the SDC's | electrical passes | electrical passes (three SRAM gate clock pins at 0.328 ns at FF before the `eco-clock` stage) |
-| Outline | 1:1.4, 50% starting utilization | 263.844 x 188.46 um (1:1.400), 49.87% (own floorplan check) | 231.336 x 165.24 um, 50.02% |
-| Static IR | at most 2% | 1.35% VDD, 1.13% VSS, 0.47% VDDS | 1.12% VDD, 1.31% VSS, 0.47% VDDS |
+| Clock slew at TT, port register skew | 60 ps, 55.6 ps | 57.5 ps, 30.0 ps | 56.6 ps, 29.6 ps |
+| Slew and capacitance | Liberty's and the SDC's | electrical passes | electrical passes |
+| Outline | 1:1.4, 50% starting utilization | 263.844 x 188.46 um (1:1.400), 50.03% (own floorplan check) | 231.336 x 165.24 um, 49.98% |
+| Static IR | at most 2% | 1.06% VDD, 1.13% VSS, 0.47% VDDS | 1.24% VDD, 1.15% VSS, 0.47% VDDS |
 | Layers | M1 to M7, every third M7 track free, M8 and M9 power | routing and top layers pass, no M7 shape on a reserved track in the final DEF | the same |
-| SLVT share | at most 35% | 0.5% of the final database's cells | 0.4% of the final database's cells |
-| Scan | 8 chains within 5%, shift simulation of the final netlist | 8 chains of 2,390 or 2,391 flops, simulation passes | 8 chains of 1,877 or 1,878 flops, shift simulation of the final netlist passes |
-| Sensor | within 30 um of the lane logic, 3 um halo, own rail | 26.1 um in the final database, halo clear, VDDS on its own straps | 4.3 um in the final database, halo clear |
-| Alarm stall | within 6 core cycles, RTL and final netlist | last window write at edge 2, ready low from edge 4, both pass | last window write at edge 2, ready low from edge 4, passes on the RTL and the final netlist |
+| SLVT share | at most 35% | 0.4% of the final database's cells | 0.4% |
+| Scan | 8 chains within 5%, shift simulation of the final netlist | 8 chains of 2,390 or 2,391 flops, simulation passes | 8 chains of 1,877 or 1,878 flops, simulation passes |
+| Sensor | within 30 um of the lane logic, 3 um halo, own rail | 26.2 um in the final database, halo clear, VDDS on its own straps | 5.5 um, halo clear |
+| Alarm stall | within 6 core cycles, RTL and final netlist | last window write at edge 2, ready low from edge 4, both pass | the same |
 | Workload | at least 700 (block: 500) output beats per 1000 cycles | 938 | 804 |
-| Hand-off views | `rebuilt` and the own check pass | both pass | rebuilt passes; own check passes, every port within 0.1 ps of flat timing at SS and FF |
-| Cells after synthesis, placed | reported | 82,733; 95,932 placed standard cells (82,979 synthesized, 6,783 taps, 3,169 repair buffers, 581 gate copies, 164 tree buffers, 2,253 hold buffers, 3 lockup latches) | 63,171; 74,877 |
-| core_clk insertion at SS (mean, median of the tree stage), skew | reported | 254.9 ps, 274 ps, 108.1 ps | 256.6 ps, 253 ps, 88.7 ps |
-| Power at TT on the workload, cell area | reported | 76.76 mW, 13,864.5 um2 | 62.22 mW, 10,875.2 um2 |
+| Hand-off views | `rebuilt` and the own check pass | both pass | both pass |
+| Cells after synthesis, placed | reported | 83,314; 96,140 placed standard cells (83,627 synthesized, 6,783 taps, 3,111 repair buffers, 591 gate copies, 160 tree buffers, 1,865 hold buffers, 3 lockup latches) | 63,425; 74,902 |
+| core_clk insertion at SS (mean, median), skew | reported | 270.1 ps, 269.4 ps, 74.9 ps | 233.7 ps, 234.9 ps, 73.7 ps |
+| Hold buffers | reported | 1,865 | 2,869 |
+| Power at TT on the workload, cell area | reported | 76.96 mW, 13,893.8 um2 | 62.25 mW, 10,839.9 um2 |
 | Mutants, coverage | 26 of 30, 14 of 20; 90% | 28 of 30, 19 of 20; 100% of lines, 99.7% of branches | 27 of 30, 20 of 20; 100% of lines, 99.7% of branches |
-
-The derivative's skew at SS rose from 85.1 to 108.1 ps against release 1.3. Its earliest register
-now lands at 188.9 ps, 17.6 ps earlier, and its latest at 297.0 ps, 5.4 ps later, in the tree built
-for the new netlist. Hold buffers fell from 2,559 to 2,253.
-
-Release 1.3 built the derivative twice (the second clone, B, byte-equal to the first in every
-database, the final DEF, SPEF, GDS and all 22 views). Release 1.4 was built once for each
-configuration.
 
 ## Hand-off views
 
@@ -172,7 +166,8 @@ SRAM clock gates, as `flow/cts.tcl` and the specification's Clock tree explain),
 on timing far from closure, or on an M7 shape on a top-level track), the ECO against extracted
 parasitics, a reroute of the nets at the router's last markers, the same two steps again on the
 rerouted database (`eco2`, `eco2-drc`), a copy of a clock net's driver for the sinks that come
-near the slew limit (`eco-clock`, `flow/eco_clock.tcl`), and finish (database, DEF, SPEF, GDS). `make views`
+near the slew limit and a cut of any leaf whose registers see too slow a clock edge (`eco-clock`,
+`flow/eco_clock.tcl`), and finish (database, DEF, SPEF, GDS). `make views`
 writes the hand-off views from the final database (`flow/views.tcl`: netlist, abstract LEF with
 the reserved M7 tracks open, a late and an early timing model a corner, integration SDCs by mode
 and corner, SPEF and GDS; `flow/pin_order.tcl`: one pin table an edge), and
@@ -184,7 +179,7 @@ the reserved M7 track check of the final DEF (`reports/reserved_tracks_final.txt
 the scan shift simulation of the final netlist, the droop alarm stall on the RTL and the final
 netlist (`tests/alarm_stall.sh`, record "Droop alarm stall in simulation"), and the clock report
 (`tests/clock_report.tcl`: insertion delay and skew of each clock at both corners, and the port
-registers against 5% of the period). `tests/cell_counts.tcl` counts the placed cells by class,
+registers against 5% of the period, from the final SPEF). `tests/cell_counts.tcl` counts the placed cells by class,
 and `tests/record_runs.py` then writes `runs/signoff_checks.txt` and `runs/flow_figures.txt`
 (`runs/dolina_rfl4_*` for the derivative), naming the commit and any file that differed from it. `make hold-causes` classes the hold buffers of the final database and the hold endpoints
 of the tree before repair (`flow/hold_causes.tcl`). `make alarm-stall` repeats the alarm stall alone, on another netlist
@@ -220,32 +215,34 @@ whose detailed routing alone took 41 minutes.
   level's stream and cannot send the next header that would end the group (interface, Offset
   error). It needs a list that reaches past its group's data while an offset stream of the group
   has more entries left to send than its window can take. No test covers it.
-- Neither configuration ran every stage in one `make signoff` at one commit. The stages through
-  the second ECO pass ran at 94077a3, `eco-clock`, finish and views at 13c5042 (derivative) and
-  20047d6 (block), and sign-off at 13c5042 and 426f592. The RTL, constraints and the scripts of
-  those stages are the same at all of these commits, and at 20047d6 the derivative's `eco-clock`
-  ran again and left finish up to date. Release 1.4 was built once for each configuration, so no
-  second build was compared with it.
+- The bench step for the credit at the abandon edge reaches the abandon branch only: a beat
+  credited from the input register in the cycle in which a group starts cannot be made by a legal
+  input, and the step keeps the other lanes idle. It counts the abandon cycle by this design's four
+  edges from a beat's judgement to the credit port.
+- Each configuration was built once. The stages ran in several `make` calls while their scripts
+  changed, and `make signoff` at the signed-off commit found every one of them up to date.
 - The grid script leaves the M6 to M7 vias of a strap that grazes the sensor's halo, and the
   finish stage removes them (140 in the derivative, none in the block). The grid script should
   drop them where it cuts the straps, which would rebuild every stage of both configurations.
+- The ECO's early-leaf step names each delay net after its buffer, and the finish stage renames
+  those nets, since the SPEF cannot hold a net and a cell of one name. Naming the nets apart in the
+  ECO would rebuild its stages.
 - Mutants without a killing test (`runs/mutants.rst`): on the block, the sensor interface's toggle
   reset value (`rtl/rfl_sensor_if.sv:46`), which no port can show from a legal power-up state, and
-  two in the new logic argued unobservable (`leaf_dry` stuck at 1, `lane_dropping` stuck at 0 at
-  dispatch); on the derivative, a byte outside `m_axis_tkeep`, the sensor enable during a
-  reference reset, and the ring node's response flag cleared at word 1 of a broken response frame,
-  for which a ring step was tried and not kept.
-- Hold buffers: 3,144 in release 1.4 against the aim of 1,500 (2,742 in release 1.2; row `hold_buffers`).
-- core_clk skew: 88.7 ps at SS over all registers in the own clock report against the aim of
-  60 ps (row `core_clk_skew`), after four tree structures. Port register skew passes.
-- core_clk insertion delay at SS: 253 ps for the median of the tree stage, and a mean of 256.6 ps on the final database against the aim of 250 ps for the median (row
-  `core_clk_insertion`).
-- The derivative's core_clk skew at SS rose to 108.1 ps (85.1 ps in release 1.3); the block's
-  aims do not bind it.
+  two argued unobservable (`leaf_dry` stuck at 1, `lane_dropping` stuck at 0 at dispatch); on the
+  derivative, a byte outside `m_axis_tkeep`, the sensor enable during a reference reset, and the
+  ring node's response flag cleared at word 1 of a broken response frame, for which a ring step was
+  tried and not kept.
+- Hold buffers: 2,869 in the block against the aim of 1,500, above release 1.2's 2,742 (row
+  `hold_buffers`); the derivative has 1,865. The 6 ps hold margin took the tree stage's count
+  from 2,345 to 1,839 on release 1.4's tree, but the new tree's database holds more than release
+  1.2's, and where they come from has not been classed (`make hold-causes` was not run on it).
+- core_clk skew: 73.7 ps at SS over all registers against the aim of 60 ps (row `core_clk_skew`),
+  below release 1.2's 86.6 ps. The median insertion, 234.9 ps, meets its aim of 250 ps.
 - The timing models are characterized at the port budgets' drivers and loads, and take each clock
   edge as the chip delivers it at the port. With the block SDC's own `BUFx4f` on the clock ports,
-  flat timing reads up to 3.1 ps less input slack at SS than the models, so the integration notes
-  ask a chip that drives its clock ports that weakly to keep 3 ps of margin at the inputs.
+  flat timing reads less input slack at SS than the models (integration notes), so a chip that
+  drives its clock ports that weakly must keep that margin at the inputs.
 - The bench holds `scan_en` at 0. The scan shift simulation covers shift alone, through every chain
   of the final netlist, and no simulation covers capture (row `bench_scan_shift`).
 - The drc check reads 82 of the die's 408 windows a run, by sign-off's rule.
