@@ -1,6 +1,6 @@
-=====================================================
-Credit at the abandon edge and the clock root at its port
-=====================================================
+===========================================================
+ Credit at the abandon edge and the clock root at its port
+===========================================================
 
 One RTL fault that the judgement at transfer brought in was mended, and both configurations were laid
 out once more with three changes to the clock tree and the hold repair. The layout of release 1.4 had
@@ -128,13 +128,13 @@ reroute::
       clkbuf_2_1_0_core_clk/A                                           319.0 ps
 
 The stage then kept a split only if it lowered the worst clock sink slew, so it passed the block's
-database through, with the five gates at 315.1 ps against the 320 ps limit. Both sign-offs of that
-database failed ``clocks`` alone, on register clock pins over 60 ps at TT::
+database through, with the five gates at 315.1 ps against the 320 ps limit. The derivative's
+sign-off at 7c59129 then failed ``clocks`` alone, on register clock pins over 60 ps at TT::
 
     FAIL  clocks       14 of 16 items passed, 834 s
         fail slew/func/TT: 69.844 ps (at most 60), u_rfl.gen_lane[1].u_lane.u_packer.g_buffer[0].value[116]/CLK; 25 of 19128 pins over
 
-That is the derivative. The block's final database read up to 62.1 ps at TT on seven pins of lane 2's
+The block's final database read up to 62.1 ps at TT on seven pins of lane 2's
 staging data registers in a timer session of its own, and its sign-off was stopped. These leaves
 sit on ICGx5 and ICGx6p67DC gates with 25 to 32 registers. The first ECO pass had moved them a size up
 at 71 to 78 ps at SS, and the new tree hands their gates a slower edge than the old one did: on the
