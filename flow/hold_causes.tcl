@@ -380,8 +380,8 @@ proc by_slack {a b} {
     return [expr {[dict get $a slack] < [dict get $b slack] ? -1 : [dict get $a slack] > [dict get $b slack]}]
 }
 
-# The flow repairs hold to 10 ps over the uncertainty
-set repair_margin 10e-12
+# The flow repairs hold to 6 ps over the uncertainty
+set repair_margin 6e-12
 
 # Checks of a class at a corner, worst first: all below the repair margin, at least count
 proc class_checks {pins corner count} {

@@ -195,9 +195,16 @@ own (one attempt, no marker left). The derivative has no such list.
     SIGNOFF PASS dolina_rfl: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
 The derivative at 1d5dfe3, from the inputs of 435dab8, and the block at 2aa1c15, from the inputs of
-3393a9f. The block's hold buffers rose to 2,869 against 3,144 in release 1.4, so they stay above
-release 1.2's 2,742: the count was not classed on this database, and the flow's repair lines
-(``RSZ-0032``) undercount it.
+3393a9f. The block's hold buffers fell to 2,869 from release 1.4's 3,144 but stay above release 1.2's
+2,742, and the flow's repair lines (``RSZ-0032``) undercount them. ``make hold-causes`` on the final
+database (``runs/hold_causes_release_1_5_final.txt``, whose margin parameter still read 10 ps) classes
+them: 184 on staging write data, 361 on scan inputs, 506 on gated bank data, 11 on ungated register
+data and 1,639 ahead of logic, of which 864 lead on to SRAM inputs other than the staging buffers
+and 452 to gated bank data. Release 1.2 had 341 such buffers before other SRAM inputs. On the tree
+stage's placement wires those inputs needed 115.5 ps of data path at FF against a median clock skew
+of 83.6 ps over 378 violators: with the root buffer at the port, the SRAM clock gates hooked to the
+tree nets that the estimate put at their offsets land far from them. That is the next step for the
+hold buffer count.
 
 Before and after
 ================

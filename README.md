@@ -235,8 +235,9 @@ whose detailed routing alone took 41 minutes.
   tried and not kept.
 - Hold buffers: 2,869 in the block against the aim of 1,500, above release 1.2's 2,742 (row
   `hold_buffers`); the derivative has 1,865. The 6 ps hold margin took the tree stage's count
-  from 2,345 to 1,839 on release 1.4's tree, but the new tree's database holds more than release
-  1.2's, and where they come from has not been classed (`make hold-causes` was not run on it).
+  from 2,345 to 1,839 on release 1.4's tree, but 1,032 of this build's buffers pad SRAM inputs
+  other than the staging buffers' data, whose gates the new tree lands far from their offsets
+  (`runs/hold_causes_release_1_5_final.txt`).
 - core_clk skew: 73.7 ps at SS over all registers against the aim of 60 ps (row `core_clk_skew`),
   below release 1.2's 86.6 ps. The median insertion, 234.9 ps, meets its aim of 250 ps.
 - The timing models are characterized at the port budgets' drivers and loads, and take each clock
